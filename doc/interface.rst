@@ -1,0 +1,371 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports and registers of ``manor_tp``
+and of its partition ``manor_tile``. Times are in ``clk`` cycles unless a
+clock is named.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 250 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - west
+     - fabric reset, active low
+   * - ``mx_valid``
+     - in
+     - 8
+     - clk
+     - north
+     - region r offers a hit
+   * - ``mx_hit``
+     - in
+     - 320
+     - clk
+     - north
+     - hit of region r in bits 40r+39 to 40r
+   * - ``mx_ack``
+     - out
+     - 8
+     - clk
+     - north
+     - region r accepts; a hit moves at an edge where ``mx_valid[r]`` and
+       ``mx_ack[r]`` are both high
+   * - ``cl_valid``
+     - out
+     - 1
+     - clk
+     - south
+     - a beat is offered
+   * - ``cl_data``
+     - out
+     - 128
+     - clk
+     - south
+     - two clusters, the earlier in 63:0
+   * - ``cl_ready``
+     - in
+     - 1
+     - clk
+     - south
+     - a beat moves at an edge where ``cl_valid`` and ``cl_ready`` are high
+   * - ``hsel`` ... ``hresp``
+     - 
+     -
+     - hclk
+     - west
+     - AHB-Lite slave, 32-bit
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - test mode: reset synchronisers are bypassed by their input
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - N
+     -
+     - west
+     - scan chains (filled in by the scan step)
+
+``mx_ack[r]`` and ``cl_valid`` come straight from registers. ``mx_ack[r]`` may
+be high while ``mx_valid[r]`` is low. ``cl_valid``, once high, stays high with
+``cl_data`` unchanged until the beat moves.
+
+Registers
+---------
+
+The AHB-Lite slave answers word accesses (``hsize`` = 2, ``haddr[1:0]`` =
+0) inside its 4 KB window. Any other size, an unmapped address, or a write to
+a read-only register ends with a two-cycle ERROR response and changes
+nothing. Registers marked *core* live in the core domain. An access to them
+crosses the clock domains with one request and acknowledge handshake and
+holds ``hreadyout`` low until the answer returns. While the core is in reset,
+an access to a *core* register ends with ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x4D54_5001
+     - block identifier
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - fabric
+     - 0x1
+     - bit 0 core in reset, bit 1 idle, bit 2 MBIST busy (synchronised
+       copies, for polling)
+   * - 0x008
+     - ``REGION_EN``
+     - RW
+     - core
+     - 0
+     - bit r enables region r; may change at any time
+   * - 0x00C
+     - ``COMMAND``
+     - WO
+     - core
+     -
+     - bit 0 clears every counter
+   * - 0x010
+     - ``WINDOW``
+     - RW
+     - core
+     - 32
+     - ``cfg_window``, bits 7:0
+   * - 0x014
+     - ``MAX_AGE``
+     - RW
+     - core
+     - 512
+     - ``cfg_max_age``, bits 15:0
+   * - 0x018
+     - ``CLOSE``
+     - RW
+     - core
+     - 1024
+     - ``cfg_close``, bits 15:0
+   * - 0x01C
+     - ``RELEASE``
+     - RW
+     - core
+     - 1600
+     - ``cfg_release``, bits 15:0
+   * - 0x020
+     - ``FLUSH``
+     - RW
+     - core
+     - 64
+     - ``cfg_flush``, bits 15:0, in cycles
+   * - 0x030
+     - ``TRIM_ADDR``
+     - RW
+     - core
+     - 0
+     - region in bits 10:8, word in bits 7:0
+   * - 0x034
+     - ``TRIM_READ``
+     - WO
+     - core
+     -
+     - any write loads the trim word at ``TRIM_ADDR`` into the staging
+       register
+   * - 0x040 to 0x04C
+     - ``TRIM_DATA0`` to ``TRIM_DATA3``
+     - RW
+     - core
+     - 0
+     - staging register bits 32k+31 to 32k; a write of ``TRIM_DATA3``
+       writes the staging register to the trim word at ``TRIM_ADDR``
+   * - 0x050
+     - ``MBIST_CTRL``
+     - WO
+     - core
+     -
+     - bit 0 starts March C- on all ten SRAMs
+   * - 0x054
+     - ``MBIST_STATUS``
+     - RO
+     - core
+     - 0
+     - bit 0 busy, bit 1 done, bits 25:16 fail of SRAM 0 to 9 (trim 0 to 7,
+       queue A, queue B)
+   * - 0x100 + 0x20 r + 4 k
+     - region r counter k
+     - RO
+     - core
+     - 0
+     - k = 0 ``placed``, 1 ``drop_pileup``, 2 ``drop_age``, 3
+       ``drop_full``, 4 ``clusters``; 16 bits, saturating
+
+``idle`` means that no hit is in flight in any tile, no slot is open, every
+reorder queue, merge queue and queue SRAM is empty, and the output holds no
+beat.
+
+``WINDOW``, ``MAX_AGE``, ``CLOSE``, ``RELEASE`` and ``FLUSH`` may be written
+only while ``REGION_EN`` is zero and the block is idle. A write at another
+time ends with ERROR and changes nothing. A start of MBIST is refused the same
+way. While MBIST is busy, a write of ``REGION_EN``, ``TRIM_READ`` or
+``TRIM_DATA3`` ends with ERROR.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - trim write and a hit on the same pixel
+     - the region takes its SRAM port by holding ``mx_ack`` low for one
+       cycle. A hit accepted before that cycle is corrected with the old
+       trim, a hit accepted after it with the new one.
+   * - trim read-back and hits
+     - as a write: one ``mx_ack`` cycle is taken
+   * - region disabled in mid-traffic
+     - ``mx_ack[r]`` falls at the next edge. Hits already accepted are
+       processed, and the tile drains its clusters as usual.
+   * - AHB access while the core is in reset
+     - *core* registers answer ERROR; ``ID`` and ``STATUS`` answer
+   * - two configuration writes in one crossing
+     - cannot occur: the slave holds ``hreadyout`` low until each access is
+       acknowledged
+   * - ``cl_ready`` low for a long time
+     - the queues fill, tiles stop opening slots and count the refused hits
+       in ``drop_full``. After 16,384 stalled cycles the tiles refuse new
+       slots even with room, so that no held cluster is older than 2^23
+       units when it is compared.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n`` alone
+     - every core register, the configuration, counters, slots, queues,
+       the time base and the core side of the crossing; a pending AHB access
+       to the core ends with ERROR
+     - the fabric registers
+     - 32 ``clk`` cycles and 8 ``hclk`` cycles
+   * - ``hresetn`` alone
+     - the AHB slave and the fabric side of the crossing; a core access in
+       flight completes in the core and its answer is discarded
+     - the configuration; hits keep flowing with it
+     - 8 ``hclk`` cycles and 32 ``clk`` cycles
+   * - both
+     - everything
+     -
+     - as the longer of the two
+
+While ``rst_n`` is low and for the pipeline of the core reset along the strip,
+``mx_ack`` and ``cl_valid`` are low. No port accepts a transfer while the
+logic behind it is in reset. The trim SRAMs and queue SRAMs keep their
+contents over a reset; software reloads the trims after MBIST.
+
+Partition ports
+---------------
+
+``manor_tile`` has the parameter ``SLOTS``. All its inputs go to registers and
+all its outputs come from registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_valid``, ``in_hit``
+     - in
+     - 1, 56
+     - hit and trim, five cycles ahead of the cluster unit
+   * - ``in_ready``
+     - out
+     - 1
+     - backstop: low while the hit queue has four or fewer free entries
+   * - ``in_stall``
+     - out
+     - 1
+     - one pulse for each stall cycle of the cluster unit
+   * - ``out_valid``, ``out_cluster``, ``out_time``
+     - out
+     - 2, 128, 48
+     - up to two clusters and their 24-bit times; a cluster moves in every
+       cycle that its valid bit is high
+   * - ``out_mark``
+     - out
+     - 24
+     - watermark
+   * - ``out_ready``
+     - in
+     - 1
+     - permission to send; a cycle in which the registered copy of
+       ``out_ready`` is low loads no new cluster into the output register
+   * - ``time_now``
+     - in
+     - 24
+     - time base, aligned to the input register
+   * - ``cfg_region``, ``cfg_window``, ``cfg_max_age``, ``cfg_close``,
+       ``cfg_release``
+     - in
+     - 3, 8, 16, 16, 16
+     - configuration, static while hits flow
+   * - ``cfg_block``
+     - in
+     - 1
+     - refuse new slots (stall guard)
+   * - ``cfg_clear``
+     - in
+     - 1
+     - clears the counters
+   * - ``stat_placed``, ``stat_drop_pileup``, ``stat_drop_age``,
+       ``stat_drop_full``, ``stat_clusters``
+     - out
+     - 16 each
+     - saturating counters
+   * - ``stat_idle``
+     - out
+     - 1
+     - nothing in flight, no slot open, reorder queue and output empty
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 4, 4
+     - scan
