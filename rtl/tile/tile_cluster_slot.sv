@@ -1,0 +1,203 @@
+module tile_cluster_slot (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [3:0]  match_column,
+  input  logic [6:0]  match_row,
+  input  logic [23:0] match_time,
+  input  logic [23:0] column_near,
+  input  logic [23:0] row_near,
+  input  logic [7:0]  window,
+  input  logic [8:0]  window_low,
+  output logic        match_window,
+  output logic        match_adjacent,
+  output logic        match_holds,
+  output logic        match_earlier,
+  output logic [8:0]  match_offset,
+
+  input  logic        open_slot,
+  input  logic        open_split,
+  input  logic        write_slot,
+  input  logic        free_slot,
+  input  logic        set_split,
+  input  logic [23:0] key_time_inverted,
+  input  logic [3:0]  key_column,
+  input  logic [6:0]  key_row,
+  input  logic [63:0] write_bitmap,
+  input  logic [4:0]  write_size,
+  input  logic [12:0] write_weight,
+  input  logic [3:0]  write_flags,
+  input  logic        sum_write,
+  input  logic [25:0] sum_value,
+  input  logic        sum_full,
+
+  output logic        slot_open,
+  output logic [23:0] slot_first_inverted,
+  output logic [3:0]  slot_column,
+  output logic [6:0]  slot_row,
+  output logic [63:0] slot_bitmap,
+  output logic [4:0]  slot_size,
+  output logic [12:0] slot_weight,
+  output logic [3:0]  slot_flags,
+  output logic [25:0] slot_sum,
+  output logic        slot_sum_full
+);
+
+  logic        key_clk;
+  logic        body_clk;
+  logic        sum_clk;
+
+  logic [23:0] difference;
+  logic        difference_zero;
+  logic        address_lower;
+  logic [4:0]  column_difference;
+  logic [7:0]  row_difference;
+  logic [2:0]  column_inside;
+  logic [2:0]  row_inside;
+  logic [7:0]  column_mask;
+  logic [7:0]  row_mask;
+  logic [7:0]  row_touch;
+
+  logic [4:0]  size_base;
+  logic [5:0]  size_total;
+  logic        size_over;
+  logic [12:0] weight_base;
+  logic [12:0] weight_total;
+  logic        weight_over;
+
+  // register groups
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (open_slot),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  clock_gate u_body_gate (
+    .clk         (clk),
+    .enable      (write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (body_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_write),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  // time window and key order, with the first time held inverted
+  tile_cluster_adder #(
+    .WIDTH (24)
+  ) u_difference (
+    .a         (match_time),
+    .b         (slot_first_inverted),
+    .carry_in  (1'b1),
+    .sum       (difference),
+    .carry_out ()
+  );
+
+  assign difference_zero = (difference == 24'd0);
+  assign address_lower = ({match_column, match_row} < {slot_column, slot_row});
+  assign match_offset = difference[8:0];
+  assign match_earlier = difference[23] | (difference_zero & address_lower);
+
+  always_comb begin
+    match_window = 1'b0;
+    if (difference[23:8] == 16'h0000) begin
+      match_window = (difference[7:0] <= window);
+    end
+    if (difference[23:8] == 16'hffff) begin
+      match_window = ({1'b0, difference[7:0]} >= window_low);
+    end
+  end
+
+  // frame position of the hit and its neighbours
+  assign column_difference = {1'b0, match_column} - {1'b0, slot_column};
+  assign row_difference = {1'b0, match_row} - {1'b0, slot_row};
+
+  assign column_inside[0] = ($signed(column_difference) >= -5'sd2) && ($signed(column_difference) <= 5'sd5);
+  assign column_inside[1] = ($signed(column_difference) >= -5'sd3) && ($signed(column_difference) <= 5'sd4);
+  assign column_inside[2] = ($signed(column_difference) >= -5'sd4) && ($signed(column_difference) <= 5'sd3);
+  assign row_inside[0] = ($signed(row_difference) >= -8'sd2) && ($signed(row_difference) <= 8'sd5);
+  assign row_inside[1] = ($signed(row_difference) >= -8'sd3) && ($signed(row_difference) <= 8'sd4);
+  assign row_inside[2] = ($signed(row_difference) >= -8'sd4) && ($signed(row_difference) <= 8'sd3);
+
+  assign match_holds = column_inside[1] & row_inside[1];
+
+  // eight-adjacency on the residue bitmap
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      column_mask[a] = (column_inside[0] & column_near[a]) | (column_inside[1] & column_near[8 + a]) | (column_inside[2] & column_near[16 + a]);
+      row_mask[a] = (row_inside[0] & row_near[a]) | (row_inside[1] & row_near[8 + a]) | (row_inside[2] & row_near[16 + a]);
+    end
+    for (int b = 0; b < 8; b++) begin
+      row_touch[b] = 1'b0;
+      for (int a = 0; a < 8; a++) begin
+        row_touch[b] = row_touch[b] | (slot_bitmap[8 * a + b] & column_mask[a]);
+      end
+    end
+  end
+
+  assign match_adjacent = |(row_touch & row_mask);
+
+  // open bit and flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+      slot_flags <= 4'd0;
+    end else begin
+      if (open_slot) begin
+        slot_open <= 1'b1;
+      end else if (free_slot) begin
+        slot_open <= 1'b0;
+      end
+      if (open_slot) begin
+        slot_flags <= {3'd0, open_split};
+      end else begin
+        slot_flags[0] <= slot_flags[0] | set_split | (write_slot & write_flags[0]);
+        slot_flags[1] <= slot_flags[1] | (write_slot & write_flags[1]);
+        slot_flags[2] <= slot_flags[2] | (write_slot & (write_flags[2] | size_over));
+        slot_flags[3] <= slot_flags[3] | (write_slot & (write_flags[3] | weight_over));
+      end
+    end
+  end
+
+  // key, written when the slot opens
+  always_ff @(posedge key_clk) begin
+    slot_first_inverted <= key_time_inverted;
+    slot_column <= key_column;
+    slot_row <= key_row;
+  end
+
+  // bitmap and saturating counts; a free slot reads as empty, so opening needs no clear
+  assign size_base = slot_open ? slot_size : 5'd0;
+  assign size_total = {1'b0, size_base} + {1'b0, write_size};
+  assign size_over = size_total[5];
+  assign weight_base = slot_open ? slot_weight : 13'd0;
+
+  tile_cluster_adder #(
+    .WIDTH (13)
+  ) u_weight (
+    .a         (weight_base),
+    .b         (write_weight),
+    .carry_in  (1'b0),
+    .sum       (weight_total),
+    .carry_out (weight_over)
+  );
+
+  always_ff @(posedge body_clk) begin
+    slot_bitmap <= (slot_bitmap & {64{slot_open}}) | write_bitmap;
+    slot_size <= size_over ? 5'd31 : size_total[4:0];
+    slot_weight <= weight_over ? 13'd8191 : weight_total;
+  end
+
+  // weighted offset sum, written by the sum pipeline
+  always_ff @(posedge sum_clk) begin
+    slot_sum <= sum_value;
+    slot_sum_full <= sum_full;
+  end
+
+endmodule

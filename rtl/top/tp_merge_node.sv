@@ -1,0 +1,258 @@
+module tp_merge_node #(
+  parameter int DEPTH        = 8,
+  parameter int FREE         = 6,
+  parameter bit SOURCE_HOLDS = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [3:0]   in_valid,
+  input  logic [255:0] in_word,
+  input  logic [31:0]  in_time_high,
+  input  logic [47:0]  in_mark,
+  output logic [1:0]   in_ready,
+
+  output logic [1:0]   out_valid,
+  output logic [127:0] out_word,
+  output logic [15:0]  out_time_high,
+  output logic [23:0]  out_mark,
+  input  logic         out_ready,
+
+  output logic         empty
+);
+
+  localparam int BANK        = DEPTH / 2;
+  localparam int COUNT_WIDTH = 4;
+
+  // an entry is {time[23:16], word}; time[15:0] is word[15:0]
+  logic [71:0]            entry [2][2][BANK];
+  logic [BANK-1:0]        write_pointer [2][2];
+  logic [BANK-1:0]        read_pointer [2][2];
+  logic [1:0]             write_bank;
+  logic [1:0]             read_bank;
+  logic [COUNT_WIDTH-1:0] count [2];
+  logic [23:0]            mark [2];
+
+  logic [71:0]            bank_head [2][2];
+  logic [71:0]            first [2];
+  logic [71:0]            second [2];
+  logic [23:0]            first_time [2];
+  logic [23:0]            second_time [2];
+  logic [1:0]             has_one;
+  logic [1:0]             has_two;
+  logic [1:0]             pop_one;
+  logic [1:0]             pop_two;
+
+  logic [23:0]            bound_a;
+  logic [23:0]            bound_b;
+  logic [23:0]            bound_a_after;
+  logic [23:0]            bound_b_after;
+  logic [23:0]            difference_first;
+  logic [23:0]            difference_a_after;
+  logic [23:0]            difference_b_after;
+  logic                   a_first_ok;
+  logic                   b_first_ok;
+  logic                   a_after_ok;
+  logic                   b_after_a_ok;
+  logic                   a_after_b_ok;
+  logic                   b_after_ok;
+
+  logic                   take_a0;
+  logic                   take_b0_first;
+  logic                   take_a1;
+  logic                   take_b0_second;
+  logic                   take_a0_second;
+  logic                   take_b1;
+
+  logic                   output_load;
+  logic [1:0]             first_select [2];
+  logic [1:0]             second_select [2];
+  logic [71:0]            first_out;
+  logic [71:0]            second_out;
+  logic                   output_clock;
+
+  // input queues, two banks each, clusters alternate between the banks
+  for (genvar x = 0; x < 2; x++) begin : g_input
+    logic [1:0]             slot_valid;
+    logic                   accept;
+    logic [71:0]            slot [2];
+    logic                   push_one;
+    logic                   push_two;
+    logic [1:0]             bank_write;
+    logic [71:0]            bank_data [2];
+    logic [COUNT_WIDTH-1:0] count_next;
+
+    // a holding source moves only when this ready was high, a tile never waits
+    assign accept     = SOURCE_HOLDS ? in_ready[x] : 1'b1;
+    assign slot_valid = in_valid[2*x +: 2] & {2{accept}};
+    assign slot[0]    = {in_time_high[16*x +: 8], in_word[128*x +: 64]};
+    assign slot[1]    = {in_time_high[16*x+8 +: 8], in_word[128*x+64 +: 64]};
+    assign push_two   = slot_valid[1];
+    assign push_one   = slot_valid[0] && !slot_valid[1];
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign bank_write[b] = (write_bank[x] == 1'(b)) ? slot_valid[0] : slot_valid[1];
+      assign bank_data[b]  = (write_bank[x] == 1'(b)) ? slot[0] : slot[1];
+
+      for (genvar e = 0; e < BANK; e++) begin : g_entry
+        logic        entry_clock;
+        logic [71:0] value;
+
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((bank_write[b] && write_pointer[x][b][e]) || !rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+          if (!rst_n) begin
+            value <= '0;
+          end else begin
+            value <= bank_data[b];
+          end
+        end
+
+        assign entry[x][b][e] = value;
+      end
+
+      always_comb begin
+        bank_head[x][b] = '0;
+        for (int e = 0; e < BANK; e++) begin
+          bank_head[x][b] = bank_head[x][b] | (entry[x][b][e] & {72{read_pointer[x][b][e]}});
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          write_pointer[x][b] <= BANK'(1);
+          read_pointer[x][b]  <= BANK'(1);
+        end else begin
+          if (bank_write[b]) begin
+            write_pointer[x][b] <= {write_pointer[x][b][BANK-2:0], write_pointer[x][b][BANK-1]};
+          end
+          if (pop_two[x] || (pop_one[x] && (read_bank[x] == 1'(b)))) begin
+            read_pointer[x][b] <= {read_pointer[x][b][BANK-2:0], read_pointer[x][b][BANK-1]};
+          end
+        end
+      end
+    end
+
+    assign first[x]       = read_bank[x] ? bank_head[x][1] : bank_head[x][0];
+    assign second[x]      = read_bank[x] ? bank_head[x][0] : bank_head[x][1];
+    assign first_time[x]  = {first[x][71:64], first[x][15:0]};
+    assign second_time[x] = {second[x][71:64], second[x][15:0]};
+    assign has_one[x]     = count[x] != '0;
+    assign has_two[x]     = count[x] > COUNT_WIDTH'(1);
+
+    assign count_next = count[x]
+                      + (push_two ? COUNT_WIDTH'(2) : COUNT_WIDTH'(push_one))
+                      - (pop_two[x] ? COUNT_WIDTH'(2) : COUNT_WIDTH'(pop_one[x]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_bank[x] <= 1'b0;
+        read_bank[x]  <= 1'b0;
+        count[x]      <= '0;
+        mark[x]       <= '0;
+        in_ready[x]   <= 1'b0;
+      end else begin
+        write_bank[x] <= write_bank[x] ^ push_one;
+        read_bank[x]  <= read_bank[x] ^ pop_one[x];
+        count[x]      <= count_next;
+        mark[x]       <= in_mark[24*x +: 24];
+        in_ready[x]   <= count_next <= COUNT_WIDTH'(DEPTH - FREE);
+      end
+    end
+
+    overflow: assert property (@(posedge clk) disable iff (!rst_n) count[x] <= COUNT_WIDTH'(DEPTH));
+    slot_order: assert property (@(posedge clk) disable iff (!rst_n) !(slot_valid[1] && !slot_valid[0]));
+  end
+
+  // time bounds of each input: its head, or its watermark when it is empty
+  assign bound_a       = has_one[0] ? first_time[0] : mark[0];
+  assign bound_b       = has_one[1] ? first_time[1] : mark[1];
+  assign bound_a_after = has_two[0] ? second_time[0] : mark[0];
+  assign bound_b_after = has_two[1] ? second_time[1] : mark[1];
+
+  // modulo 2^24 compares; x - y with bit 23 clear means y <= x
+  assign difference_first   = bound_b - bound_a;
+  assign difference_a_after = bound_b - bound_a_after;
+  assign difference_b_after = bound_b_after - bound_a;
+
+  assign a_first_ok   = !difference_first[23];
+  assign b_first_ok   = has_one[0] ? difference_first[23] : (difference_first[23] || (difference_first == '0));
+  assign a_after_ok   = !difference_a_after[23];
+  assign b_after_a_ok = has_two[0] ? difference_a_after[23] : (difference_a_after[23] || (difference_a_after == '0));
+  assign a_after_b_ok = !difference_b_after[23];
+  assign b_after_ok   = has_one[0] ? difference_b_after[23] : (difference_b_after[23] || (difference_b_after == '0));
+
+  // selection, input 0 goes first on equal times
+  // the output register keeps its clusters until the next queue takes them.
+  assign output_load = !(|out_valid) || out_ready;
+
+  assign take_a0        = output_load && has_one[0] && a_first_ok;
+  assign take_b0_first  = output_load && has_one[1] && b_first_ok;
+  assign take_a1        = take_a0 && has_two[0] && a_after_ok;
+  assign take_b0_second = take_a0 && has_one[1] && b_after_a_ok;
+  assign take_a0_second = take_b0_first && has_one[0] && a_after_b_ok;
+  assign take_b1        = take_b0_first && has_two[1] && b_after_ok;
+
+  assign pop_two[0] = take_a1;
+  assign pop_one[0] = (take_a0 && !take_a1) || take_a0_second;
+  assign pop_two[1] = take_b1;
+  assign pop_one[1] = (take_b0_first && !take_b1) || take_b0_second;
+
+  // output register
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (take_a0 || take_b0_first || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  // output selects, one-hot over the four bank heads
+  assign first_select[0]  = {take_a0 && read_bank[0], take_a0 && !read_bank[0]};
+  assign first_select[1]  = {!take_a0 && read_bank[1], !take_a0 && !read_bank[1]};
+  assign second_select[0] = {(take_a1 && !read_bank[0]) || (take_a0_second && read_bank[0]),
+                             (take_a1 && read_bank[0]) || (take_a0_second && !read_bank[0])};
+  assign second_select[1] = {(take_b0_second && read_bank[1]) || (take_b1 && !read_bank[1]),
+                             (take_b0_second && !read_bank[1]) || (take_b1 && read_bank[1])};
+
+  always_comb begin
+    first_out  = '0;
+    second_out = '0;
+    for (int x = 0; x < 2; x++) begin
+      for (int b = 0; b < 2; b++) begin
+        first_out  = first_out | (bank_head[x][b] & {72{first_select[x][b]}});
+        second_out = second_out | (bank_head[x][b] & {72{second_select[x][b]}});
+      end
+    end
+  end
+
+  always_ff @(posedge output_clock) begin
+    if (!rst_n) begin
+      out_word      <= '0;
+      out_time_high <= '0;
+    end else begin
+      {out_time_high[7:0], out_word[63:0]}    <= first_out;
+      {out_time_high[15:8], out_word[127:64]} <= second_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+      out_mark  <= '0;
+      empty     <= 1'b0;
+    end else begin
+      if (output_load) begin
+        out_valid <= {take_a1 || take_b0_second || take_a0_second || take_b1, take_a0 || take_b0_first};
+        out_mark  <= a_first_ok ? bound_a : bound_b;
+      end
+      empty <= !has_one[0] && !has_one[1] && (out_valid == '0);
+    end
+  end
+
+endmodule

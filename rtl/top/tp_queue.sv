@@ -1,0 +1,267 @@
+module tp_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [1:0]   root_valid,
+  input  logic [127:0] root_word,
+  output logic         root_ready,
+
+  output logic         cl_valid,
+  output logic [127:0] cl_data,
+  input  logic         cl_ready,
+
+  input  logic [15:0]  cfg_flush,
+  output logic         block,
+  output logic         empty,
+
+  input  logic         mbist_start,
+  output logic [1:0]   mbist_done,
+  output logic [1:0]   mbist_fail
+);
+
+  logic         testing;
+
+  logic [7:0]   write_a;
+  logic [7:0]   write_b;
+  logic [7:0]   read_pointer;
+  logic [1:0]   arriving;
+  logic         lone;
+  logic [15:0]  alone_cycles;
+  logic         flush;
+  logic         enable_a;
+  logic         enable_b;
+  logic [63:0]  data_a;
+  logic [63:0]  data_b;
+  logic [7:0]   used_a;
+
+  logic         pop;
+  logic         read_now;
+  logic         read_landing;
+  logic [1:0]   buffered;
+  logic [127:0] buffer_first;
+  logic [127:0] buffer_second;
+  logic [127:0] incoming;
+  logic         output_load;
+  logic         output_clock;
+  logic [1:0]   buffer_load;
+  logic [1:0]   buffer_clock;
+
+  logic [13:0]  stalled_cycles;
+
+  logic         sram_write_a;
+  logic         sram_write_b;
+  logic [6:0]   sram_write_address_a;
+  logic [6:0]   sram_write_address_b;
+  logic [63:0]  sram_write_data_a;
+  logic [63:0]  sram_write_data_b;
+  logic         sram_read_a;
+  logic         sram_read_b;
+  logic [6:0]   sram_read_address_a;
+  logic [6:0]   sram_read_address_b;
+  logic [63:0]  read_data_a;
+  logic [63:0]  read_data_b;
+
+  logic [1:0]   engine_busy;
+  logic [1:0]   engine_enable;
+  logic [1:0]   engine_write;
+  logic [6:0]   engine_address [2];
+  logic [1:0]   engine_polarity;
+
+  // a memory test empties the queue
+  assign testing = |engine_busy;
+
+  // write side, cluster 2j goes to A[j] and cluster 2j+1 to B[j]
+  // the root holds its output register until root_ready was high at an edge.
+  assign arriving = root_valid & {2{root_ready}};
+  assign flush    = lone && !arriving[0] && (alone_cycles >= cfg_flush);
+  assign enable_a = lone ? arriving[1] : arriving[0];
+  assign enable_b = flush || (lone ? arriving[0] : arriving[1]);
+  assign data_a   = lone ? root_word[127:64] : root_word[63:0];
+  assign data_b   = flush ? 64'd0 : (lone ? root_word[63:0] : root_word[127:64]);
+  assign used_a   = write_a - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || testing) begin
+      write_a      <= '0;
+      write_b      <= '0;
+      lone         <= 1'b0;
+      alone_cycles <= '0;
+      root_ready   <= 1'b0;
+    end else begin
+      write_a      <= write_a + 8'(enable_a);
+      write_b      <= write_b + 8'(enable_b);
+      lone         <= lone ^ enable_a ^ enable_b;
+      alone_cycles <= (lone && !arriving[0]) ? alone_cycles + 16'd1 : 16'd0;
+      root_ready   <= used_a <= 8'd125;
+    end
+  end
+
+  // read side, one pair a beat, issued while the output buffer has room
+  assign pop      = cl_valid && cl_ready;
+  assign read_now = (write_b != read_pointer) && !testing
+                 && (3'(cl_valid) + 3'(buffered) + 3'(read_landing) - 3'(pop) <= 3'd2);
+  assign incoming = {read_data_b, read_data_a};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || testing) begin
+      read_pointer <= '0;
+      read_landing <= 1'b0;
+    end else begin
+      read_pointer <= read_pointer + 8'(read_now);
+      read_landing <= read_now;
+    end
+  end
+
+  // output buffer of three beats: cl_data and two behind it
+  // the SRAM read is decided one edge before its data lands, and cl_ready is
+  // seen only at the edge where the beat moves, so three entries keep one beat
+  // a cycle going.
+  assign output_load    = !cl_valid || pop;
+  assign buffer_load[0] = output_load ? ((buffered != 2'd0) || read_landing) : ((buffered == 2'd0) && read_landing);
+  assign buffer_load[1] = output_load ? ((buffered == 2'd2) && read_landing) : ((buffered == 2'd1) && read_landing);
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load || testing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    if (!rst_n || testing) begin
+      cl_valid <= 1'b0;
+      cl_data  <= '0;
+    end else begin
+      cl_valid <= (buffered != 2'd0) || read_landing;
+      cl_data  <= (buffered != 2'd0) ? buffer_first : incoming;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_buffer
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[i] || testing || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[i])
+    );
+  end
+
+  always_ff @(posedge buffer_clock[0]) begin
+    if (!rst_n || testing) begin
+      buffer_first <= '0;
+    end else begin
+      buffer_first <= (output_load && (buffered == 2'd2)) ? buffer_second : incoming;
+    end
+  end
+
+  always_ff @(posedge buffer_clock[1]) begin
+    if (!rst_n || testing) begin
+      buffer_second <= '0;
+    end else begin
+      buffer_second <= incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || testing) begin
+      buffered <= '0;
+    end else if (output_load) begin
+      buffered <= (buffered != 2'd0) ? buffered - 2'd1 + 2'(read_landing) : 2'd0;
+    end else begin
+      buffered <= buffered + 2'(read_landing);
+    end
+  end
+
+  // stall guard
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalled_cycles <= '0;
+      block          <= 1'b0;
+    end else begin
+      stalled_cycles <= (cl_valid && !cl_ready) ? stalled_cycles + 14'(stalled_cycles != '1) : '0;
+      block          <= !pop && (block || (cl_valid && !cl_ready && (stalled_cycles == '1)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b0;
+    end else begin
+      empty <= (write_a == read_pointer) && (write_b == read_pointer) && !read_landing && !cl_valid && (buffered == 2'd0);
+    end
+  end
+
+  // SRAM ports, the memory test takes both while it runs
+  assign sram_write_a         = engine_busy[0] ? (engine_enable[0] && engine_write[0]) : enable_a;
+  assign sram_write_b         = engine_busy[1] ? (engine_enable[1] && engine_write[1]) : enable_b;
+  assign sram_write_address_a = engine_busy[0] ? engine_address[0] : write_a[6:0];
+  assign sram_write_address_b = engine_busy[1] ? engine_address[1] : write_b[6:0];
+  assign sram_write_data_a    = engine_busy[0] ? {64{engine_polarity[0]}} : data_a;
+  assign sram_write_data_b    = engine_busy[1] ? {64{engine_polarity[1]}} : data_b;
+  assign sram_read_a          = engine_busy[0] ? (engine_enable[0] && !engine_write[0]) : read_now;
+  assign sram_read_b          = engine_busy[1] ? (engine_enable[1] && !engine_write[1]) : read_now;
+  assign sram_read_address_a  = engine_busy[0] ? engine_address[0] : read_pointer[6:0];
+  assign sram_read_address_b  = engine_busy[1] ? engine_address[1] : read_pointer[6:0];
+
+  queue_sram u_sram_a (
+    .clk           (clk),
+    .write         (sram_write_a),
+    .write_address (sram_write_address_a),
+    .write_data    (sram_write_data_a),
+    .read          (sram_read_a),
+    .read_address  (sram_read_address_a),
+    .read_data     (read_data_a)
+  );
+
+  queue_sram u_sram_b (
+    .clk           (clk),
+    .write         (sram_write_b),
+    .write_address (sram_write_address_b),
+    .write_data    (sram_write_data_b),
+    .read          (sram_read_b),
+    .read_address  (sram_read_address_b),
+    .read_data     (read_data_b)
+  );
+
+  tp_mbist_engine #(
+    .ADDRESS_WIDTH (7),
+    .DATA_WIDTH    (64)
+  ) u_mbist_a (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .start     (mbist_start),
+    .read_data (read_data_a),
+    .busy      (engine_busy[0]),
+    .enable    (engine_enable[0]),
+    .write     (engine_write[0]),
+    .address   (engine_address[0]),
+    .polarity  (engine_polarity[0]),
+    .done      (mbist_done[0]),
+    .fail      (mbist_fail[0])
+  );
+
+  tp_mbist_engine #(
+    .ADDRESS_WIDTH (7),
+    .DATA_WIDTH    (64)
+  ) u_mbist_b (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .start     (mbist_start),
+    .read_data (read_data_b),
+    .busy      (engine_busy[1]),
+    .enable    (engine_enable[1]),
+    .write     (engine_write[1]),
+    .address   (engine_address[1]),
+    .polarity  (engine_polarity[1]),
+    .done      (mbist_done[1]),
+    .fail      (mbist_fail[1])
+  );
+
+  // checks
+  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(!output_load && (buffered == 2'd2) && read_landing));
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(enable_a && (used_a == 8'd128)));
+
+endmodule
