@@ -10,4 +10,5 @@ Manor-TP
    integration
    constraints
    verification
+   merge_model
    design_review
