@@ -1,5 +1,5 @@
 module manor_tile #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,5 +1,5 @@
 module tile_close #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

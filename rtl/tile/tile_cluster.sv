@@ -1,5 +1,5 @@
 module tile_cluster #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -201,6 +201,7 @@ module tile_cluster #(
   logic [10:0]                  op_multiplicand;
   logic [12:0]                  op_multiplier;
   logic                         sum_busy;
+  logic [3:0]                   closing;
 
   // hit queue and match register
   assign match_load = !match_valid || advance;
@@ -259,51 +260,52 @@ module tile_cluster #(
   end
 
   // slot array
+  // a slot in its close cycle is hidden from every claim, and a hit that matched it is placed without it
   assign live = slot_open & ~close_pick;
   assign close_vector = slot_open & close_pick;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     tile_cluster_slot u_slot (
-      .clk            (clk),
-      .rst_n          (rst_n),
-      .scan_en        (scan_en),
-      .match_column   (match_column),
-      .match_row      (match_row),
-      .match_time     (match_time),
-      .column_near    (column_near),
-      .row_near       (row_near),
-      .window         (cfg_window_q),
-      .window_low     (window_low),
-      .match_window   (slot_window[i]),
-      .match_adjacent (slot_adjacent[i]),
-      .match_holds    (slot_holds[i]),
-      .match_earlier  (slot_earlier[i]),
-      .match_offset   (slot_offset[i]),
-      .open_slot      (open_vector[i]),
-      .open_split     (open_split),
-      .write_slot     (write_vector[i]),
-      .free_slot      (free_vector[i]),
-      .set_split      (split_vector[i]),
-      .key_time_inverted (claim_time_inverted),
-      .key_column     (claim_column),
-      .key_row        (claim_row),
-      .write_bitmap   (bus_bitmap),
-      .write_size     (bus_size),
-      .write_weight   (bus_weight),
-      .write_flags    (bus_flags),
-      .sum_write      (sum_write && sum_write_slot[i]),
-      .sum_value      (sum_write_value),
-      .sum_full       (sum_write_full),
-      .slot_open      (slot_open[i]),
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .match_column        (match_column),
+      .match_row           (match_row),
+      .match_time          (match_time),
+      .column_near         (column_near),
+      .row_near            (row_near),
+      .window              (cfg_window_q),
+      .window_low          (window_low),
+      .match_window        (slot_window[i]),
+      .match_adjacent      (slot_adjacent[i]),
+      .match_holds         (slot_holds[i]),
+      .match_earlier       (slot_earlier[i]),
+      .match_offset        (slot_offset[i]),
+      .open_slot           (open_vector[i]),
+      .open_split          (open_split),
+      .write_slot          (write_vector[i]),
+      .free_slot           (free_vector[i]),
+      .set_split           (split_vector[i]),
+      .key_time_inverted   (claim_time_inverted),
+      .key_column          (claim_column),
+      .key_row             (claim_row),
+      .write_bitmap        (bus_bitmap),
+      .write_size          (bus_size),
+      .write_weight        (bus_weight),
+      .write_flags         (bus_flags),
+      .sum_write           (sum_write && sum_write_slot[i]),
+      .sum_value           (sum_write_value),
+      .sum_full            (sum_write_full),
+      .slot_open           (slot_open[i]),
       .slot_first_inverted (slot_first_inverted[i]),
-      .slot_column    (slot_column[i]),
-      .slot_row       (slot_row[i]),
-      .slot_bitmap    (slot_bitmap[i]),
-      .slot_size      (slot_size[i]),
-      .slot_weight    (slot_weight[i]),
-      .slot_flags     (slot_flags[i]),
-      .slot_sum       (slot_sum[i]),
-      .slot_sum_full  (slot_sum_full[i])
+      .slot_column         (slot_column[i]),
+      .slot_row            (slot_row[i]),
+      .slot_bitmap         (slot_bitmap[i]),
+      .slot_size           (slot_size[i]),
+      .slot_weight         (slot_weight[i]),
+      .slot_flags          (slot_flags[i]),
+      .slot_sum            (slot_sum[i]),
+      .slot_sum_full       (slot_sum_full[i])
     );
 
     assign slot_anchor[i] = {slot_column[i], slot_row[i]};
@@ -528,6 +530,7 @@ module tile_cluster #(
   assign best_take = split_do && source_holds && (!best_valid || source_before_best);
 
   // claim decision
+  // the hit goes into the kept slot before the merges, so a hit outside the kept frame waits one cycle for the fit results
   always_comb begin
     open_want = 1'b0;
     open_split = 1'b0;
@@ -678,6 +681,17 @@ module tile_cluster #(
   );
 
   // status pulses
+  // idle waits out the close pipeline, which holds a freed cluster for eleven cycles before it reaches the reorder queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= '0;
+    end else if (|close_vector) begin
+      closing <= 4'd15;
+    end else if (closing != 4'd0) begin
+      closing <= closing - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cluster_stall <= 1'b0;
@@ -690,7 +704,7 @@ module tile_cluster #(
       cluster_stall <= claim_valid && !finish;
       cluster_placed <= open_do || |place_vector;
       cluster_drop_full <= drop_do;
-      cluster_idle <= queue_empty && !match_valid && !claim_valid && !sum_busy && !(|slot_open);
+      cluster_idle <= queue_empty && !match_valid && !claim_valid && !sum_busy && !(|slot_open) && (closing == 4'd0);
       resv_take <= open_do;
       resv_give <= merge_do;
     end

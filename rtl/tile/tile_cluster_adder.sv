@@ -13,7 +13,7 @@ module tile_cluster_adder #(
   localparam int SPAN = WIDTH + 1;
 
   logic [LEVELS:0][SPAN-1:0] generate_group;
-  logic [LEVELS:0][SPAN-1:0] propagate_group;
+  logic [LEVELS-1:0][SPAN-1:0] propagate_group;
   logic [WIDTH-1:0]          propagate;
 
   assign propagate = a ^ b;
@@ -26,10 +26,16 @@ module tile_cluster_adder #(
         localparam int K = ((j >> level) << level) - 1;
 
         assign generate_group[level + 1][j] = generate_group[level][j] | (propagate_group[level][j] & generate_group[level][K]);
-        assign propagate_group[level + 1][j] = propagate_group[level][j] & propagate_group[level][K];
+
+        if (level < LEVELS - 1) begin : g_propagate
+          assign propagate_group[level + 1][j] = propagate_group[level][j] & propagate_group[level][K];
+        end
       end else begin : g_pass
         assign generate_group[level + 1][j] = generate_group[level][j];
-        assign propagate_group[level + 1][j] = propagate_group[level][j];
+
+        if (level < LEVELS - 1) begin : g_propagate
+          assign propagate_group[level + 1][j] = propagate_group[level][j];
+        end
       end
     end
   end

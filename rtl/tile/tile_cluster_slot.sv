@@ -128,6 +128,7 @@ module tile_cluster_slot (
   assign match_holds = column_inside[1] & row_inside[1];
 
   // eight-adjacency on the residue bitmap
+  // bit 8a+b holds the frame pixel with column a and row b modulo 8, so a merge is a plain OR
   always_comb begin
     for (int a = 0; a < 8; a++) begin
       column_mask[a] = (column_inside[0] & column_near[a]) | (column_inside[1] & column_near[8 + a]) | (column_inside[2] & column_near[16 + a]);
@@ -172,7 +173,8 @@ module tile_cluster_slot (
     slot_row <= key_row;
   end
 
-  // bitmap and saturating counts; a free slot reads as empty, so opening needs no clear
+  // bitmap and saturating counts
+  // a free slot reads as empty here, which saves a clear when it opens
   assign size_base = slot_open ? slot_size : 5'd0;
   assign size_total = {1'b0, size_base} + {1'b0, write_size};
   assign size_over = size_total[5];

@@ -1,5 +1,5 @@
 module tile_cluster_sum #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -118,7 +118,8 @@ module tile_cluster_sum #(
     end
   end
 
-  // partial products reduced to two rows; the sign row is inverted and its one is added later
+  // partial products reduced to two rows
+  // the sign row is inverted here and its carry-in one is added in the next stage
   assign multiplier = product_open ? 13'd0 : product_multiplier;
   assign sign_row = product_multiplicand[10] & ~product_open;
 
