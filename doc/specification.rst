@@ -172,10 +172,10 @@ hit with dt = 0 has w = 255. The weight is never zero.
      - 170
      - 163
      - 156
-     - 150
+     - 151
      - 145
      - 140
-     - 135
+     - 136
      - 131
 
 Clustering
@@ -321,8 +321,10 @@ Throughput and stalls
 A hit's match against every open slot completes in one cycle and its claim in
 the next. The claim result is forwarded to the following hit's match, so
 back-to-back hits on one cluster never stall. A hit whose match set has m >= 2
-members stalls the cluster unit for m - 1 cycles, one for each merge or
-fit check. This is the only stall of the cluster unit.
+members stalls the cluster unit for m - 1 cycles, one for each merge or fit
+check, or for m cycles when the hit itself lies outside K's bitmap, because
+its place then waits for the fit results. This is the only stall of the
+cluster unit.
 
 The hit queue sits at the input of the cluster unit, behind the correction
 stages, which never stall. Every accepted hit therefore reaches the cluster
@@ -348,10 +350,11 @@ cycles of hits in flight for stall runs longer than the loop.
 Sizes
 -----
 
-The tile's reorder queue has ``SLOTS`` + 16 entries: one reservation for each
-slot, eight for the divider pipeline and the close register, and eight for
-the clusters that ``cfg_release`` holds at the rated rate of one cluster in
-four cycles.
+The tile's reorder queue has ``SLOTS`` + 16 entries. A slot keeps its
+reservation through the close read-out and the divider (11 cycles) until its
+cluster is inserted, so the reservations alone keep the queue from
+overflowing. The other entries hold the clusters that ``cfg_release`` keeps
+back at the rated rate of one cluster in four cycles.
 
 RTL rules
 ---------
