@@ -68,7 +68,9 @@ module manor_tp (
 
   logic [15:0]   cfg_flush;
   logic [127:0]  trim_data;
+  logic [7:0]    trim_read_strobe;
   logic [1023:0] trim_read_data;
+  logic [255:0]  trim_read_word;
 
   logic          mbist_request;
   logic          mbist_start;
@@ -195,7 +197,7 @@ module manor_tp (
     .counter            (counter_chain[0]),
     .cfg_flush          (cfg_flush),
     .trim_data          (trim_data),
-    .trim_read_data     (trim_read_data)
+    .trim_read_word     (trim_read_word)
   );
 
   tp_mbist u_mbist (
@@ -288,6 +290,7 @@ module manor_tp (
       .idle_in                (idle_chain[c+1]),
       .idle_out               (idle_chain[c]),
       .trim_write_data        (trim_data),
+      .trim_read_strobe       (trim_read_strobe[c]),
       .trim_read_data         (trim_read_data[128*c +: 128]),
       .mbist_start            (mbist_start),
       .mbist_done             (engine_done[c]),
@@ -328,6 +331,18 @@ module manor_tp (
       .test_mode        (test_mode),
       .scan_in          (tile_scan_in),
       .scan_out         (tile_scan_out)
+    );
+  end
+
+  // trim read-back, one capture register in the middle of each half
+  for (genvar h = 0; h < 2; h++) begin : g_readback
+    tp_readback u_readback (
+      .clk       (clk),
+      .rst_n     (half_rst_n[h]),
+      .scan_en   (scan_en),
+      .capture   (trim_read_strobe[4*h +: 4]),
+      .read_data (trim_read_data[512*h +: 512]),
+      .word      (trim_read_word[128*h +: 128])
     );
   end
 

@@ -39,7 +39,7 @@ module tp_config (
 
   output logic [15:0]   cfg_flush,
   output logic [127:0]  trim_data,
-  input  logic [1023:0] trim_read_data
+  input  logic [255:0]  trim_read_word
 );
 
   // counter read-back and trim access through the strip, with margin
@@ -83,7 +83,7 @@ module tp_config (
   logic [6:0]  register_clock;
   logic [3:0]  staging_load;
   logic [3:0]  staging_clock;
-  logic [127:0] trim_word_read;
+  logic [2:0]  staging_select;
 
   // crossing, request and fabric reset state
   sync_2ff #(
@@ -259,7 +259,10 @@ module tp_config (
   // least three cycles before the SRAM write edge, and a read-back word is
   // stable for ten cycles before it is loaded here, so both paths along the
   // strip can be timed as two-cycle paths.
-  assign trim_word_read = trim_read_data[128*trim_address[10:8] +: 128];
+  // the selects are low in reset, which clears the staging register
+  assign staging_select = {rst_n && busy && trim_address[10],
+                           rst_n && busy && !trim_address[10],
+                           rst_n && !busy};
 
   for (genvar k = 0; k < 4; k++) begin : g_staging
     assign staging_load[k] = (start && write && !refused && select_trim_data && (word[1:0] == 2'(k)))
@@ -278,7 +281,9 @@ module tp_config (
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= busy ? trim_word_read[32*k +: 32] : request_data;
+        value <= (request_data & {32{staging_select[0]}})
+               | (trim_read_word[32*k +: 32] & {32{staging_select[1]}})
+               | (trim_read_word[128+32*k +: 32] & {32{staging_select[2]}});
       end
     end
 

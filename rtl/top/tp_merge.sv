@@ -46,10 +46,11 @@ module tp_merge (
       !tile_valid[s] || (tile_time[24*s +: 16] == tile_cluster[64*s +: 16]));
   end
 
-  // A tile loads its output register with the copy of out_ready that it
-  // registered, so a ready that falls at edge k stops arrivals only from edge
-  // k + 3: up to six clusters arrive after the fall. Ready therefore means six
-  // free entries, and two more keep a link at two clusters a cycle.
+  // ready is loaded at edge k from the count after that edge. The tile
+  // registers it at k + 1, releases into its output register at k + 2, and the
+  // clusters land here at k + 3, so the pushes at k + 1 to k + 3 all follow a
+  // high ready and six entries must be free. With two clusters a cycle in and
+  // out, the count after an edge is two, so eight entries keep the link full.
   for (genvar p = 0; p < 4; p++) begin : g_pair
     tp_merge_node #(
       .DEPTH        (8),

@@ -91,9 +91,14 @@ module tp_merge_node #(
     assign push_two   = slot_valid[1];
     assign push_one   = slot_valid[0] && !slot_valid[1];
 
+    // the selects are low in reset, so the entry reset needs no gate of its own
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      assign bank_write[b] = (write_bank[x] == 1'(b)) ? slot_valid[0] : slot_valid[1];
-      assign bank_data[b]  = (write_bank[x] == 1'(b)) ? slot[0] : slot[1];
+      logic slot_zero;
+
+      assign slot_zero     = write_bank[x] == 1'(b);
+      assign bank_write[b] = slot_zero ? slot_valid[0] : slot_valid[1];
+      assign bank_data[b]  = (slot[0] & {72{rst_n && slot_zero}})
+                           | (slot[1] & {72{rst_n && !slot_zero}});
 
       for (genvar e = 0; e < BANK; e++) begin : g_entry
         logic        entry_clock;
@@ -155,14 +160,27 @@ module tp_merge_node #(
         write_bank[x] <= 1'b0;
         read_bank[x]  <= 1'b0;
         count[x]      <= '0;
-        mark[x]       <= '0;
         in_ready[x]   <= 1'b0;
       end else begin
         write_bank[x] <= write_bank[x] ^ push_one;
         read_bank[x]  <= read_bank[x] ^ pop_one[x];
         count[x]      <= count_next;
-        mark[x]       <= in_mark[24*x +: 24];
         in_ready[x]   <= count_next <= COUNT_WIDTH'(DEPTH - FREE);
+      end
+    end
+
+    // a holding source updates its mark only with its output register, so the
+    // mark never passes a cluster that waits there and is used as it comes. A
+    // tile's mark is registered so that it lands with the clusters beside it.
+    if (SOURCE_HOLDS) begin : g_mark_wires
+      assign mark[x] = in_mark[24*x +: 24];
+    end else begin : g_mark
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          mark[x] <= '0;
+        end else begin
+          mark[x] <= in_mark[24*x +: 24];
+        end
       end
     end
 
@@ -190,7 +208,7 @@ module tp_merge_node #(
 
   // selection, input 0 goes first on equal times
   // the output register keeps its clusters until the next queue takes them.
-  assign output_load = !(|out_valid) || out_ready;
+  assign output_load = rst_n && (!(|out_valid) || out_ready);
 
   assign take_a0        = output_load && has_one[0] && a_first_ok;
   assign take_b0_first  = output_load && has_one[1] && b_first_ok;
@@ -213,8 +231,10 @@ module tp_merge_node #(
   );
 
   // output selects, one-hot over the four bank heads
+  // every select holds output_load, which is low in reset, so the output
+  // register is cleared through them.
   assign first_select[0]  = {take_a0 && read_bank[0], take_a0 && !read_bank[0]};
-  assign first_select[1]  = {!take_a0 && read_bank[1], !take_a0 && !read_bank[1]};
+  assign first_select[1]  = {take_b0_first && read_bank[1], take_b0_first && !read_bank[1]};
   assign second_select[0] = {(take_a1 && !read_bank[0]) || (take_a0_second && read_bank[0]),
                              (take_a1 && read_bank[0]) || (take_a0_second && !read_bank[0])};
   assign second_select[1] = {(take_b0_second && read_bank[1]) || (take_b1 && !read_bank[1]),

@@ -38,14 +38,14 @@ module tp_queue (
   logic         pop;
   logic         read_now;
   logic         read_landing;
-  logic [1:0]   buffered;
-  logic [127:0] buffer_first;
-  logic [127:0] buffer_second;
+  logic         buffered;
+  logic [127:0] buffer;
   logic [127:0] incoming;
+  logic         running;
   logic         output_load;
   logic         output_clock;
-  logic [1:0]   buffer_load;
-  logic [1:0]   buffer_clock;
+  logic         buffer_load;
+  logic         buffer_clock;
 
   logic [13:0]  stalled_cycles;
 
@@ -100,7 +100,7 @@ module tp_queue (
   // read side, one pair a beat, issued while the output buffer has room
   assign pop      = cl_valid && cl_ready;
   assign read_now = (write_b != read_pointer) && !testing
-                 && (3'(cl_valid) + 3'(buffered) + 3'(read_landing) - 3'(pop) <= 3'd2);
+                 && (2'(cl_valid) + 2'(buffered) + 2'(read_landing) - 2'(pop) <= 2'd1);
   assign incoming = {read_data_b, read_data_a};
 
   always_ff @(posedge clk) begin
@@ -113,63 +113,53 @@ module tp_queue (
     end
   end
 
-  // output buffer of three beats: cl_data and two behind it
-  // the SRAM read is decided one edge before its data lands, and cl_ready is
-  // seen only at the edge where the beat moves, so three entries keep one beat
-  // a cycle going.
-  assign output_load    = !cl_valid || pop;
-  assign buffer_load[0] = output_load ? ((buffered != 2'd0) || read_landing) : ((buffered == 2'd0) && read_landing);
-  assign buffer_load[1] = output_load ? ((buffered == 2'd2) && read_landing) : ((buffered == 2'd1) && read_landing);
+  // output buffer of two beats: cl_data and one behind it
+  // cl_ready enters the read decision, so a beat is read only when it will
+  // find room. At one beat a cycle a read is always in flight and the buffer
+  // stays empty, and after a stall the buffer drains while the next read flies.
+  assign running     = rst_n && !testing;
+  assign output_load = !cl_valid || pop;
+  assign buffer_load = read_landing && (buffered || !output_load);
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load || testing || !rst_n),
+    .enable      (output_load || !running),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
 
+  // the selects are low in reset and test, which clears cl_data
   always_ff @(posedge output_clock) begin
     if (!rst_n || testing) begin
       cl_valid <= 1'b0;
       cl_data  <= '0;
     end else begin
-      cl_valid <= (buffered != 2'd0) || read_landing;
-      cl_data  <= (buffered != 2'd0) ? buffer_first : incoming;
+      cl_valid <= buffered || read_landing;
+      cl_data  <= (buffer & {128{running && buffered}})
+                | (incoming & {128{running && !buffered && read_landing}});
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_buffer
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (buffer_load[i] || testing || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (buffer_clock[i])
-    );
-  end
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load || !running),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
 
-  always_ff @(posedge buffer_clock[0]) begin
+  always_ff @(posedge buffer_clock) begin
     if (!rst_n || testing) begin
-      buffer_first <= '0;
+      buffer <= '0;
     end else begin
-      buffer_first <= (output_load && (buffered == 2'd2)) ? buffer_second : incoming;
-    end
-  end
-
-  always_ff @(posedge buffer_clock[1]) begin
-    if (!rst_n || testing) begin
-      buffer_second <= '0;
-    end else begin
-      buffer_second <= incoming;
+      buffer <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || testing) begin
-      buffered <= '0;
-    end else if (output_load) begin
-      buffered <= (buffered != 2'd0) ? buffered - 2'd1 + 2'(read_landing) : 2'd0;
+      buffered <= 1'b0;
     end else begin
-      buffered <= buffered + 2'(read_landing);
+      buffered <= output_load ? (buffered && read_landing) : (buffered || read_landing);
     end
   end
 
@@ -188,7 +178,7 @@ module tp_queue (
     if (!rst_n) begin
       empty <= 1'b0;
     end else begin
-      empty <= (write_a == read_pointer) && (write_b == read_pointer) && !read_landing && !cl_valid && (buffered == 2'd0);
+      empty <= (write_a == read_pointer) && (write_b == read_pointer) && !read_landing && !cl_valid && !buffered;
     end
   end
 
@@ -261,7 +251,7 @@ module tp_queue (
   );
 
   // checks
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(!output_load && (buffered == 2'd2) && read_landing));
+  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(!output_load && buffered && read_landing));
   queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(enable_a && (used_a == 8'd128)));
 
 endmodule

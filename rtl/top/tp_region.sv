@@ -58,6 +58,7 @@ module tp_region #(
   output logic         idle_out,
 
   input  logic [127:0] trim_write_data,
+  output logic         trim_read_strobe,
   output logic [127:0] trim_read_data,
 
   input  logic         mbist_start,
@@ -65,9 +66,7 @@ module tp_region #(
   output logic         mbist_fail
 );
 
-  logic         static_clock;
   logic         hit_clock;
-  logic         capture_clock;
 
   logic         enable;
   logic         trim_take;
@@ -82,7 +81,6 @@ module tp_region #(
   logic         trim_cycle;
   logic         trim_cycle_write;
   logic [7:0]   trim_cycle_word;
-  logic         capture;
 
   logic         sram_enable;
   logic         sram_write;
@@ -98,51 +96,72 @@ module tp_region #(
   logic         engine_polarity;
 
   logic [15:0]  counter_selected;
+  logic [15:0]  counter_passed;
 
   // configuration bus stage, static fields load on an update pulse
-  clock_gate u_static_gate (
-    .clk         (clk),
-    .enable      (bus_update_in || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (static_clock)
-  );
+  // the bus is registered once in each half of the strip and reaches the other
+  // three columns of the half as wires, so its pulses arrive there together.
+  if (REGION % 4 == 0) begin : g_bus
+    logic static_clock;
 
-  always_ff @(posedge static_clock) begin
-    if (!rst_n) begin
-      bus_enable_out  <= 8'd0;
-      bus_window_out  <= 8'd32;
-      bus_max_age_out <= 16'd512;
-      bus_close_out   <= 16'd1024;
-      bus_release_out <= 16'd1600;
-    end else begin
-      bus_enable_out  <= bus_enable_in;
-      bus_window_out  <= bus_window_in;
-      bus_max_age_out <= bus_max_age_in;
-      bus_close_out   <= bus_close_in;
-      bus_release_out <= bus_release_in;
-    end
-  end
+    clock_gate u_static_gate (
+      .clk         (clk),
+      .enable      (bus_update_in || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (static_clock)
+    );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bus_update_out         <= 1'b0;
-      bus_clear_out          <= 1'b0;
-      bus_trim_valid_out     <= 1'b0;
-      bus_trim_write_out     <= 1'b0;
-      bus_trim_region_out    <= '0;
-      bus_trim_word_out      <= '0;
-      bus_counter_region_out <= '0;
-      bus_counter_index_out  <= '0;
-    end else begin
-      bus_update_out         <= bus_update_in;
-      bus_clear_out          <= bus_clear_in;
-      bus_trim_valid_out     <= bus_trim_valid_in;
-      bus_trim_write_out     <= bus_trim_write_in;
-      bus_trim_region_out    <= bus_trim_region_in;
-      bus_trim_word_out      <= bus_trim_word_in;
-      bus_counter_region_out <= bus_counter_region_in;
-      bus_counter_index_out  <= bus_counter_index_in;
+    always_ff @(posedge static_clock) begin
+      if (!rst_n) begin
+        bus_enable_out  <= 8'd0;
+        bus_window_out  <= 8'd32;
+        bus_max_age_out <= 16'd512;
+        bus_close_out   <= 16'd1024;
+        bus_release_out <= 16'd1600;
+      end else begin
+        bus_enable_out  <= bus_enable_in;
+        bus_window_out  <= bus_window_in;
+        bus_max_age_out <= bus_max_age_in;
+        bus_close_out   <= bus_close_in;
+        bus_release_out <= bus_release_in;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bus_update_out         <= 1'b0;
+        bus_clear_out          <= 1'b0;
+        bus_trim_valid_out     <= 1'b0;
+        bus_trim_write_out     <= 1'b0;
+        bus_trim_region_out    <= '0;
+        bus_trim_word_out      <= '0;
+        bus_counter_region_out <= '0;
+        bus_counter_index_out  <= '0;
+      end else begin
+        bus_update_out         <= bus_update_in;
+        bus_clear_out          <= bus_clear_in;
+        bus_trim_valid_out     <= bus_trim_valid_in;
+        bus_trim_write_out     <= bus_trim_write_in;
+        bus_trim_region_out    <= bus_trim_region_in;
+        bus_trim_word_out      <= bus_trim_word_in;
+        bus_counter_region_out <= bus_counter_region_in;
+        bus_counter_index_out  <= bus_counter_index_in;
+      end
+    end
+  end else begin : g_bus_wires
+    assign bus_enable_out         = bus_enable_in;
+    assign bus_window_out         = bus_window_in;
+    assign bus_max_age_out        = bus_max_age_in;
+    assign bus_close_out          = bus_close_in;
+    assign bus_release_out        = bus_release_in;
+    assign bus_update_out         = bus_update_in;
+    assign bus_clear_out          = bus_clear_in;
+    assign bus_trim_valid_out     = bus_trim_valid_in;
+    assign bus_trim_write_out     = bus_trim_write_in;
+    assign bus_trim_region_out    = bus_trim_region_in;
+    assign bus_trim_word_out      = bus_trim_word_in;
+    assign bus_counter_region_out = bus_counter_region_in;
+    assign bus_counter_index_out  = bus_counter_index_in;
   end
 
   assign enable    = bus_enable_out[REGION];
@@ -161,7 +180,7 @@ module tp_region #(
       trim_cycle       <= 1'b0;
       trim_cycle_write <= 1'b0;
       trim_cycle_word  <= '0;
-      capture          <= 1'b0;
+      trim_read_strobe <= 1'b0;
     end else begin
       in_ready_q       <= tile_in_ready;
       stall_q          <= tile_in_stall;
@@ -171,7 +190,7 @@ module tp_region #(
       trim_cycle       <= trim_take;
       trim_cycle_write <= bus_trim_write_out;
       trim_cycle_word  <= bus_trim_word_out;
-      capture          <= trim_cycle && !trim_cycle_write;
+      trim_read_strobe <= trim_cycle && !trim_cycle_write;
     end
   end
 
@@ -213,21 +232,8 @@ module tp_region #(
   assign tile_in_valid = hit_valid;
   assign tile_in_hit   = {sram_read_data[16*hit[2:0] +: 16], hit};
 
-  // trim read-back capture
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clock)
-  );
-
-  always_ff @(posedge capture_clock) begin
-    if (!rst_n) begin
-      trim_read_data <= '0;
-    end else begin
-      trim_read_data <= sram_read_data;
-    end
-  end
+  // read-back word, captured for the half of the strip in the cycle of the strobe
+  assign trim_read_data = sram_read_data;
 
   // memory test
   tp_mbist_engine #(
@@ -260,13 +266,26 @@ module tp_region #(
     endcase
   end
 
+  // the counter chain has a register at the west end of each half, like the bus
+  assign counter_passed = (bus_counter_region_out == 3'(REGION)) ? counter_selected : counter_in;
+
+  if (REGION % 4 == 0) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        counter_out <= '0;
+      end else begin
+        counter_out <= counter_passed;
+      end
+    end
+  end else begin : g_counter_wires
+    assign counter_out = counter_passed;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter_out <= '0;
-      idle_out    <= 1'b0;
+      idle_out <= 1'b0;
     end else begin
-      counter_out <= (bus_counter_region_out == 3'(REGION)) ? counter_selected : counter_in;
-      idle_out    <= idle_in && stat_idle && !enable && !mx_ack && !hit_valid && !hit_was_valid;
+      idle_out <= idle_in && stat_idle && !enable && !mx_ack && !hit_valid && !hit_was_valid;
     end
   end
 
