@@ -37,6 +37,7 @@ module tile_close #(
   logic [23:0]             limit;
   logic [23:0]             limit_next;
   logic [SLOTS-1:0]        late;
+  logic [SLOTS-1:0]        late_open;
   logic [SLOTS-1:0]        due;
   logic [SLOTS-1:0]        pick_next;
 
@@ -71,8 +72,6 @@ module tile_close #(
   logic [2:0]              row_low;
   logic [2:0]              row_high;
   logic [23:0]             base;
-  logic [14:0]             minus_one;
-  logic [14:0]             minus_three;
 
   logic                    boxed_valid;
   logic                    boxed_clk;
@@ -83,8 +82,7 @@ module tile_close #(
   logic [12:0]             boxed_weight;
   logic [3:0]              boxed_flags;
   logic [20:0]             boxed_scaled;
-  logic [14:0]             boxed_minus_one;
-  logic [14:0]             boxed_minus_three;
+  logic [14:0]             boxed_triple_inverted;
 
   logic [25:0]             sum_read;
   logic                    sum_read_full;
@@ -99,8 +97,7 @@ module tile_close #(
   logic [4:0]              numerator_size;
   logic [12:0]             numerator_weight;
   logic [3:0]              numerator_flags;
-  logic [14:0]             numerator_minus_one;
-  logic [14:0]             numerator_minus_three;
+  logic [14:0]             numerator_triple_inverted;
 
   logic                    top_over;
   logic                    top_digit;
@@ -114,8 +111,7 @@ module tile_close #(
   logic [STEPS-1:0][12:0]       step_remainder;
   logic [STEPS-1:0][12:0]       step_shift;
   logic [STEPS-1:0][12:0]       step_weight;
-  logic [STEPS-1:0][14:0]       step_minus_one;
-  logic [STEPS-1:0][14:0]       step_minus_three;
+  logic [STEPS-1:0][14:0]       step_triple_inverted;
   logic [STEPS-1:0][CARRY-1:0]  step_carry;
   logic [STEPS-1:0][1:0]        step_digit;
   logic [STEPS-1:0][12:0]       step_remainder_next;
@@ -129,11 +125,11 @@ module tile_close #(
   logic [23:0]             cluster_time;
   logic                    output_clk;
 
-  // time-out scan, one cycle ahead of the read
+  // time-out scan, two cycles ahead of the read
   tile_cluster_adder #(
     .WIDTH (24)
   ) u_close_offset (
-    .a         (24'd15),
+    .a         (24'd31),
     .b         ({8'hff, ~cfg_close_q}),
     .carry_in  (1'b1),
     .sum       (close_offset_next),
@@ -151,33 +147,28 @@ module tile_close #(
   );
 
   always_ff @(posedge clk) begin
+    close_offset <= close_offset_next;
+    limit <= limit_next;
+  end
+
+  // the late vector is registered before the pick, so a slot that opens in the scan cycle is left out until its key is in place
+  for (genvar i = 0; i < SLOTS; i++) begin : g_scan
+    logic [23:0] first;
+
+    assign first = ~slot_first_inverted[i];
+    assign late[i] = ~(limit[23] ^ first[23] ^ (limit[22:0] < first[22:0]));
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      close_offset <= '0;
-      limit <= '0;
+      late_open <= '0;
     end else begin
-      close_offset <= close_offset_next;
-      limit <= limit_next;
+      late_open <= late & slot_open;
     end
   end
 
-  for (genvar i = 0; i < SLOTS; i++) begin : g_scan
-    logic [23:0] elapsed;
-
-    tile_cluster_adder #(
-      .WIDTH (24)
-    ) u_elapsed (
-      .a         (limit),
-      .b         (slot_first_inverted[i]),
-      .carry_in  (1'b1),
-      .sum       (elapsed),
-      .carry_out ()
-    );
-
-    assign late[i] = ~elapsed[23];
-  end
-
   always_comb begin
-    due = slot_open & ~close_pick & late;
+    due = slot_open & ~close_pick & late_open;
     for (int i = 0; i < SLOTS; i++) begin
       pick_next[i] = due[i];
       for (int j = 0; j < SLOTS; j++) begin
@@ -300,16 +291,6 @@ module tile_close #(
     .carry_out ()
   );
 
-  tile_cluster_adder #(
-    .WIDTH (15)
-  ) u_minus_one (
-    .a         (~{2'd0, held_weight}),
-    .b         (15'd0),
-    .carry_in  (1'b1),
-    .sum       (minus_one),
-    .carry_out ()
-  );
-
   clock_gate u_boxed_gate (
     .clk         (clk),
     .enable      (held_valid),
@@ -328,19 +309,8 @@ module tile_close #(
     boxed_weight <= held_weight;
     boxed_flags <= held_flags;
     boxed_scaled <= scaled;
-    boxed_minus_one <= minus_one;
-    boxed_minus_three <= minus_three;
+    boxed_triple_inverted <= ~triple;
   end
-
-  tile_cluster_adder #(
-    .WIDTH (15)
-  ) u_minus_three (
-    .a         (~triple),
-    .b         (15'd0),
-    .carry_in  (1'b1),
-    .sum       (minus_three),
-    .carry_out ()
-  );
 
   // the last sum write lands in this cycle, so take it from the write port
   always_comb begin
@@ -381,17 +351,16 @@ module tile_close #(
     numerator_size <= boxed_size;
     numerator_weight <= boxed_weight;
     numerator_flags <= boxed_flags;
-    numerator_minus_one <= boxed_minus_one;
-    numerator_minus_three <= boxed_minus_three;
+    numerator_triple_inverted <= boxed_triple_inverted;
   end
 
-  // overflow check and the top quotient bit
+  // overflow check and the top quotient bit, subtracting the weight as its inverse plus a carry in
   tile_cluster_adder #(
     .WIDTH (14)
   ) u_over (
     .a         (numerator[26:13]),
-    .b         (numerator_minus_one[13:0]),
-    .carry_in  (1'b0),
+    .b         (~{1'b0, numerator_weight}),
+    .carry_in  (1'b1),
     .sum       (),
     .carry_out (top_over)
   );
@@ -400,8 +369,8 @@ module tile_close #(
     .WIDTH (15)
   ) u_top (
     .a         (numerator[26:12]),
-    .b         (numerator_minus_one),
-    .carry_in  (1'b0),
+    .b         (~{2'd0, numerator_weight}),
+    .carry_in  (1'b1),
     .sum       ({unused_top, top_less}),
     .carry_out (top_digit)
   );
@@ -431,8 +400,7 @@ module tile_close #(
     logic [12:0]      remainder;
     logic [12:0]      shift;
     logic [12:0]      weight;
-    logic [14:0]      minus_one_kept;
-    logic [14:0]      minus_three_kept;
+    logic [14:0]      triple_kept;
     logic [CARRY-1:0] carry;
 
     clock_gate u_gate (
@@ -447,8 +415,7 @@ module tile_close #(
         remainder <= top_remainder;
         shift <= {numerator[11:0], top_digit};
         weight <= numerator_weight;
-        minus_one_kept <= numerator_minus_one;
-        minus_three_kept <= numerator_minus_three;
+        triple_kept <= numerator_triple_inverted;
         carry <= {numerator[26], top_over & !numerator[26], numerator_full, numerator_flags, numerator_size, numerator_box, numerator_base};
       end
     end else begin : g_next
@@ -456,8 +423,7 @@ module tile_close #(
         remainder <= step_remainder_next[s - 1];
         shift <= {step_shift[s - 1][10:0], step_digit[s - 1]};
         weight <= step_weight[s - 1];
-        minus_one_kept <= step_minus_one[s - 1];
-        minus_three_kept <= step_minus_three[s - 1];
+        triple_kept <= step_triple_inverted[s - 1];
         carry <= step_carry[s - 1];
       end
     end
@@ -465,17 +431,16 @@ module tile_close #(
     assign step_remainder[s] = remainder;
     assign step_shift[s] = shift;
     assign step_weight[s] = weight;
-    assign step_minus_one[s] = minus_one_kept;
-    assign step_minus_three[s] = minus_three_kept;
+    assign step_triple_inverted[s] = triple_kept;
     assign step_carry[s] = carry;
 
     tile_close_digit u_digit (
-      .remainder      (step_remainder[s]),
-      .dividend       (step_shift[s][12:11]),
-      .minus_one      (step_minus_one[s]),
-      .minus_three    (step_minus_three[s]),
-      .digit          (step_digit[s]),
-      .remainder_next (step_remainder_next[s])
+      .remainder       (step_remainder[s]),
+      .dividend        (step_shift[s][12:11]),
+      .weight          (step_weight[s]),
+      .triple_inverted (step_triple_inverted[s]),
+      .digit           (step_digit[s]),
+      .remainder_next  (step_remainder_next[s])
     );
   end
 

@@ -1,8 +1,8 @@
 module tile_close_digit (
   input  logic [12:0] remainder,
   input  logic [1:0]  dividend,
-  input  logic [14:0] minus_one,
-  input  logic [14:0] minus_three,
+  input  logic [12:0] weight,
+  input  logic [14:0] triple_inverted,
   output logic [1:0]  digit,
   output logic [12:0] remainder_next
 );
@@ -16,15 +16,15 @@ module tile_close_digit (
   logic        above_two;
   logic        above_three;
 
-  // radix-4 digit from three trial subtractions of the negated multiples
+  // radix-4 digit from three trial subtractions, each an inverted multiple with a carry in
   assign partial = {remainder, dividend};
 
   tile_cluster_adder #(
     .WIDTH (15)
   ) u_one (
     .a         (partial),
-    .b         (minus_one),
-    .carry_in  (1'b0),
+    .b         (~{2'd0, weight}),
+    .carry_in  (1'b1),
     .sum       ({unused_high[1:0], less_one}),
     .carry_out (above_one)
   );
@@ -33,8 +33,8 @@ module tile_close_digit (
     .WIDTH (15)
   ) u_two (
     .a         (partial),
-    .b         ({minus_one[13:0], 1'b0}),
-    .carry_in  (1'b0),
+    .b         (~{1'b0, weight, 1'b0}),
+    .carry_in  (1'b1),
     .sum       ({unused_high[3:2], less_two}),
     .carry_out (above_two)
   );
@@ -43,8 +43,8 @@ module tile_close_digit (
     .WIDTH (15)
   ) u_three (
     .a         (partial),
-    .b         (minus_three),
-    .carry_in  (1'b0),
+    .b         (triple_inverted),
+    .carry_in  (1'b1),
     .sum       ({unused_high[5:4], less_three}),
     .carry_out (above_three)
   );

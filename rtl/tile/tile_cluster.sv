@@ -52,7 +52,12 @@ module tile_cluster #(
   logic [23:0]                  match_time;
   logic [7:0]                   match_weight;
   logic [42:0]                  match_next;
-  logic [8:0]                   window_low;
+  logic [15:0]                  match_high_up;
+  logic [15:0]                  match_high_down;
+  logic [7:0]                   window_start;
+  logic                         window_start_wrap;
+  logic [7:0]                   window_end;
+  logic                         window_end_wrap;
   logic [23:0]                  column_near;
   logic [23:0]                  row_near;
 
@@ -66,7 +71,15 @@ module tile_cluster #(
 
   logic [4:0]                   near_column;
   logic [7:0]                   near_row;
-  logic [23:0]                  near_difference;
+  logic                         near_high_same;
+  logic                         near_high_above;
+  logic                         near_high_below;
+  logic                         near_not_after;
+  logic                         near_from_start;
+  logic                         near_to_end;
+  logic                         near_equal;
+  logic                         near_lower;
+  logic [8:0]                   near_offset;
   logic                         near_adjacent;
   logic                         near_holds;
   logic                         near_window;
@@ -99,6 +112,7 @@ module tile_cluster #(
   logic                         last_merge;
 
   logic [SLOTS-1:0][SLOTS-1:0]  order;
+  logic                         reserve_cycle;
 
   logic                         first_cycle;
   logic                         merge_cycle;
@@ -170,10 +184,9 @@ module tile_cluster #(
   logic                         best_take;
   logic                         merge_more;
 
-  logic [63:0]                  source_bitmap;
-  logic [4:0]                   source_size;
-  logic [12:0]                  source_weight;
-  logic [3:0]                   source_flags;
+  logic [4:0]                   prepare_size;
+  logic [12:0]                  prepare_weight;
+  logic [3:0]                   prepare_flags;
 
   logic                         open_want;
   logic                         open_do;
@@ -190,6 +203,9 @@ module tile_cluster #(
   logic [SLOTS-1:0]             write_vector;
   logic [SLOTS-1:0]             close_vector;
 
+  logic                         merge_next;
+  logic                         claim_hold;
+  logic [5:0]                   hit_next;
   logic [63:0]                  hit_bitmap;
   logic [63:0]                  bus_bitmap;
   logic [4:0]                   bus_size;
@@ -238,16 +254,19 @@ module tile_cluster #(
     end
   end
 
+  // match register, with the window bounds of the hit split at bit 8
   always_ff @(posedge match_clk) begin
     match_column <= match_next[42:39];
     match_row <= match_next[38:32];
     match_time <= match_next[31:8];
     match_weight <= match_next[7:0];
+    match_high_up <= match_next[31:16] + 16'd1;
+    match_high_down <= match_next[31:16] - 16'd1;
+    {window_start_wrap, window_start} <= {1'b0, match_next[15:8]} - {1'b0, cfg_window_q};
+    {window_end_wrap, window_end} <= {1'b0, match_next[15:8]} + {1'b0, cfg_window_q};
   end
 
   // neighbour residues of the hit in the match register
-  assign window_low = 9'd256 - {1'b0, cfg_window_q};
-
   always_comb begin
     column_near = '0;
     row_near = '0;
@@ -272,15 +291,20 @@ module tile_cluster #(
       .match_column        (match_column),
       .match_row           (match_row),
       .match_time          (match_time),
+      .match_high_up       (match_high_up),
+      .match_high_down     (match_high_down),
+      .window_start        (window_start),
+      .window_start_wrap   (window_start_wrap),
+      .window_end          (window_end),
+      .window_end_wrap     (window_end_wrap),
       .column_near         (column_near),
       .row_near            (row_near),
-      .window              (cfg_window_q),
-      .window_low          (window_low),
       .match_window        (slot_window[i]),
       .match_adjacent      (slot_adjacent[i]),
       .match_holds         (slot_holds[i]),
       .match_earlier       (slot_earlier[i]),
       .match_offset        (slot_offset[i]),
+      .reserve_slot        (reserve_cycle && allocate[i]),
       .open_slot           (open_vector[i]),
       .open_split          (open_split),
       .write_slot          (write_vector[i]),
@@ -316,30 +340,22 @@ module tile_cluster #(
   assign near_row = {1'b0, match_row} - {1'b0, claim_row};
   assign claim_time_inverted = ~claim_time;
 
-  tile_cluster_adder #(
-    .WIDTH (24)
-  ) u_near (
-    .a         (match_time),
-    .b         (claim_time_inverted),
-    .carry_in  (1'b1),
-    .sum       (near_difference),
-    .carry_out ()
-  );
+  assign near_high_same = (claim_time[23:8] == match_time[23:8]);
+  assign near_high_above = (claim_time[23:8] == match_high_down);
+  assign near_high_below = (claim_time[23:8] == match_high_up);
+  assign near_not_after = (claim_time[7:0] <= match_time[7:0]);
+  assign near_from_start = (claim_time[7:0] >= window_start);
+  assign near_to_end = (claim_time[7:0] <= window_end);
+  assign near_window = (near_high_same & near_not_after & (window_start_wrap | near_from_start)) | (near_high_above & window_start_wrap & near_from_start) | (near_high_same & ~near_not_after & (window_end_wrap | near_to_end)) | (near_high_below & window_end_wrap & near_to_end);
+
+  assign near_equal = near_high_same & (claim_time[7:0] == match_time[7:0]);
+  assign near_lower = (match_time[22:0] < claim_time[22:0]);
+  assign near_earlier = (match_time[23] ^ claim_time[23] ^ near_lower) | (near_equal & ({match_column, match_row} < {claim_column, claim_row}));
+  assign near_offset = match_time[8:0] - claim_time[8:0];
 
   assign near_adjacent = ($signed(near_column) >= -5'sd1) && ($signed(near_column) <= 5'sd1) && ($signed(near_row) >= -8'sd1) && ($signed(near_row) <= 8'sd1);
   assign near_holds = ($signed(near_column) >= -5'sd3) && ($signed(near_column) <= 5'sd4) && ($signed(near_row) >= -8'sd3) && ($signed(near_row) <= 8'sd4);
-  assign near_earlier = near_difference[23] | ((near_difference == 24'd0) && ({match_column, match_row} < {claim_column, claim_row}));
   assign merge_adjacent = |(slot_adjacent & source_slot);
-
-  always_comb begin
-    near_window = 1'b0;
-    if (near_difference[23:8] == 16'h0000) begin
-      near_window = (near_difference[7:0] <= cfg_window_q);
-    end
-    if (near_difference[23:8] == 16'hffff) begin
-      near_window = ({1'b0, near_difference[7:0]} >= window_low);
-    end
-  end
 
   // claim stage registers
   clock_gate u_claim_gate (
@@ -375,7 +391,7 @@ module tile_cluster #(
     claim_near_holds <= near_holds;
     claim_near_window <= near_window;
     claim_near_earlier <= near_earlier;
-    claim_near_offset <= near_difference[8:0];
+    claim_near_offset <= near_offset;
     claim_merge_adjacent <= merge_adjacent;
   end
 
@@ -394,16 +410,18 @@ module tile_cluster #(
     end
   end
 
+  // the lowest free slot takes the key and key order of the hit in every cycle that can open a slot, whether it opens or not
+  // this keeps the late open decision off the matrix and the key registers, and no reader looks at a free slot
+  assign reserve_cycle = first_cycle || late_cycle;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
       for (int j = 0; j < SLOTS; j++) begin
         if (i >= j) begin
           order[i][j] <= 1'b0;
-        end else if (!rst_n) begin
-          order[i][j] <= 1'b0;
-        end else if (open_vector[i]) begin
+        end else if (reserve_cycle && allocate[i]) begin
           order[i][j] <= earlier_now[j];
-        end else if (open_vector[j]) begin
+        end else if (reserve_cycle && allocate[j]) begin
           order[i][j] <= ~earlier_now[i];
         end
       end
@@ -468,10 +486,9 @@ module tile_cluster #(
     earliest_column = '0;
     earliest_row = '0;
     earliest_offset = '0;
-    source_bitmap = '0;
-    source_size = '0;
-    source_weight = '0;
-    source_flags = '0;
+    prepare_size = '0;
+    prepare_weight = '0;
+    prepare_flags = '0;
     for (int i = 0; i < SLOTS; i++) begin
       prepare_column = prepare_column | (slot_column[i] & {4{prepare_slot[i]}});
       prepare_row = prepare_row | (slot_row[i] & {7{prepare_slot[i]}});
@@ -481,10 +498,9 @@ module tile_cluster #(
       earliest_column = earliest_column | (slot_column[i] & {4{earliest[i]}});
       earliest_row = earliest_row | (slot_row[i] & {7{earliest[i]}});
       earliest_offset = earliest_offset | ((fresh[i] ? claim_near_offset : claim_offset[i]) & {9{earliest[i]}});
-      source_bitmap = source_bitmap | (slot_bitmap[i] & {64{source_slot[i]}});
-      source_size = source_size | (slot_size[i] & {5{source_slot[i]}});
-      source_weight = source_weight | (slot_weight[i] & {13{source_slot[i]}});
-      source_flags = source_flags | (slot_flags[i] & {4{source_slot[i]}});
+      prepare_size = prepare_size | (slot_size[i] & {5{prepare_slot[i]}});
+      prepare_weight = prepare_weight | (slot_weight[i] & {13{prepare_slot[i]}});
+      prepare_flags = prepare_flags | (slot_flags[i] & {4{prepare_slot[i]}});
     end
     for (int a = 0; a < 8; a++) begin
       prepare_column_used[a] = |prepare_bitmap[8 * a +: 8];
@@ -571,15 +587,30 @@ module tile_cluster #(
   end
 
   // write buses
+  // the buses are loaded a cycle ahead with the merge source or the hit of the next cycle, which keeps the select off the slot adders
+  // a merge source is never written between its read and its merge, because every write in between goes to the kept slot
+  assign merge_next = (first_cycle && multiple) || (merge_cycle && merge_more);
+  assign claim_hold = merge_cycle && place_pending;
+  assign hit_next = claim_hold ? {claim_column[2:0], claim_row[2:0]} : {match_column[2:0], match_row[2:0]};
+
   always_comb begin
     hit_bitmap = '0;
-    hit_bitmap[{claim_column[2:0], claim_row[2:0]}] = 1'b1;
+    hit_bitmap[hit_next] = 1'b1;
   end
 
-  assign bus_bitmap = merge_cycle ? source_bitmap : hit_bitmap;
-  assign bus_size = merge_cycle ? source_size : 5'd1;
-  assign bus_weight = merge_cycle ? source_weight : {5'd0, claim_weight};
-  assign bus_flags = merge_cycle ? (source_flags | 4'b0010) : 4'd0;
+  always_ff @(posedge clk) begin
+    if (merge_next) begin
+      bus_bitmap <= prepare_bitmap;
+      bus_size <= prepare_size;
+      bus_weight <= prepare_weight;
+      bus_flags <= prepare_flags | 4'b0010;
+    end else begin
+      bus_bitmap <= hit_bitmap;
+      bus_size <= 5'd1;
+      bus_weight <= {5'd0, claim_hold ? claim_weight : match_weight};
+      bus_flags <= 4'd0;
+    end
+  end
 
   // merge sequence state
   clock_gate u_sequence_gate (
@@ -638,13 +669,15 @@ module tile_cluster #(
 
   // last claim, forwarded to the next hit
   always_ff @(posedge clk) begin
+    last_slot <= write_vector;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_slot <= '0;
       last_open <= 1'b0;
       last_place <= 1'b0;
       last_merge <= 1'b0;
     end else begin
-      last_slot <= write_vector;
       last_open <= open_do;
       last_place <= |place_vector;
       last_merge <= merge_do;
@@ -654,7 +687,7 @@ module tile_cluster #(
   // weighted sum pipeline
   assign place_offset = first_cycle ? earliest_offset : best_offset;
   assign rebase_offset = {keep_offset[8], keep_offset} - {source_offset[8], source_offset};
-  assign op_multiplier = merge_cycle ? source_weight : {5'd0, claim_weight};
+  assign op_multiplier = bus_weight;
   assign op_multiplicand = merge_cycle ? {rebase_offset[9], rebase_offset} : {{2{place_offset[8]}}, place_offset};
 
   tile_cluster_sum #(
@@ -712,6 +745,7 @@ module tile_cluster #(
 
   single_write: assert property (@(posedge clk) disable iff (!rst_n) ((write_vector & (write_vector - 1'b1)) == '0));
   single_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|((open_vector & place_vector) | (open_vector & merge_vector) | (place_vector & merge_vector) | (write_vector & merged_away))));
+  bus_hit: assert property (@(posedge clk) disable iff (!rst_n) !(claim_valid && !merge_cycle) || ((bus_weight == {5'd0, claim_weight}) && (bus_size == 5'd1) && (bus_flags == 4'd0) && bus_bitmap[{claim_column[2:0], claim_row[2:0]}] && ((bus_bitmap & (bus_bitmap - 1'b1)) == '0)));
   close_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|(close_vector & (write_vector | split_vector | merged_away))));
 
 endmodule

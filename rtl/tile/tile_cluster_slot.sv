@@ -6,16 +6,21 @@ module tile_cluster_slot (
   input  logic [3:0]  match_column,
   input  logic [6:0]  match_row,
   input  logic [23:0] match_time,
+  input  logic [15:0] match_high_up,
+  input  logic [15:0] match_high_down,
+  input  logic [7:0]  window_start,
+  input  logic        window_start_wrap,
+  input  logic [7:0]  window_end,
+  input  logic        window_end_wrap,
   input  logic [23:0] column_near,
   input  logic [23:0] row_near,
-  input  logic [7:0]  window,
-  input  logic [8:0]  window_low,
   output logic        match_window,
   output logic        match_adjacent,
   output logic        match_holds,
   output logic        match_earlier,
   output logic [8:0]  match_offset,
 
+  input  logic        reserve_slot,
   input  logic        open_slot,
   input  logic        open_split,
   input  logic        write_slot,
@@ -48,8 +53,15 @@ module tile_cluster_slot (
   logic        body_clk;
   logic        sum_clk;
 
-  logic [23:0] difference;
-  logic        difference_zero;
+  logic [23:0] first;
+  logic        high_same;
+  logic        high_above;
+  logic        high_below;
+  logic        low_not_after;
+  logic        low_from_start;
+  logic        low_to_end;
+  logic        time_equal;
+  logic        time_lower;
   logic        address_lower;
   logic [4:0]  column_difference;
   logic [7:0]  row_difference;
@@ -69,7 +81,7 @@ module tile_cluster_slot (
   // register groups
   clock_gate u_key_gate (
     .clk         (clk),
-    .enable      (open_slot),
+    .enable      (reserve_slot),
     .test_enable (scan_en),
     .gated_clk   (key_clk)
   );
@@ -89,30 +101,22 @@ module tile_cluster_slot (
   );
 
   // time window and key order, with the first time held inverted
-  tile_cluster_adder #(
-    .WIDTH (24)
-  ) u_difference (
-    .a         (match_time),
-    .b         (slot_first_inverted),
-    .carry_in  (1'b1),
-    .sum       (difference),
-    .carry_out ()
-  );
+  // the window test splits the time at bit 8 and needs only equality tests and 8-bit compares against the bounds of the hit
+  assign first = ~slot_first_inverted;
+  assign high_same = (first[23:8] == match_time[23:8]);
+  assign high_above = (first[23:8] == match_high_down);
+  assign high_below = (first[23:8] == match_high_up);
+  assign low_not_after = (first[7:0] <= match_time[7:0]);
+  assign low_from_start = (first[7:0] >= window_start);
+  assign low_to_end = (first[7:0] <= window_end);
 
-  assign difference_zero = (difference == 24'd0);
+  assign match_window = (high_same & low_not_after & (window_start_wrap | low_from_start)) | (high_above & window_start_wrap & low_from_start) | (high_same & ~low_not_after & (window_end_wrap | low_to_end)) | (high_below & window_end_wrap & low_to_end);
+
+  assign time_equal = high_same & (first[7:0] == match_time[7:0]);
+  assign time_lower = (match_time[22:0] < first[22:0]);
   assign address_lower = ({match_column, match_row} < {slot_column, slot_row});
-  assign match_offset = difference[8:0];
-  assign match_earlier = difference[23] | (difference_zero & address_lower);
-
-  always_comb begin
-    match_window = 1'b0;
-    if (difference[23:8] == 16'h0000) begin
-      match_window = (difference[7:0] <= window);
-    end
-    if (difference[23:8] == 16'hffff) begin
-      match_window = ({1'b0, difference[7:0]} >= window_low);
-    end
-  end
+  assign match_earlier = (match_time[23] ^ first[23] ^ time_lower) | (time_equal & address_lower);
+  assign match_offset = match_time[8:0] - first[8:0];
 
   // frame position of the hit and its neighbours
   assign column_difference = {1'b0, match_column} - {1'b0, slot_column};
@@ -148,25 +152,25 @@ module tile_cluster_slot (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_open <= 1'b0;
-      slot_flags <= 4'd0;
-    end else begin
-      if (open_slot) begin
-        slot_open <= 1'b1;
-      end else if (free_slot) begin
-        slot_open <= 1'b0;
-      end
-      if (open_slot) begin
-        slot_flags <= {3'd0, open_split};
-      end else begin
-        slot_flags[0] <= slot_flags[0] | set_split | (write_slot & write_flags[0]);
-        slot_flags[1] <= slot_flags[1] | (write_slot & write_flags[1]);
-        slot_flags[2] <= slot_flags[2] | (write_slot & (write_flags[2] | size_over));
-        slot_flags[3] <= slot_flags[3] | (write_slot & (write_flags[3] | weight_over));
-      end
+    end else if (open_slot) begin
+      slot_open <= 1'b1;
+    end else if (free_slot) begin
+      slot_open <= 1'b0;
     end
   end
 
-  // key, written when the slot opens
+  always_ff @(posedge clk) begin
+    if (reserve_slot) begin
+      slot_flags <= {3'd0, open_split};
+    end else begin
+      slot_flags[0] <= slot_flags[0] | set_split | (write_slot & write_flags[0]);
+      slot_flags[1] <= slot_flags[1] | (write_slot & write_flags[1]);
+      slot_flags[2] <= slot_flags[2] | (write_slot & (write_flags[2] | size_over));
+      slot_flags[3] <= slot_flags[3] | (write_slot & (write_flags[3] | weight_over));
+    end
+  end
+
+  // key, written in every cycle that may open this free slot
   always_ff @(posedge key_clk) begin
     slot_first_inverted <= key_time_inverted;
     slot_column <= key_column;

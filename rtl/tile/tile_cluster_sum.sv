@@ -44,7 +44,6 @@ module tile_cluster_sum #(
   logic [27:0]              row_carry;
 
   logic                     add_valid;
-  logic                     add_merge;
   logic [SLOTS-1:0]         add_target;
   logic [27:0]              add_product_sum;
   logic [27:0]              add_product_carry;
@@ -54,13 +53,10 @@ module tile_cluster_sum #(
   logic                     add_base_bypass;
   logic [25:0]              add_source;
   logic                     add_source_full;
-  logic                     add_source_bypass;
   logic                     add_clk;
 
   logic [25:0]              base;
   logic                     base_full;
-  logic [25:0]              source;
-  logic                     source_full;
   logic [27:0]              first_sum;
   logic [27:0]              first_carry;
   logic [27:0]              second_sum;
@@ -155,7 +151,6 @@ module tile_cluster_sum #(
   end
 
   always_ff @(posedge add_clk) begin
-    add_merge <= product_merge;
     add_target <= product_target;
     add_product_sum <= row_sum;
     add_product_carry <= row_carry;
@@ -163,21 +158,19 @@ module tile_cluster_sum #(
     add_base <= product_open ? 26'd0 : target_read;
     add_base_full <= product_open ? 1'b0 : target_read_full;
     add_base_bypass <= add_valid & ~product_open & |(add_target & product_target);
-    add_source <= source_read;
-    add_source_full <= source_read_full;
-    add_source_bypass <= add_valid & product_merge & |(add_target & product_source);
+    add_source <= product_merge ? source_read : 26'd0;
+    add_source_full <= product_merge & source_read_full;
   end
 
   // saturating accumulate
+  // a merge source is never the target of the operation just ahead, so only the base needs the bypass, and it enters the last compressor row
   assign base = add_base_bypass ? sum_write_value : add_base;
   assign base_full = add_base_bypass ? sum_write_full : add_base_full;
-  assign source = add_merge ? (add_source_bypass ? sum_write_value : add_source) : 26'd0;
-  assign source_full = add_merge & (add_source_bypass ? sum_write_full : add_source_full);
 
-  assign first_sum = {{2{base[25]}}, base} ^ {{2{source[25]}}, source} ^ add_product_sum;
-  assign first_carry = ((({{2{base[25]}}, base} & {{2{source[25]}}, source}) | ({{2{base[25]}}, base} & add_product_sum) | ({{2{source[25]}}, source} & add_product_sum)) << 1);
-  assign second_sum = first_sum ^ first_carry ^ add_product_carry;
-  assign second_carry = (((first_sum & first_carry) | (first_sum & add_product_carry) | (first_carry & add_product_carry)) << 1);
+  assign first_sum = {{2{add_source[25]}}, add_source} ^ add_product_sum ^ add_product_carry;
+  assign first_carry = ((({{2{add_source[25]}}, add_source} & add_product_sum) | ({{2{add_source[25]}}, add_source} & add_product_carry) | (add_product_sum & add_product_carry)) << 1);
+  assign second_sum = first_sum ^ first_carry ^ {{2{base[25]}}, base};
+  assign second_carry = (((first_sum & first_carry) | (first_sum & {{2{base[25]}}, base}) | (first_carry & {{2{base[25]}}, base})) << 1);
 
   tile_cluster_adder #(
     .WIDTH (28)
@@ -209,7 +202,7 @@ module tile_cluster_sum #(
 
   always_ff @(posedge result_clk) begin
     sum_write_slot <= add_target;
-    sum_write_full <= base_full | source_full | total_high | total_low;
+    sum_write_full <= base_full | add_source_full | total_high | total_low;
     if (total_high) begin
       sum_write_value <= 26'h1ffffff;
     end else if (total_low) begin
@@ -220,5 +213,7 @@ module tile_cluster_sum #(
   end
 
   assign sum_busy = product_valid | add_valid | sum_write;
+
+  source_settled: assert property (@(posedge clk) disable iff (!rst_n) !(add_valid && product_valid && product_merge && |(add_target & product_source)));
 
 endmodule
