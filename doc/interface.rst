@@ -287,10 +287,27 @@ Resets
      -
      - as the longer of the two
 
-While ``rst_n`` is low and for the pipeline of the core reset along the strip,
-``mx_ack`` and ``cl_valid`` are low. No port accepts a transfer while the
-logic behind it is in reset. The trim SRAMs and queue SRAMs keep their
-contents over a reset; software reloads the trims after MBIST.
+``mx_ack`` and ``cl_valid`` are low from the first rising edge of ``clk``
+after ``rst_n`` falls until software enables a region again, and ``cl_valid``
+stays low until a cluster is ready. No port accepts a transfer while the logic
+behind it is in reset. The trim SRAMs and queue SRAMs keep their contents over
+a reset; software reloads the trims after MBIST.
+
+An AHB access to a *core* register that is pending when ``rst_n`` falls ends
+with ERROR.
+
+The fabric reset ends at the fourth rising edge of ``hclk`` after ``hresetn``
+rises: two edges for the reset synchroniser and two for the synchronised copy
+of the core's reset state. While ``hresetn`` is low and until the fabric reset
+ends, ``hreadyout`` is high and ``hresp`` is OKAY, as AHB-Lite requires
+during reset, and the slave samples no transfer. The master must start its
+first transfer no earlier than the edge at which the fabric reset ends.
+
+The core reset ends at the fourth rising edge of ``clk`` after ``rst_n``
+rises. Regions stay disabled after it until ``REGION_EN`` is written. The
+fabric learns of the release through a two-stage synchroniser, so a *core*
+access that starts within three ``hclk`` edges after the core reset ends may
+still answer ERROR; from the fourth edge on it is carried out.
 
 Partition ports
 ---------------

@@ -1,0 +1,205 @@
+Verification
+============
+
+The top-level testbench ``manor_tp_tb`` drives ``manor_tp`` through its ports
+only and compares every cluster that leaves the block with a reference model
+written from :doc:`specification`. Verilator builds it with ``--binary
+--timing``. Each run is chosen by ``+test=NAME``, and ``+seed=N`` changes the
+traffic and the phase of ``hclk``. A run ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and its count of errors.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/manor_model.sv``
+     - package ``manor_model_pkg`` with the walk correction, the weight, one
+       cluster slot and the model of one region
+   * - ``tb/manor_scoreboard.sv``
+     - package ``manor_scoreboard_pkg`` with the expected clusters as a
+       multiset, the output order and the cluster word checks
+   * - ``tb/manor_traffic.sv``
+     - package ``manor_traffic_pkg`` with the random source, one hit lane per
+       region, cluster shapes and merge patterns
+   * - ``tb/ahb_master.sv``
+     - AHB-Lite master for single transfers
+   * - ``tb/manor_tp_tb.sv``
+     - clocks, resets, hit driver, output monitor, register tasks and the
+       runs
+
+The files are compiled in the order of the table. ``clk`` takes its period
+from ``+period_ns``. ``hclk`` has a period of 4.0 ns and a start offset that
+depends on the seed. Resets change 0.3 of a ``clk`` period after a rising
+edge, and every ``hclk`` edge keeps at least 0.1 ns from a ``clk`` edge and
+from a reset change. A watchdog ends a run after 60,000 ``clk`` cycles, and a
+run also ends after its twentieth error.
+
+Every run that sends hits first runs MBIST, which leaves the trim SRAMs at
+zero, and then loads one trim word per region (column 1, rows 0 to 7) where it
+needs trims. Loading all 2,048 words would take longer than the runs
+themselves. The bench refuses to send a hit on a word whose contents it does
+not know. It checks its own configuration against the configuration rules
+with ``SLOTS`` taken as 20, and the traffic of its exact phases keeps at most
+twelve slots open in a region, so both hold for every accepted ``SLOTS``.
+
+Reference model
+---------------
+
+The bench counts the rising edges of ``clk`` since ``rst_n`` was first sampled
+high, so it knows T(n) for every accepted hit. The model of a region takes the
+hits in acceptance order and applies the pileup and age drops, the walk
+correction with the weight table R, and clustering rules 1 to 4. A slot is
+closed in the model once T(n) - ``t_first`` exceeds ``cfg_close``, which the
+configuration rules make safe because no later hit can reach it. The cluster
+time is found with the biased division of the specification, and the model
+keeps the full 24-bit ``t_c`` of each cluster.
+
+The model has no slot limit, so a comparison is exact only while no hit is
+refused a slot beyond those the bench expects (the stall guard). In a phase
+with refusals the bench checks the accounting instead.
+
+The specification leaves a few points open. The bench takes them as follows:
+
+- The kept slot gets ``merged`` when another slot merges into it, and the
+  merged slot's flags are joined into it.
+- The biased quotient is clipped to 0 to 8,191, and either clip sets
+  ``sat_sum``.
+- A hit with a single match member that lies outside its bitmap opens a slot
+  without a stall. The extra stall cycle applies only to match sets of two or
+  more.
+- Register bits above a field read as zero, and reads of write-only registers
+  are not checked.
+- The stall guard counts consecutive cycles in which a beat waits with
+  ``cl_ready`` low, and a refused hit is counted in ``drop_full``.
+- ``mx_ack`` and ``cl_valid`` must be low from the second rising edge of
+  ``clk`` after ``rst_n`` falls.
+- An access issued in the first ``hclk`` cycle after ``hresetn`` rises must
+  complete with the right data. After a core reset a core register may answer
+  ERROR instead.
+
+Checks in every run
+-------------------
+
+- Clusters leave in non-decreasing ``t_c`` over the whole output, compared as
+  24-bit times. The 24-bit time of a cluster is that of its model cluster, or
+  else the value nearest the previous cluster with the same 16 low bits.
+- The low word of a beat holds a cluster, an empty word is all zeros, and
+  ``cl_valid`` and ``cl_data`` hold until the beat moves.
+- Every cluster word is well formed: its box fits 8 x 8 pixels, its weight sum
+  lies between its size and 255 times its size unless saturated, and a merged
+  cluster has at least two hits.
+- In an exact phase every cluster equals one model cluster and none is left
+  when the block is idle (regions disabled, ``STATUS`` idle).
+- After the drain, ``drop_pileup`` and ``drop_age`` equal the model, ``placed``
+  plus the three drop counters equals the hits accepted, ``clusters`` equals
+  the clusters sent, and ``placed`` equals the sum of their sizes. Where every
+  phase since the last clear was exact, ``placed`` and ``drop_full`` equal the
+  model as well.
+- ``mx_ack`` and ``cl_valid`` are low while ``rst_n`` is low, an ERROR response
+  lasts two cycles, and no access waits for ever.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - run
+     - traffic and checks
+     - findings covered
+   * - ``smoke``
+     - Reset values, then random clusters with merges, pileup and stale hits
+       in all regions, with ``cl_ready`` high three cycles in four. Exact.
+     - R4, R9 (model comparison)
+   * - ``throughput``
+     - Every region offers a hit every cycle for 4,096 cycles, in clusters of
+       mean size four in readout order and without bridges. The run prints
+       ``hits_per_cycle`` (hits placed over 4,096) and fails below 8.0 or on
+       a refused slot. Single-hit clusters then flood every region, and
+       ``clusters_per_cycle`` is taken over 1,024 cycles once every tile
+       holds releasable clusters. It fails below 2.0.
+     - R2, R3, R12, R16, S5
+   * - ``virus``
+     - Every region sends a hit every cycle from three interleaved patterns,
+       with frequent merges of two, four and eight slots and most slots open.
+       Exact when no slot is refused, otherwise accounting. No figure.
+     - R10 (power load)
+   * - ``bridges``
+     - Two-slot merges far enough apart that the hit queue empties between
+       them, with ``mx_ack`` low exactly once for each stall cycle. Then
+       merges of up to eight slots back to back, members that do not fit the
+       kept bitmap and hits outside it, with no accepted hit lost and
+       ``mx_ack`` low at least once for each stall cycle.
+     - R10, R11, S3, S4
+   * - ``order``
+     - Ten clusters at one time in regions 0 and 1 and two in every other
+       region, the 1000, 1002 and 1008 case across two tiles, diagonal tracks
+       with foreign pixels inside their box and early-weighted clusters. The
+       early-weighted clusters are then repeated with ``cl_ready`` low and
+       the reorder queues full.
+     - R1, R4, R5, S1
+   * - ``backpressure``
+     - ``cl_ready`` stays low for 16,700 cycles. Regions 0 to 3 fill their
+       tiles and must count refusals. Regions 4 to 7 keep room. Clusters on
+       the same pixels and 16-bit times 4,096 cycles apart stay apart, a hit
+       at 15,800 stalled cycles is placed, a hit after 16,684 is refused, and
+       a hit after the stall is placed again.
+     - R5, R7, S2, S5
+   * - ``ahb``
+     - Reset value and read-back of every register, unused bits, ERROR for
+       byte, halfword and doubleword sizes, unaligned and unmapped offsets and
+       writes of read-only registers. Idle-only writes and MBIST start are
+       refused while enabled or busy, and core registers while the core is in
+       reset. A trim write and read-back on the word that hits are using take
+       one ``mx_ack`` cycle each, with the old trim before and the new trim
+       after. A region is disabled in mid-traffic, and ``COMMAND`` clears the
+       counters.
+     - R7, R8
+   * - ``mbist``
+     - MBIST start is refused while enabled and while not idle. It passes on
+       all ten SRAMs, refuses writes while busy, shows in ``STATUS`` and
+       leaves the trims at zero. Traffic afterwards is exact, and a second
+       MBIST after traffic passes.
+     - R8
+   * - ``reset_core``
+     - ``rst_n`` alone at minimum length in random mid-traffic, with ``ID``
+       and ``STATUS`` answering during it and an access in the first ``hclk``
+       cycle after it. Every core register returns to its reset value, the
+       trims stay and traffic afterwards is exact. ``rst_n`` is then asserted
+       at 28 points, 1.25 ns apart, of a core register access.
+     - R6
+   * - ``reset_fabric``
+     - ``hresetn`` alone at minimum length while hits flow, with an access in
+       the first cycle after it. The configuration stays and the clusters are
+       exact across every reset. ``hresetn`` is then asserted at 28 points of
+       a read or write that crosses to the core, whose write may or may not
+       have landed.
+     - reset rules of :doc:`interface`
+   * - ``reset_both``
+     - Both resets together at minimum length from a random state and during
+       MBIST, then the sweep of both across a core access.
+     - R6, R8
+   * - ``aging``
+     - Hits with ages of -1, 0, 1, ``cfg_max_age`` and one above it, and far
+       in the past and future. ``cfg_window`` of 255 with eight-slot merges,
+       slots merged into an ever earlier kept slot, members that do not fit,
+       and size and weight sum saturation. Then the largest walk correction
+       (slope 255, dt 4,095) and the extreme trim offsets.
+     - R6, R9, S3, S6
+
+R13 and R14 concern the power grid and are covered by the IR runs, not by the
+testbench. The latency of a single hit is not visible at the ports. It is
+covered through the ``mx_ack`` accounting of ``bridges``, since a hit queue
+that always drains back holds no hit for more than one extra cycle.
+
+Not checked
+-----------
+
+The 24-bit time base wraps after about one million cycles, which no run
+reaches. The counters saturate at 65,535, which would take as many hits in one
+region. The ``cfg_flush`` delay and the scan ports are not checked.

@@ -1,0 +1,121 @@
+module ahb_master (
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [31:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [2:0]  hburst,
+  output logic [3:0]  hprot,
+  output logic [31:0] hwdata,
+  output logic        hready,
+  input  logic        hreadyout,
+  input  logic [31:0] hrdata,
+  input  logic        hresp
+);
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABORTED = 2;
+  localparam int HUNG = 3;
+  localparam int WAIT_LIMIT = 4000;
+
+  typedef enum int {IDLE, ADDRESS, DATA, ERROR_END} phase_t;
+
+  // request taken at the next rising edge of hclk
+  bit request = 0;
+  logic [31:0] request_address = '0;
+  bit request_write = 0;
+  logic [2:0] request_size = 3'd2;
+  logic [31:0] request_data = '0;
+  bit done = 0;
+  logic [31:0] done_data = '0;
+  int done_response = OKAY;
+
+  phase_t phase = IDLE;
+  int waited = 0;
+  int protocol_errors = 0;
+
+  assign hready = hreadyout;
+
+  initial begin
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    hwdata = '0;
+  end
+
+  function automatic void finish(int response, logic [31:0] data);
+    done_response = response;
+    done_data = data;
+    done = 1;
+    phase = IDLE;
+  endfunction
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (phase != IDLE || request) begin
+        request = 0;
+        finish(ABORTED, '0);
+      end
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (request) begin
+            request = 0;
+            hsel <= 1'b1;
+            haddr <= request_address;
+            htrans <= 2'b10;
+            hwrite <= request_write;
+            hsize <= request_size;
+            phase = ADDRESS;
+            waited = 0;
+          end
+        end
+        ADDRESS: begin
+          if (hreadyout) begin
+            hsel <= 1'b0;
+            htrans <= 2'b00;
+            hwdata <= request_write ? request_data : 32'h0;
+            phase = DATA;
+            waited = 0;
+          end else if (++waited >= WAIT_LIMIT) begin
+            finish(HUNG, '0);
+          end
+        end
+        DATA: begin
+          if (hresp && !hreadyout) begin
+            phase = ERROR_END;
+          end else if (hreadyout) begin
+            if (hresp) begin
+              protocol_errors++;
+              $display("BENCH FAIL: one-cycle ERROR response at %03h", haddr);
+              finish(ERROR, '0);
+            end else begin
+              finish(OKAY, hrdata);
+            end
+          end else begin
+            if (++waited >= WAIT_LIMIT) begin
+              finish(HUNG, '0);
+            end
+          end
+        end
+        default: begin
+          if (!(hresp && hreadyout)) begin
+            protocol_errors++;
+            $display("BENCH FAIL: ERROR response at %03h is not two cycles long", haddr);
+          end
+          finish(ERROR, '0);
+        end
+      endcase
+    end
+  end
+
+endmodule

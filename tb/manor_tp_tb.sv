@@ -1,0 +1,1811 @@
+`timescale 1ns/1ps
+
+module manor_tp_tb;
+
+  import manor_model_pkg::*;
+  import manor_scoreboard_pkg::*;
+  import manor_traffic_pkg::*;
+
+  localparam logic [31:0] ID = 32'h000;
+  localparam logic [31:0] STATUS = 32'h004;
+  localparam logic [31:0] REGION_EN = 32'h008;
+  localparam logic [31:0] COMMAND = 32'h00C;
+  localparam logic [31:0] WINDOW = 32'h010;
+  localparam logic [31:0] MAX_AGE = 32'h014;
+  localparam logic [31:0] CLOSE = 32'h018;
+  localparam logic [31:0] RELEASE = 32'h01C;
+  localparam logic [31:0] FLUSH = 32'h020;
+  localparam logic [31:0] TRIM_ADDR = 32'h030;
+  localparam logic [31:0] TRIM_READ = 32'h034;
+  localparam logic [31:0] TRIM_DATA0 = 32'h040;
+  localparam logic [31:0] TRIM_DATA3 = 32'h04C;
+  localparam logic [31:0] MBIST_CTRL = 32'h050;
+  localparam logic [31:0] MBIST_STATUS = 32'h054;
+  localparam logic [31:0] COUNTERS = 32'h100;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D54_5001;
+  localparam int AHB_OKAY = 0;
+  localparam int AHB_ERROR = 1;
+  localparam int AHB_ABORTED = 2;
+  localparam int AHB_HUNG = 3;
+  localparam int SLOTS_MOST = 20;
+  localparam int PIPELINE_UNITS = 128;
+
+  logic         clk;
+  logic         rst_n;
+  logic         hclk;
+  logic         hresetn;
+  logic [7:0]   mx_valid;
+  logic [319:0] mx_hit;
+  logic [7:0]   mx_ack;
+  logic         cl_valid;
+  logic [127:0] cl_data;
+  logic         cl_ready;
+  logic         hsel;
+  logic [31:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         scan_en;
+  logic         test_mode;
+
+  manor_tp dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .mx_valid  (mx_valid),
+    .mx_hit    (mx_hit),
+    .mx_ack    (mx_ack),
+    .cl_valid  (cl_valid),
+    .cl_data   (cl_data),
+    .cl_ready  (cl_ready),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   ('0),
+    .scan_out  ()
+  );
+
+  ahb_master bus (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hrdata    (hrdata),
+    .hresp     (hresp)
+  );
+
+  // run options
+  string test_name;
+  int seed;
+  real clock_period;
+  real hclk_offset;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "smoke";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clock_period)) begin
+      clock_period = 1.0;
+    end
+    // hclk edges must never meet a clk edge or a reset change, which come at 0, 0.5 and 0.8 of a clk cycle
+    hclk_offset = 0.61 + 0.137 * ((seed * 7) % 23);
+    while (hclk_offset - $floor(hclk_offset) < 0.1 ||
+           (hclk_offset - $floor(hclk_offset) > 0.4 && hclk_offset - $floor(hclk_offset) < 0.6) ||
+           hclk_offset - $floor(hclk_offset) > 0.7) begin
+      hclk_offset += 0.113;
+    end
+  end
+
+  // clocks start once the run options are read
+  initial begin
+    clk = 1'b0;
+    #0.001;
+    forever begin
+      #(clock_period / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.001;
+    #(hclk_offset);
+    forever begin
+      #2.0 hclk = ~hclk;
+    end
+  end
+
+  // bench state
+  random_source random;
+  random_source ready_random;
+  hit_traffic traffic;
+  region_model models[8];
+  cluster_scoreboard board;
+
+  int edge_number = 0;
+  int now_time = 0;
+  int reset_edges = 0;
+  bit offer[8];
+  bit presented[8];
+  bit [39:0] presented_hit[8];
+  bit presented_refuse[8];
+
+  bit [127:0] trims[8][256];
+  bit trim_known[8][256];
+  bit trim_pending[8];
+  int pending_word[8];
+  bit [127:0] pending_data[8];
+  int trim_slope_most = 0;
+  int trim_offset_least = 0;
+
+  int ready_percent = 100;
+  bit count_acks = 0;
+  int ack_low[8];
+  bit count_window = 0;
+  int window_clusters = 0;
+  bit beat_held = 0;
+  bit [127:0] held_data = '0;
+  int output_stall = 0;
+  int longest_stall = 0;
+  int reset_alarms = 0;
+  logic [7:0] counted_exact = 8'hFF;
+
+  int config_window = 32;
+  int config_close = 1024;
+
+  initial begin
+    random = new(seed);
+    ready_random = new(seed + 1000);
+    traffic = new(random);
+    board = new();
+    foreach (models[region]) begin
+      models[region] = new(region);
+    end
+    foreach (offer[region]) begin
+      offer[region] = 0;
+      presented[region] = 0;
+      presented_hit[region] = '0;
+      presented_refuse[region] = 0;
+      trim_pending[region] = 0;
+      pending_word[region] = 0;
+      pending_data[region] = '0;
+      ack_low[region] = 0;
+    end
+    foreach (trims[region, word]) begin
+      trims[region][word] = '0;
+      trim_known[region][word] = 0;
+    end
+    mx_valid = '0;
+    mx_hit = '0;
+    cl_ready = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+  end
+
+  function automatic void fail(string message);
+    board.fail(message);
+  endfunction
+
+  function automatic int trim_of(int region, bit [10:0] pixel);
+    if (!trim_known[region][pixel[10:3]]) begin
+      fail($sformatf("bench sent a hit on region %0d word %0d, whose trim it never loaded", region, pixel[10:3]));
+    end
+    return int'(trims[region][pixel[10:3]][16 * pixel[2:0] +: 16]);
+  endfunction
+
+  // next hit of a lane
+  function automatic void fetch_hit(int region);
+    offered_hit head;
+    int next_time;
+    int toa;
+    if (traffic.lanes[region].size() == 0) begin
+      return;
+    end
+    head = traffic.lanes[region][0];
+    if (head.gap_cycles > 0) begin
+      traffic.lanes[region][0].gap_cycles--;
+      if (traffic.lanes[region][0].gap_cycles == 0) begin
+        void'(traffic.lanes[region].pop_front());
+      end
+      return;
+    end
+    next_time = wrap24(longint'(edge_number) * 16);
+    if (head.group > 0) begin
+      if (!traffic.group_time.exists(head.group)) begin
+        traffic.group_time[head.group] = wrap24(next_time - head.age);
+      end
+      toa = traffic.group_time[head.group] + head.toa_offset;
+    end else begin
+      toa = next_time - head.age + head.toa_offset;
+    end
+    presented_hit[region] = {head.pileup, head.dt, toa[15:0], head.pixel};
+    presented_refuse[region] = head.refuse;
+    presented[region] = 1;
+    void'(traffic.lanes[region].pop_front());
+  endfunction
+
+  function automatic void collect_closed(int region);
+    while (models[region].done_words.size() > 0) begin
+      board.expect_cluster(models[region].done_words.pop_front(), models[region].done_times.pop_front());
+    end
+  endfunction
+
+  // monitor and driver
+  always @(posedge clk) begin
+    bit [319:0] hits;
+    if (!rst_n) begin
+      edge_number = 0;
+      reset_edges++;
+      board.cycle = -reset_edges;
+      board.stamp = $realtime;
+      if (reset_edges > 1 && (mx_ack != 8'h00 || cl_valid)) begin
+        reset_alarms++;
+        if (reset_alarms <= 4) begin
+          fail($sformatf("mx_ack %02h cl_valid %0d while rst_n is low", mx_ack, cl_valid));
+        end
+      end
+      foreach (presented[region]) begin
+        presented[region] = 0;
+      end
+      beat_held = 0;
+      output_stall = 0;
+      mx_valid <= '0;
+    end else begin
+      reset_edges = 0;
+      edge_number++;
+      now_time = wrap24(longint'(edge_number - 1) * 16);
+      board.cycle = edge_number;
+      board.stamp = $realtime;
+
+      // trim port taken in an ack-low cycle
+      foreach (trim_pending[region]) begin
+        if (trim_pending[region] && !mx_ack[region]) begin
+          trims[region][pending_word[region]] = pending_data[region];
+          trim_known[region][pending_word[region]] = 1;
+          trim_pending[region] = 0;
+        end
+      end
+
+      foreach (presented[region]) begin
+        if (mx_valid[region] && mx_ack[region]) begin
+          void'(models[region].accept(presented_hit[region], trim_of(region, presented_hit[region][10:0]), now_time,
+                                      presented_refuse[region]));
+          presented[region] = 0;
+        end
+        if (count_acks && !mx_ack[region]) begin
+          ack_low[region]++;
+        end
+      end
+
+      if (beat_held && (!cl_valid || cl_data != held_data)) begin
+        fail($sformatf("cl_valid or cl_data changed before the beat moved (%032h -> %0d %032h)", held_data, cl_valid, cl_data));
+      end
+      if (cl_valid && cl_ready) begin
+        board.take_beat(cl_data, now_time);
+        if (count_window) begin
+          window_clusters += (word_size(cl_data[63:0]) != 0) + (word_size(cl_data[127:64]) != 0);
+        end
+      end
+      beat_held = cl_valid && !cl_ready;
+      held_data = cl_data;
+      output_stall = beat_held ? output_stall + 1 : 0;
+      if (board.errors >= 20) begin
+        finish_run();
+      end
+      if (output_stall > longest_stall) begin
+        longest_stall = output_stall;
+      end
+
+      foreach (models[region]) begin
+        models[region].advance(now_time);
+        collect_closed(region);
+      end
+
+      hits = '0;
+      foreach (presented[region]) begin
+        if (!presented[region] && offer[region]) begin
+          fetch_hit(region);
+        end
+        hits[40 * region +: 40] = presented_hit[region];
+      end
+      mx_valid <= {presented[7], presented[6], presented[5], presented[4],
+                   presented[3], presented[2], presented[1], presented[0]};
+      mx_hit <= hits;
+      cl_ready <= (ready_percent >= 100) || (ready_percent > 0 && ready_random.chance(ready_percent));
+    end
+  end
+
+  // fabric access
+  task automatic access(input logic [31:0] address, input bit write, input logic [2:0] size,
+                        input logic [31:0] data, output logic [31:0] read_data, output int response);
+    bus.request_address = address;
+    bus.request_write = write;
+    bus.request_size = size;
+    bus.request_data = data;
+    bus.done = 0;
+    bus.request = 1;
+    wait (bus.done);
+    read_data = bus.done_data;
+    response = bus.done_response;
+    if (response == AHB_HUNG) begin
+      fail($sformatf("AHB %s of %03h never completed", write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic write_reg(input logic [31:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    int response;
+    access(address, 1, 3'd2, data, ignored, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("write of %08h to %03h answered %0d", data, address, response));
+    end
+  endtask
+
+  task automatic read_reg(input logic [31:0] address, output logic [31:0] data);
+    int response;
+    access(address, 0, 3'd2, 32'h0, data, response);
+    if (response != AHB_OKAY) begin
+      fail($sformatf("read of %03h answered %0d", address, response));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [31:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic expect_error(input logic [31:0] address, input bit write, input logic [2:0] size,
+                              input logic [31:0] data, input string what);
+    logic [31:0] ignored;
+    int response;
+    access(address, write, size, data, ignored, response);
+    if (response != AHB_ERROR) begin
+      fail($sformatf("%s: %s of %03h size %0d answered %0d, expected ERROR", what, write ? "write" : "read",
+                     address, size, response));
+    end
+  endtask
+
+  task automatic clocks(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // a safe point between monitor edges for changing bench state
+  task automatic settle_point();
+    @(negedge clk);
+  endtask
+
+  task automatic wait_core_running(input int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    do begin
+      read_reg(STATUS, status);
+      waited++;
+      if (status[0]) begin
+        clocks(16);
+      end
+    end while (status[0] && waited < limit);
+    if (status[0]) begin
+      fail("STATUS still shows the core in reset");
+    end
+  endtask
+
+  task automatic wait_idle(input int limit_cycles);
+    logic [31:0] status;
+    int start;
+    start = edge_number;
+    forever begin
+      read_reg(STATUS, status);
+      if (status[1] && !status[0]) begin
+        return;
+      end
+      if (edge_number - start > limit_cycles) begin
+        fail($sformatf("block not idle after %0d cycles (STATUS %08h)", limit_cycles, status));
+        return;
+      end
+      clocks(32);
+    end
+  endtask
+
+  task automatic wait_lanes(input int limit_cycles);
+    int start;
+    bit busy;
+    start = edge_number;
+    forever begin
+      busy = 0;
+      foreach (presented[region]) begin
+        busy |= presented[region] || traffic.lanes[region].size() > 0;
+      end
+      if (!busy) begin
+        return;
+      end
+      if (edge_number - start > limit_cycles) begin
+        fail($sformatf("offered hits not taken after %0d cycles", limit_cycles));
+        return;
+      end
+      clocks(8);
+    end
+  endtask
+
+  task automatic wait_until_time(input int target);
+    while (delta24(target, wrap24(longint'(edge_number) * 16)) > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // minimum-length reset pulse
+  task automatic reset_pulse(input bit core, input bit fabric);
+    int clk_edges;
+    int hclk_edges;
+    @(posedge clk);
+    #(clock_period * 0.3);
+    if (core) rst_n = 1'b0;
+    if (fabric) hresetn = 1'b0;
+    clk_edges = 0;
+    hclk_edges = 0;
+    fork
+      begin
+        while (clk_edges < 32) begin
+          @(posedge clk);
+          clk_edges++;
+        end
+      end
+      begin
+        while (hclk_edges < 8) begin
+          @(posedge hclk);
+          hclk_edges++;
+        end
+      end
+    join
+    #(clock_period * 0.3);
+    if (core) rst_n = 1'b1;
+    if (fabric) hresetn = 1'b1;
+  endtask
+
+  task automatic forget_core_state();
+    foreach (models[region]) begin
+      models[region].clear();
+      models[region].configure(32, 512, 1024, 1600);
+      traffic.clear_lane(region);
+      presented[region] = 0;
+      offer[region] = 0;
+      trim_pending[region] = 0;
+    end
+    board.settle(8'h00, "core reset");
+    counted_exact = 8'hFF;
+    board.reset_order();
+    board.clear_counts();
+    config_window = 32;
+    config_close = 1024;
+  endtask
+
+  task automatic bring_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clocks(40);
+    #(clock_period * 0.3);
+    hresetn = 1'b1;
+    clocks(3);
+    #(clock_period * 0.3);
+    rst_n = 1'b1;
+    clocks(16);
+    expect_reg(ID, ID_VALUE, "identifier");
+    wait_core_running(40);
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] status;
+    int polls;
+    write_reg(MBIST_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      clocks(256);
+      read_reg(MBIST_STATUS, status);
+      polls++;
+    end while ((status[0] || !status[1]) && polls < 200);
+    if (status[0] || !status[1]) begin
+      fail($sformatf("MBIST not done (MBIST_STATUS %08h)", status));
+    end
+    if (status[25:16] != 0) begin
+      fail($sformatf("MBIST reports failing SRAMs %03h", status[25:16]));
+    end
+    foreach (trims[region, word]) begin
+      trims[region][word] = '0;
+      trim_known[region][word] = 1;
+    end
+    trim_slope_most = 0;
+    trim_offset_least = 0;
+  endtask
+
+  task automatic configure(input int window, input int max_age, input int close, input int release_after,
+                           input int flush, input int dt_most);
+    int correction;
+    correction = walk_correction(trim_slope_most, dt_most) - (trim_offset_least < 0 ? trim_offset_least : 0);
+    if (window > 255 || close < window + max_age + correction + PIPELINE_UNITS ||
+        release_after < close + window + 16 * (SLOTS_MOST + 16)) begin
+      fail($sformatf("bench configuration breaks the rules: window %0d max_age %0d close %0d release %0d C %0d",
+                     window, max_age, close, release_after, correction));
+    end
+    write_reg(WINDOW, window);
+    write_reg(MAX_AGE, max_age);
+    write_reg(CLOSE, close);
+    write_reg(RELEASE, release_after);
+    write_reg(FLUSH, flush);
+    config_window = window;
+    config_close = close;
+    foreach (models[region]) begin
+      models[region].configure(window, max_age, close, release_after);
+    end
+  endtask
+
+  task automatic load_trim(input int region, input int word, input bit [127:0] data);
+    write_reg(TRIM_ADDR, {21'h0, region[2:0], word[7:0]});
+    for (int part = 0; part < 3; part++) begin
+      write_reg(TRIM_DATA0 + 4 * part, data[32 * part +: 32]);
+    end
+    pending_word[region] = word;
+    pending_data[region] = data;
+    trim_pending[region] = 1;
+    write_reg(TRIM_DATA3, data[127:96]);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (trim_slope(data[16 * lane +: 16]) > trim_slope_most) begin
+        trim_slope_most = trim_slope(data[16 * lane +: 16]);
+      end
+      if (trim_offset(data[16 * lane +: 16]) < trim_offset_least) begin
+        trim_offset_least = trim_offset(data[16 * lane +: 16]);
+      end
+    end
+  endtask
+
+  function automatic bit [127:0] random_trim_word(int slope_most, int offset_most);
+    bit [127:0] data;
+    int offset;
+    for (int lane = 0; lane < 8; lane++) begin
+      offset = random.between(-offset_most, offset_most);
+      data[16 * lane +: 16] = {8'(random.between(0, slope_most)), offset[7:0]};
+    end
+    return data;
+  endfunction
+
+  // one trim word per region, under the anchors (1, 1) and (1, 5)
+  task automatic load_column_trims(input int slope_most, input int offset_most);
+    for (int region = 0; region < 8; region++) begin
+      load_trim(region, 16, random_trim_word(slope_most, offset_most));
+    end
+  endtask
+
+  task automatic set_regions(input logic [7:0] mask);
+    write_reg(REGION_EN, {24'h0, mask});
+    settle_point();
+    foreach (offer[region]) begin
+      offer[region] = mask[region];
+    end
+  endtask
+
+  task automatic withdraw(input int region);
+    settle_point();
+    offer[region] = 0;
+    presented[region] = 0;
+    traffic.clear_lane(region);
+  endtask
+
+  task automatic clear_counters();
+    write_reg(COMMAND, 32'h1);
+    settle_point();
+    foreach (models[region]) begin
+      models[region].clear_counts();
+    end
+    board.clear_counts();
+    counted_exact = 8'hFF;
+  endtask
+
+  function automatic int saturate16(int value);
+    return value > 65535 ? 65535 : value;
+  endfunction
+
+  task automatic read_counters(input int region, output int counts[5]);
+    logic [31:0] data;
+    for (int k = 0; k < 5; k++) begin
+      read_reg(COUNTERS + 32'h20 * region + 4 * k, data);
+      counts[k] = int'(data);
+    end
+  endtask
+
+  // counter accounting; the model gives placed and drop_full only where every phase since the clear was exact
+  task automatic check_counters(input string phase);
+    int counts[8][5];
+    for (int region = 0; region < 8; region++) begin
+      read_counters(region, counts[region]);
+      if (counts[region][1] != saturate16(models[region].drop_pileup) ||
+          counts[region][2] != saturate16(models[region].drop_age)) begin
+        fail($sformatf("%s: region %0d pileup/age drops %0d/%0d, model %0d/%0d", phase, region, counts[region][1],
+                       counts[region][2], models[region].drop_pileup, models[region].drop_age));
+      end
+      if (models[region].accepted < 65536 &&
+          counts[region][0] + counts[region][1] + counts[region][2] + counts[region][3] != models[region].accepted) begin
+        fail($sformatf("%s: region %0d accepted %0d hits, counters placed %0d pileup %0d age %0d full %0d", phase,
+                       region, models[region].accepted, counts[region][0], counts[region][1], counts[region][2],
+                       counts[region][3]));
+      end
+      if (counts[region][4] != saturate16(board.outputs[region])) begin
+        fail($sformatf("%s: region %0d counted %0d clusters, %0d left the block", phase, region, counts[region][4],
+                       board.outputs[region]));
+      end
+      if (board.saturated[region] == 0 && counts[region][0] != saturate16(board.size_sums[region])) begin
+        fail($sformatf("%s: region %0d placed %0d hits, its clusters hold %0d", phase, region, counts[region][0],
+                       board.size_sums[region]));
+      end
+      if (counted_exact[region] && (counts[region][0] != saturate16(models[region].placed) ||
+                                    counts[region][3] != saturate16(models[region].drop_full))) begin
+        fail($sformatf("%s: region %0d placed %0d full %0d, model %0d/%0d", phase, region, counts[region][0],
+                       counts[region][3], models[region].placed, models[region].drop_full));
+      end
+    end
+  endtask
+
+  // refusals the model did not expect
+  task automatic count_refusals(output int refused);
+    logic [31:0] data;
+    refused = 0;
+    for (int region = 0; region < 8; region++) begin
+      read_reg(COUNTERS + 32'h20 * region + 12, data);
+      refused += int'(data) - models[region].drop_full;
+    end
+  endtask
+
+  // drain and compare; mode 1 is exact, 0 accounting only, -1 exact when no slot was refused
+  task automatic finish_phase(input string phase, input int mode, output bit exact, input bit read_counts = 1,
+                              input logic [7:0] strict = 8'hFF);
+    int refused;
+    wait_lanes(20000);
+    settle_point();
+    ready_percent = 100;
+    set_regions(8'h00);
+    clocks(40);
+    wait_idle(6000);
+    clocks(8);
+    settle_point();
+    foreach (models[region]) begin
+      models[region].close_all();
+      collect_closed(region);
+    end
+    exact = mode > 0;
+    if (mode < 0) begin
+      count_refusals(refused);
+      exact = refused == 0;
+      $display("%s: %0d hits refused a slot, %s comparison", phase, refused, exact ? "exact" : "accounting");
+    end
+    counted_exact &= exact ? strict : 8'h00;
+    if (read_counts) begin
+      check_counters(phase);
+    end
+    summarize(phase);
+    board.settle(exact ? strict : 8'h00, phase);
+  endtask
+
+  function automatic void summarize(string phase);
+    int hits;
+    int placed;
+    int stalls;
+    int clusters;
+    int peak;
+    int entries;
+    hits = 0;
+    peak = 0;
+    entries = 0;
+    placed = 0;
+    stalls = 0;
+    clusters = 0;
+    foreach (models[region]) begin
+      hits += models[region].accepted;
+      placed += models[region].placed;
+      stalls += models[region].stall_cycles;
+      clusters += board.outputs[region];
+      if (models[region].peak_slots > peak) begin
+        peak = models[region].peak_slots;
+      end
+      if (models[region].peak_entries > entries) begin
+        entries = models[region].peak_entries;
+      end
+    end
+    $display("%s: %0d hits accepted, %0d placed by the model, %0d stall cycles, %0d clusters out, at most %0d slots and %0d entries, cycle %0d",
+             phase, hits, placed, stalls, clusters, peak, entries, edge_number);
+  endfunction
+
+  // tests
+
+  task automatic random_clusters(input int region, input int cycles, input int load_percent, input int dt_most,
+                                 input int age, input int bridge_percent, input int pileup_percent,
+                                 input int favoured_percent);
+    int used;
+    int column;
+    int row;
+    pattern_hit_list hits;
+    used = 0;
+    while (used < cycles) begin
+      if (!random.chance(load_percent)) begin
+        traffic.gap(region, random.between(1, 6));
+        used += 3;
+      end else if (random.chance(pileup_percent)) begin
+        traffic.hit(region, random.below(16), random.below(128), random.below(dt_most + 1), 0, 0, age, 1);
+        used++;
+      end else begin
+        if (random.chance(bridge_percent)) begin
+          hits = random.chance(50) ? traffic.pair(dt_most) : traffic.corners(dt_most);
+        end else begin
+          hits = traffic.plain(random.between(2, 6), dt_most);
+        end
+        if (random.chance(favoured_percent)) begin
+          column = 1;
+          row = random.chance(50) ? 1 : 5;
+        end else begin
+          traffic.next_anchor(region, column, row);
+        end
+        traffic.pattern(region, column, row, hits, age);
+        used += hits.size();
+      end
+    end
+  endtask
+
+  task automatic start_offer(input logic [7:0] mask);
+    settle_point();
+    foreach (offer[region]) begin
+      offer[region] = mask[region];
+    end
+  endtask
+
+  task automatic test_smoke();
+    bit exact;
+    bring_up();
+    expect_reg(STATUS, 32'h2, "idle after reset");
+    expect_reg(WINDOW, 32, "WINDOW reset value");
+    expect_reg(CLOSE, 1024, "CLOSE reset value");
+    run_mbist();
+    load_column_trims(32, 16);
+    configure(32, 128, 336, 944, 32, 255);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, 700, 70, 255, 16, 15, 4, 30);
+    end
+    ready_percent = 75;
+    set_regions(8'hFF);
+    finish_phase("smoke", 1, exact);
+  endtask
+
+  task automatic test_throughput();
+    bit exact;
+    logic [31:0] data;
+    int placed;
+    int size;
+    int hits;
+    real rate;
+    run_throughput_setup();
+
+    // sustained phase
+    for (int region = 0; region < 8; region++) begin
+      hits = 0;
+      while (hits < 4096 + 64) begin
+        size = 4 + random.between(-2, 2);
+        traffic.cluster(region, size, 255, 16);
+        traffic.cluster(region, 8 - size, 255, 16);
+        hits += 8;
+      end
+    end
+    set_regions(8'hFF);
+    clocks(4096);
+    settle_point();
+    foreach (offer[region]) begin
+      offer[region] = 0;
+      traffic.clear_lane(region);
+    end
+    finish_phase("throughput sustained", 1, exact, 0);
+    placed = 0;
+    for (int region = 0; region < 8; region++) begin
+      read_reg(COUNTERS + 32'h20 * region, data);
+      placed += int'(data);
+      read_reg(COUNTERS + 32'h20 * region + 12, data);
+      if (data != 0) begin
+        fail($sformatf("sustained traffic of region %0d was refused %0d slots", region, data));
+      end
+      if (models[region].stall_cycles != 0) begin
+        fail($sformatf("sustained traffic of region %0d cost %0d merge cycles", region, models[region].stall_cycles));
+      end
+    end
+    rate = placed / 4096.0;
+    $display("FIGURE hits_per_cycle %0.3f", rate);
+    if (rate < 8.0) begin
+      fail($sformatf("hits_per_cycle %0.3f is below 8.0", rate));
+    end
+
+    // saturation phase
+    configure(16, 64, 224, 832, 16, 0);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      repeat (64 + 60 + 1024 + 16) begin
+        traffic.cluster(region, 1, 0, 16, 0);
+      end
+    end
+    set_regions(8'hFF);
+    clocks(60 + 64);
+    settle_point();
+    window_clusters = 0;
+    count_window = 1;
+    clocks(1024);
+    settle_point();
+    count_window = 0;
+    foreach (offer[region]) begin
+      offer[region] = 0;
+      traffic.clear_lane(region);
+    end
+    rate = window_clusters / 1024.0;
+    $display("FIGURE clusters_per_cycle %0.3f", rate);
+    if (rate < 2.0) begin
+      fail($sformatf("clusters_per_cycle %0.3f is below 2.0", rate));
+    end
+    finish_phase("throughput saturation", 0, exact);
+  endtask
+
+  task automatic run_throughput_setup();
+    bring_up();
+    run_mbist();
+    load_column_trims(24, 8);
+    configure(64, 160, 384, 1024, 32, 255);
+    clear_counters();
+  endtask
+
+  task automatic test_virus();
+    bit exact;
+    bring_up();
+    run_mbist();
+    load_column_trims(32, 16);
+    configure(32, 512, 768, 1392, 32, 511);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      traffic.interleave(region, 2000, 3, 511, 16, 32, 25, 10, 5, 5, 30);
+    end
+    set_regions(8'hFF);
+    finish_phase("virus", -1, exact);
+  endtask
+
+  task automatic test_bridges();
+    int column;
+    int row;
+    int spacing;
+    int used;
+    int stalls_before[8];
+    bit exact;
+    pattern_hit_list hits;
+    bring_up();
+    run_mbist();
+    configure(32, 150, 320, 928, 16, 0);
+    clear_counters();
+
+    // spaced two-slot merges
+    for (int region = 0; region < 8; region++) begin
+      used = 0;
+      while (used < 1000) begin
+        traffic.next_anchor(region, column, row);
+        hits = traffic.pair(255);
+        traffic.pattern(region, column, row, hits, 16);
+        used += hits.size();
+        spacing = 0;
+        while (spacing < 12) begin
+          size_cluster(region, random.between(3, 6), spacing);
+        end
+        used += spacing;
+      end
+    end
+    count_merge_acks(4000);
+    for (int region = 0; region < 8; region++) begin
+      if (ack_low[region] != models[region].stall_cycles) begin
+        fail($sformatf("region %0d held mx_ack low %0d cycles for %0d stall cycles", region, ack_low[region],
+                       models[region].stall_cycles));
+      end
+      stalls_before[region] = models[region].stall_cycles;
+    end
+    finish_phase("bridges spaced", 1, exact, 0);
+
+    // long chains back to back
+    configure(32, 300, 464, 1072, 16, 0);
+    for (int region = 0; region < 8; region++) begin
+      traffic.interleave(region, 900, 1, 255, 16, 32, 20, 25, 25, 30, 0);
+    end
+    count_merge_acks(4000);
+    $display("chains: largest match %0d in region 0", models[0].largest_match);
+    finish_phase("bridges chained", -1, exact);
+    for (int region = 0; region < 8; region++) begin
+      if (exact && ack_low[region] < models[region].stall_cycles - stalls_before[region]) begin
+        fail($sformatf("region %0d held mx_ack low %0d cycles for %0d stall cycles", region, ack_low[region],
+                       models[region].stall_cycles - stalls_before[region]));
+      end
+    end
+  endtask
+
+  // enable first, so that only the traffic's own ack-low cycles are counted
+  task automatic count_merge_acks(input int limit);
+    write_reg(REGION_EN, 32'hFF);
+    clocks(8);
+    settle_point();
+    foreach (ack_low[region]) begin
+      ack_low[region] = 0;
+    end
+    count_acks = 1;
+    start_offer(8'hFF);
+    wait_lanes(limit);
+    clocks(40);
+    settle_point();
+    count_acks = 0;
+  endtask
+
+  task automatic size_cluster(input int region, input int size, inout int used);
+    traffic.cluster(region, size, 255, 16);
+    used += size;
+  endtask
+
+  task automatic test_order();
+    bit exact;
+    int group;
+    int column;
+    int row;
+    pattern_hit_list hits;
+    bring_up();
+    run_mbist();
+    configure(32, 200, 384, 1008, 16, 4095);
+    clear_counters();
+
+    // calibration pulse
+    group = traffic.new_group();
+    for (int index = 0; index < 10; index++) begin
+      for (int region = 0; region < 2; region++) begin
+        traffic.next_anchor(region, column, row);
+        traffic.hit(region, column, row, 100, group, 0, 16);
+      end
+    end
+    for (int region = 2; region < 8; region++) begin
+      for (int index = 0; index < 2; index++) begin
+        traffic.next_anchor(region, column, row);
+        traffic.hit(region, column, row, 100, group, 0, 16);
+      end
+    end
+    set_regions(8'hFF);
+    wait_lanes(1000);
+    clocks(200);
+
+    // 1000 and 1002 in one tile, 1008 in another
+    group = traffic.new_group();
+    traffic.hit(0, 5, 20, 0, group, 0, 16);
+    traffic.hit(0, 9, 20, 0, group, 2, 16);
+    traffic.hit(1, 5, 20, 0, group, 8, 16);
+    traffic.hit(1, 9, 20, 0, group, 8, 16);
+    traffic.hit(2, 5, 20, 0, group, 1, 16);
+    wait_lanes(1000);
+    clocks(100);
+
+    // diagonal tracks and foreign pixels
+    for (int region = 0; region < 8; region++) begin
+      group = traffic.new_group();
+      column = 2 + region % 4;
+      row = 10 + 16 * (region % 3);
+      for (int step_index = 0; step_index < 4; step_index++) begin
+        traffic.hit(region, column + step_index, row + step_index, 50, group, step_index, 16);
+      end
+      traffic.hit(region, column + 3, row, 50, group, 1, 16);
+      traffic.hit(region, column, row + 3, 50, group, 2, 16);
+      for (int step_index = 0; step_index < 4; step_index++) begin
+        traffic.hit(region, column + 3 - step_index, row + 40 + step_index, 50, group, 0, 16);
+      end
+      traffic.hit(region, column, row + 40, 50, group, 0, 16);
+    end
+    wait_lanes(1000);
+    clocks(100);
+
+    // early-weighted clusters
+    for (int round = 0; round < 4; round++) begin
+      group = traffic.new_group();
+      traffic.hit(4, 9, 60 + 4 * round, 0, group, 15, 16);
+      early_weighted(4, 5, 60 + 4 * round, group);
+      traffic.hit(5, 9, 60 + 4 * round, 0, group, 10, 16);
+      traffic.hit(5, 13, 60 + 4 * round, 0, group, 1, 16);
+      wait_lanes(1000);
+      clocks(30);
+    end
+    finish_phase("order", 1, exact, 0);
+
+    // early-weighted clusters under back-pressure
+    board.reset_order();
+    for (int region = 0; region < 8; region++) begin
+      for (int index = 0; index < 60; index++) begin
+        repeat (5) begin
+          traffic.cluster(region, 1, 0, 16, 0);
+        end
+        if (region < 4) begin
+          group = traffic.new_group();
+          traffic.next_anchor(region, column, row);
+          early_weighted(region, column, row, group);
+        end
+      end
+    end
+    ready_percent = 0;
+    set_regions(8'hFF);
+    clocks(900);
+    settle_point();
+    ready_percent = 100;
+    finish_phase("order under back-pressure", 0, exact);
+  endtask
+
+  task automatic early_weighted(input int region, input int column, input int row, input int group);
+    traffic.hit(region, column, row, 4000, group, 30, 16);
+    traffic.hit(region, column + 1, row, 0, group, 0, 16);
+    traffic.hit(region, column, row + 1, 0, group, 0, 16);
+    traffic.hit(region, column + 1, row + 1, 0, group, 0, 16);
+  endtask
+
+  task automatic test_backpressure();
+    bit exact;
+    logic [31:0] data;
+    int group[8];
+    int alias_group;
+    int first_time;
+    int column;
+    int row;
+    bring_up();
+    run_mbist();
+    configure(16, 64, 224, 832, 16, 0);
+    clear_counters();
+
+    // regions 0 to 3 flood, 4 to 7 keep room
+    ready_percent = 0;
+    for (int region = 0; region < 4; region++) begin
+      repeat (300) begin
+        traffic.cluster(region, 1, 0, 16, 0);
+      end
+      repeat (2100) begin
+        traffic.gap(region, 7);
+        traffic.cluster(region, 1, 0, 16, 0);
+      end
+    end
+    for (int region = 4; region < 8; region++) begin
+      group[region] = traffic.new_group();
+      traffic.hit(region, 3, 30, 0, group[region], 0, 16);
+      traffic.hit(region, 4, 31, 0, group[region], 1, 16);
+      traffic.hit(region, 9, 70, 0, group[region], 2, 16);
+    end
+    set_regions(8'hFF);
+    while (output_stall < 10) begin
+      clocks(10);
+    end
+
+    // 16-bit time alias
+    first_time = traffic.group_time[group[4]];
+    wait_until_time(wrap24(first_time + 65536 - 16));
+    settle_point();
+    for (int region = 4; region < 8; region++) begin
+      alias_group = traffic.new_group();
+      traffic.group_time[alias_group] = wrap24(traffic.group_time[group[region]] + 65536);
+      traffic.hit(region, 3, 30, 0, alias_group, 0, 16);
+      traffic.hit(region, 4, 31, 0, alias_group, 1, 16);
+      traffic.hit(region, 9, 70, 0, alias_group, 2, 16);
+    end
+    while (output_stall < 4300) begin
+      clocks(100);
+    end
+    for (int region = 0; region < 4; region++) begin
+      read_reg(COUNTERS + 32'h20 * region + 12, data);
+      if (data == 0) begin
+        fail($sformatf("region %0d refused nothing with the output stalled", region));
+      end
+    end
+
+    // stall guard
+    while (output_stall < 15800) begin
+      clocks(100);
+    end
+    settle_point();
+    for (int region = 4; region < 8; region++) begin
+      traffic.next_anchor(region, column, row);
+      traffic.hit(region, column, row, 0, 0, 0, 16);
+    end
+    while (output_stall < 16384 + 300) begin
+      clocks(50);
+    end
+    settle_point();
+    for (int region = 4; region < 8; region++) begin
+      traffic.next_anchor(region, column, row);
+      traffic.hit(region, column, row, 0, 0, 0, 16, 0, 1);
+    end
+    clocks(40);
+    for (int region = 0; region < 4; region++) begin
+      withdraw(region);
+    end
+    ready_percent = 100;
+    clocks(50);
+    settle_point();
+    for (int region = 4; region < 8; region++) begin
+      traffic.next_anchor(region, column, row);
+      traffic.hit(region, column, row, 0, 0, 0, 16);
+    end
+    finish_phase("backpressure", 1, exact, 1, 8'hF0);
+    $display("longest output stall %0d cycles", longest_stall);
+  endtask
+
+  task automatic test_ahb();
+    bit exact;
+    logic [31:0] data;
+    logic [31:0] registers[$];
+    logic [31:0] widths[$];
+    bit [127:0] word;
+    int counts[5];
+    bring_up();
+
+    // reset values
+    expect_reg(ID, ID_VALUE, "ID");
+    expect_reg(STATUS, 32'h2, "STATUS");
+    expect_reg(REGION_EN, 0, "REGION_EN");
+    expect_reg(WINDOW, 32, "WINDOW");
+    expect_reg(MAX_AGE, 512, "MAX_AGE");
+    expect_reg(CLOSE, 1024, "CLOSE");
+    expect_reg(RELEASE, 1600, "RELEASE");
+    expect_reg(FLUSH, 64, "FLUSH");
+    expect_reg(TRIM_ADDR, 0, "TRIM_ADDR");
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, 0, "TRIM_DATA");
+    end
+    expect_reg(MBIST_STATUS, 0, "MBIST_STATUS");
+    for (int region = 0; region < 8; region++) begin
+      for (int k = 0; k < 5; k++) begin
+        expect_reg(COUNTERS + 32'h20 * region + 4 * k, 0, "counter");
+      end
+    end
+
+    // read-write registers
+    registers = '{WINDOW, MAX_AGE, CLOSE, RELEASE, FLUSH, TRIM_ADDR, TRIM_DATA0, TRIM_DATA0 + 4, TRIM_DATA0 + 8};
+    widths = '{32'hFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h7FF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+    foreach (registers[index]) begin
+      write_reg(registers[index], 32'hFFFF_FFFF);
+      expect_reg(registers[index], widths[index], "all ones");
+      write_reg(registers[index], 32'h5A5A_A5A5);
+      expect_reg(registers[index], 32'h5A5A_A5A5 & widths[index], "pattern");
+    end
+    write_reg(REGION_EN, 32'hFFFF_FF5A);
+    expect_reg(REGION_EN, 32'h5A, "REGION_EN");
+
+    // idle-only writes while enabled
+    expect_error(WINDOW, 1, 3'd2, 7, "WINDOW while enabled");
+    expect_error(CLOSE, 1, 3'd2, 700, "CLOSE while enabled");
+    expect_error(MBIST_CTRL, 1, 3'd2, 1, "MBIST start while enabled");
+    expect_reg(WINDOW, 32'hA5, "WINDOW after refused write");
+    expect_reg(CLOSE, 32'hA5A5, "CLOSE after refused write");
+    expect_reg(MBIST_STATUS, 0, "MBIST_STATUS after refused start");
+    write_reg(REGION_EN, 0);
+    expect_reg(REGION_EN, 0, "REGION_EN cleared");
+
+    // sizes, offsets, read-only registers
+    expect_error(ID, 0, 3'd0, 0, "byte read");
+    expect_error(ID, 0, 3'd1, 0, "halfword read");
+    expect_error(ID, 0, 3'd3, 0, "doubleword read");
+    expect_error(WINDOW, 1, 3'd0, 9, "byte write");
+    expect_error(WINDOW + 1, 0, 3'd2, 0, "unaligned read");
+    expect_error(WINDOW + 2, 1, 3'd2, 9, "unaligned write");
+    expect_reg(WINDOW, 32'hA5, "WINDOW after refused writes");
+    for (int index = 0; index < 15; index++) begin
+      data = unmapped_offset(index);
+      expect_error(data, 0, 3'd2, 0, "unmapped read");
+      expect_error(data, 1, 3'd2, 32'h1, "unmapped write");
+    end
+    expect_error(ID, 1, 3'd2, 0, "write of ID");
+    expect_error(STATUS, 1, 3'd2, 0, "write of STATUS");
+    expect_error(MBIST_STATUS, 1, 3'd2, 32'h3, "write of MBIST_STATUS");
+    expect_error(COUNTERS, 1, 3'd2, 5, "write of a counter");
+    expect_error(COUNTERS + 32'h20 * 7 + 16, 1, 3'd2, 5, "write of a counter");
+    expect_reg(ID, ID_VALUE, "ID after refused write");
+    expect_reg(COUNTERS, 0, "counter after refused write");
+
+    // trim access under traffic; no two hits meet, so mx_ack falls only for the port
+    run_mbist();
+    allow_trims(16, -8);
+    configure(8, 64, 224, 816, 16, 255);
+    clear_counters();
+    for (int index = 0; index < 400; index++) begin
+      traffic.hit(3, 0, 40 + 2 * (index % 4) + (index / 4) % 2, random.below(256), 0, random.below(4), 16);
+      traffic.gap(3, 2);
+    end
+    set_regions(8'h08);
+    clocks(100);
+    settle_point();
+    ack_low[3] = 0;
+    count_acks = 1;
+    word = random_trim_word(16, 8);
+    load_trim(3, 5, word);
+    clocks(20);
+    settle_point();
+    if (ack_low[3] != 1) begin
+      fail($sformatf("trim write took %0d mx_ack cycles", ack_low[3]));
+    end
+    if (trim_pending[3]) begin
+      fail("trim write never took the region's port");
+    end
+    write_reg(TRIM_DATA0, 0);
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, word[32 * k +: 32], "trim read-back");
+    end
+    clocks(20);
+    settle_point();
+    count_acks = 0;
+    if (ack_low[3] != 2) begin
+      fail($sformatf("trim write and read-back took %0d mx_ack cycles", ack_low[3]));
+    end
+
+    // a region disabled in mid-traffic
+    for (int index = 0; index < 100; index++) begin
+      traffic.cluster(2, 4, 0, 16);
+    end
+    set_regions(8'h0C);
+    clocks(50);
+    write_reg(REGION_EN, 32'h08);
+    @(posedge clk);
+    settle_point();
+    offer[2] = 1;
+    ack_low[2] = 0;
+    count_acks = 1;
+    clocks(60);
+    settle_point();
+    count_acks = 0;
+    if (ack_low[2] != 60) begin
+      fail($sformatf("disabled region 2 raised mx_ack in %0d of 60 cycles", 60 - ack_low[2]));
+    end
+    set_regions(8'h0C);
+    finish_phase("ahb traffic", 1, exact);
+
+    // clear of the counters
+    read_counters(3, counts);
+    if (counts[0] == 0) begin
+      fail("region 3 placed nothing");
+    end
+    write_reg(COMMAND, 1);
+    for (int region = 2; region < 4; region++) begin
+      for (int k = 0; k < 5; k++) begin
+        expect_reg(COUNTERS + 32'h20 * region + 4 * k, 0, "counter after clear");
+      end
+    end
+    foreach (models[region]) begin
+      models[region].clear_counts();
+    end
+    board.clear_counts();
+
+    // idle-only write with clusters open
+    for (int index = 0; index < 100; index++) begin
+      traffic.cluster(6, 3, 0, 16);
+    end
+    set_regions(8'h40);
+    clocks(100);
+    write_reg(REGION_EN, 0);
+    withdraw(6);
+    expect_error(CLOSE, 1, 3'd2, 500, "CLOSE while not idle");
+    expect_error(MBIST_CTRL, 1, 3'd2, 1, "MBIST start while not idle");
+    expect_reg(CLOSE, 224, "CLOSE after refused write");
+    finish_phase("ahb not idle", 1, exact, 0);
+
+    // the core in reset
+    settle_point();
+    rst_n = 1'b0;
+    clocks(8);
+    expect_error(WINDOW, 0, 3'd2, 0, "read with the core in reset");
+    expect_error(WINDOW, 1, 3'd2, 20, "write with the core in reset");
+    expect_error(COUNTERS, 0, 3'd2, 0, "counter with the core in reset");
+    expect_reg(ID, ID_VALUE, "ID with the core in reset");
+    read_reg(STATUS, data);
+    if (!data[0]) begin
+      fail($sformatf("STATUS %08h with the core in reset", data));
+    end
+    clocks(40);
+    #(clock_period * 0.3);
+    rst_n = 1'b1;
+    forget_core_state();
+    wait_core_running(40);
+    expect_reg(WINDOW, 32, "WINDOW after the core reset");
+    expect_reg(STATUS, 32'h2, "STATUS after the core reset");
+  endtask
+
+  function automatic logic [31:0] unmapped_offset(input int index);
+    case (index)
+      0: return 32'h024;
+      1: return 32'h028;
+      2: return 32'h02C;
+      3: return 32'h038;
+      4: return 32'h03C;
+      5: return 32'h058;
+      6: return 32'h05C;
+      7: return 32'h0FC;
+      8: return 32'h114;
+      9: return 32'h118;
+      10: return 32'h11C;
+      11: return 32'h1F4;
+      12: return 32'h200;
+      13: return 32'h800;
+      default: return 32'hFFC;
+    endcase
+  endfunction
+
+  task automatic allow_trims(input int slope_most, input int offset_least);
+    if (slope_most > trim_slope_most) trim_slope_most = slope_most;
+    if (offset_least < trim_offset_least) trim_offset_least = offset_least;
+  endtask
+
+  task automatic test_mbist();
+    bit exact;
+    logic [31:0] data;
+    bit [127:0] word;
+    bring_up();
+    word = {4{32'hC3A5_5A3C}};
+    load_trim(0, 7, word);
+    load_trim(5, 200, ~word);
+
+    // refused start while enabled
+    write_reg(REGION_EN, 1);
+    expect_error(MBIST_CTRL, 1, 3'd2, 1, "MBIST start while enabled");
+    write_reg(REGION_EN, 0);
+    expect_reg(MBIST_STATUS, 0, "MBIST_STATUS after refused start");
+    write_reg(TRIM_ADDR, {21'h0, 3'd0, 8'd7});
+    write_reg(TRIM_READ, 1);
+    expect_reg(TRIM_DATA0, 32'hC3A5_5A3C, "trim before MBIST");
+
+    // start and busy period
+    write_reg(MBIST_CTRL, 1);
+    read_reg(MBIST_STATUS, data);
+    if (!data[0]) begin
+      fail($sformatf("MBIST_STATUS %08h just after the start", data));
+    end
+    expect_error(MBIST_CTRL, 1, 3'd2, 1, "MBIST start while busy");
+    expect_error(REGION_EN, 1, 3'd2, 1, "REGION_EN while MBIST is busy");
+    expect_error(TRIM_READ, 1, 3'd2, 1, "TRIM_READ while MBIST is busy");
+    expect_error(TRIM_DATA3, 1, 3'd2, 1, "TRIM_DATA3 while MBIST is busy");
+    expect_reg(REGION_EN, 0, "REGION_EN after refused write");
+    read_reg(STATUS, data);
+    if (!data[2]) begin
+      fail($sformatf("STATUS %08h while MBIST is busy", data));
+    end
+    run_mbist_wait();
+    expect_reg(MBIST_STATUS, 32'h2, "MBIST_STATUS when done");
+    expect_reg(STATUS, 32'h2, "STATUS after MBIST");
+    write_reg(TRIM_ADDR, {21'h0, 3'd0, 8'd7});
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, 0, "trim after MBIST");
+    end
+    write_reg(TRIM_ADDR, {21'h0, 3'd5, 8'd200});
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, 0, "trim after MBIST");
+    end
+
+    // traffic after MBIST
+    load_column_trims(16, 8);
+    configure(32, 128, 336, 944, 32, 255);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, 300, 70, 255, 16, 10, 0, 30);
+    end
+    set_regions(8'hFF);
+    clocks(60);
+
+    // refused start while not idle
+    write_reg(REGION_EN, 0);
+    expect_error(MBIST_CTRL, 1, 3'd2, 1, "MBIST start while not idle");
+    set_regions(8'hFF);
+    finish_phase("after MBIST", 1, exact, 0);
+    run_mbist();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, 200, 70, 0, 16, 10, 0, 0);
+    end
+    set_regions(8'hFF);
+    finish_phase("after second MBIST", 1, exact);
+  endtask
+
+  task automatic run_mbist_wait();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      clocks(256);
+      read_reg(MBIST_STATUS, status);
+      polls++;
+    end while ((status[0] || !status[1]) && polls < 200);
+    if (status[0] || !status[1] || status[25:16] != 0) begin
+      fail($sformatf("MBIST_STATUS %08h at the end", status));
+    end
+    foreach (trims[region, word]) begin
+      trims[region][word] = '0;
+      trim_known[region][word] = 1;
+    end
+    trim_slope_most = 0;
+    trim_offset_least = 0;
+  endtask
+
+  // random start state
+  task automatic random_start(input int cycles);
+    int window;
+    int max_age;
+    int close;
+    window = random.between(4, 64);
+    max_age = random.between(32, 300);
+    close = window + max_age + walk_correction(trim_slope_most, 1023) - trim_offset_least + PIPELINE_UNITS + random.below(200);
+    configure(window, max_age, close, close + window + 16 * (SLOTS_MOST + 16) + random.below(300), random.between(4, 80), 1023);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, cycles + 200, random.between(30, 100), 1023, random.between(0, 24), 20, 5, 30);
+    end
+    ready_percent = random.between(20, 100);
+    set_regions(random.below(256));
+    clocks(cycles);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    expect_reg(REGION_EN, 0, what);
+    expect_reg(WINDOW, 32, what);
+    expect_reg(MAX_AGE, 512, what);
+    expect_reg(CLOSE, 1024, what);
+    expect_reg(RELEASE, 1600, what);
+    expect_reg(FLUSH, 64, what);
+    expect_reg(TRIM_ADDR, 0, what);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, 0, what);
+    end
+    expect_reg(MBIST_STATUS, 0, what);
+    for (int region = 0; region < 8; region++) begin
+      for (int k = 0; k < 5; k++) begin
+        expect_reg(COUNTERS + 32'h20 * region + 4 * k, 0, what);
+      end
+    end
+  endtask
+
+  task automatic after_reset_traffic(input string phase, input bit read_counts);
+    bit exact;
+    configure(32, 128, 336, 944, 32, 255);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, 200, 70, 255, 16, 15, 3, 30);
+    end
+    ready_percent = 80;
+    set_regions(8'hFF);
+    finish_phase(phase, 1, exact, read_counts);
+  endtask
+
+  // an access in the first hclk cycle after a reset ends
+  task automatic first_cycle_access(input bit core_reset, input string what);
+    logic [31:0] data;
+    int response;
+    access(WINDOW, 0, 3'd2, 0, data, response);
+    if (response == AHB_OKAY) begin
+      if (data != (core_reset ? 32 : config_window)) begin
+        fail($sformatf("%s: WINDOW reads %0d in the first cycle", what, data));
+      end
+    end else if (!(core_reset && response == AHB_ERROR)) begin
+      fail($sformatf("%s: WINDOW access in the first cycle answered %0d", what, response));
+    end
+    @(posedge hclk);
+    access(ID, 0, 3'd2, 0, data, response);
+    if (response != AHB_OKAY || data != ID_VALUE) begin
+      fail($sformatf("%s: ID answered %0d with %08h just after the reset", what, response, data));
+    end
+  endtask
+
+  task automatic test_reset_core();
+    bit [127:0] word;
+    logic [31:0] data;
+    bring_up();
+    run_mbist();
+    load_column_trims(32, 16);
+    word = random_trim_word(32, 16);
+    load_trim(6, 99, word);
+    random_start(random.between(200, 600));
+
+    // core reset in mid-traffic
+    fork
+      reset_pulse(1, 0);
+      begin
+        #(10.0);
+        expect_reg(ID, ID_VALUE, "ID during the core reset");
+        read_reg(STATUS, data);
+        if (!data[0]) begin
+          fail($sformatf("STATUS %08h during the core reset", data));
+        end
+      end
+    join
+    forget_core_state();
+    first_cycle_access(1, "core reset");
+    wait_core_running(40);
+    expect_reg(STATUS, 32'h2, "STATUS after the core reset");
+    check_reset_values("after the core reset");
+    write_reg(TRIM_ADDR, {21'h0, 3'd6, 8'd99});
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, word[32 * k +: 32], "trim kept over the core reset");
+    end
+    after_reset_traffic("after the core reset", 0);
+
+    reset_sweep(1, 0);
+    after_reset_traffic("after the core reset sweep", 1);
+  endtask
+
+  task automatic test_reset_fabric();
+    bit exact;
+    logic [31:0] data;
+    bring_up();
+    run_mbist();
+    load_column_trims(32, 16);
+    configure(40, 128, 352, 976, 24, 255);
+    clear_counters();
+    for (int region = 0; region < 8; region++) begin
+      random_clusters(region, 3000, 70, 255, 16, 15, 3, 30);
+    end
+    ready_percent = 85;
+    set_regions(8'hFF);
+    clocks(300);
+
+    // fabric reset under traffic
+    reset_pulse(0, 1);
+    first_cycle_access(0, "fabric reset");
+    expect_reg(WINDOW, 40, "WINDOW over the fabric reset");
+    expect_reg(CLOSE, 352, "CLOSE over the fabric reset");
+    expect_reg(REGION_EN, 32'hFF, "REGION_EN over the fabric reset");
+    read_reg(STATUS, data);
+    if (data[0] || data[1]) begin
+      fail($sformatf("STATUS %08h during traffic after the fabric reset", data));
+    end
+    reset_sweep(0, 1);
+    finish_phase("fabric resets under traffic", 1, exact);
+    expect_reg(FLUSH, 24, "FLUSH over the fabric resets");
+  endtask
+
+  task automatic test_reset_both();
+    bit [127:0] word;
+    bring_up();
+    run_mbist();
+    load_column_trims(32, 16);
+    word = random_trim_word(32, 16);
+    load_trim(1, 250, word);
+    random_start(random.between(200, 600));
+
+    reset_pulse(1, 1);
+    forget_core_state();
+    first_cycle_access(1, "both resets");
+    wait_core_running(40);
+    expect_reg(STATUS, 32'h2, "STATUS after both resets");
+    check_reset_values("after both resets");
+    write_reg(TRIM_ADDR, {21'h0, 3'd1, 8'd250});
+    write_reg(TRIM_READ, 1);
+    expect_reg(TRIM_DATA3, word[127:96], "trim kept over both resets");
+
+    // both resets during MBIST
+    write_reg(MBIST_CTRL, 1);
+    clocks(random.between(10, 1500));
+    reset_pulse(1, 1);
+    forget_core_state();
+    wait_core_running(40);
+    expect_reg(MBIST_STATUS, 0, "MBIST_STATUS after a reset during MBIST");
+    run_mbist();
+    load_column_trims(32, 16);
+    after_reset_traffic("after both resets", 0);
+
+    reset_sweep(1, 1);
+    after_reset_traffic("after the sweep of both resets", 1);
+  endtask
+
+  // reset sweep across a core access
+  task automatic reset_sweep(input bit core, input bit fabric);
+    logic [31:0] data;
+    logic [31:0] previous_address;
+    int response;
+    real delay;
+    bit write;
+    int trim_address;
+    for (int step_index = 0; step_index < 28; step_index++) begin
+      write = step_index % 2;
+      if (core) begin
+        write_reg(CLOSE, 1000 + step_index);
+      end
+      trim_address = random.below(2048);
+      if (!core) begin
+        read_reg(TRIM_ADDR, previous_address);
+      end
+      delay = 1.25 * step_index + 0.07 * (step_index % 5);
+      @(posedge hclk);
+      fork
+        begin
+          access(write ? TRIM_ADDR : CLOSE, write, 3'd2, trim_address, data, response);
+        end
+        begin
+          #(delay);
+          reset_pulse(core, fabric);
+        end
+      join
+      if (core) begin
+        forget_core_state();
+      end
+      if (!fabric) begin
+        if (response == AHB_ABORTED || response == AHB_HUNG) begin
+          fail($sformatf("access with the core reset at +%0.2f ns answered %0d", delay, response));
+        end else if (response == AHB_OKAY && !write && data != 1000 + step_index) begin
+          fail($sformatf("CLOSE read %0d with the core reset at +%0.2f ns", data, delay));
+        end
+      end
+      first_cycle_access(core, $sformatf("sweep step %0d", step_index));
+      if (core) begin
+        wait_core_running(40);
+        check_sweep_core(step_index);
+      end else begin
+        read_reg(TRIM_ADDR, data);
+        if (data != previous_address && !(write && data == trim_address)) begin
+          fail($sformatf("TRIM_ADDR %03h after a fabric reset at +%0.2f ns (was %03h, written %03h)", data, delay,
+                         previous_address, trim_address));
+        end
+        expect_reg(CLOSE, config_close, "CLOSE after a fabric reset");
+      end
+    end
+  endtask
+
+  task automatic check_sweep_core(input int step_index);
+    expect_reg(CLOSE, 1024, $sformatf("CLOSE after sweep step %0d", step_index));
+    expect_reg(TRIM_ADDR, 0, $sformatf("TRIM_ADDR after sweep step %0d", step_index));
+  endtask
+
+  task automatic test_aging();
+    bit exact;
+    int dt;
+    int group;
+    int column;
+    int row;
+    int ages[$];
+    bring_up();
+    run_mbist();
+
+    // ages around the limit
+    configure(255, 600, 992, 1840, 64, 4095);
+    clear_counters();
+    ages = '{-1, 0, 1, 599, 600, 601, -32768, 32767, 2000, -500, 500};
+    for (int region = 0; region < 8; region++) begin
+      foreach (ages[index]) begin
+        traffic.next_anchor(region, column, row);
+        traffic.hit(region, column, row, random.below(4096), 0, 0, ages[index] + region % 2);
+      end
+      traffic.hit(region, 5, 5, 100, 0, 0, 16, 1);
+    end
+    set_regions(8'hFF);
+    wait_lanes(200);
+    clocks(70);
+
+    // widest window, chained merges
+    for (int region = 0; region < 8; region++) begin
+      traffic.next_anchor(region, column, row);
+      traffic.pattern(region, column, row, traffic.doubled(4095, 160), 480);
+      traffic.gap(region, 40);
+      group = traffic.new_group();
+      traffic.next_anchor(region, column, row);
+      traffic.hit(region, column, row, 0, group, 300, 316);
+      traffic.hit(region, column + 2, row, 0, group, 200, 316);
+      traffic.hit(region, column + 2, row + 2, 0, group, 100, 316);
+      traffic.hit(region, column, row + 2, 0, group, 0, 316);
+      traffic.hit(region, column + 1, row, 0, group, 250, 316);
+      traffic.hit(region, column + 2, row + 1, 0, group, 150, 316);
+      traffic.hit(region, column + 1, row + 1, 0, group, 50, 316);
+      traffic.gap(region, 40);
+      traffic.next_anchor(region, column, row);
+      traffic.pattern(region, column, row > 120 ? 120 : row, traffic.column_split(4095), 16);
+      traffic.gap(region, 40);
+      traffic.next_anchor(region, column, row);
+      traffic.pattern(region, column, row > 120 ? 120 : row, traffic.chain(4095), 16);
+      traffic.gap(region, 40);
+      traffic.next_anchor(region, column, row);
+      traffic.pattern(region, column, row, traffic.corners(4095), 16);
+      traffic.gap(region, 40);
+
+      // size and weight sum saturate
+      traffic.next_anchor(region, column, row);
+      group = traffic.new_group();
+      for (int index = 0; index < 36; index++) begin
+        traffic.hit(region, column + index % 2, row + (index / 2) % 2, 0, group, index % 3, 16);
+      end
+    end
+    start_offer(8'hFF);
+    finish_phase("aging window", 1, exact, 0);
+
+    // largest walk corrections
+    for (int region = 0; region < 8; region++) begin
+      load_trim(region, 1 * 16, {8{8'd255, 8'h80}});
+      load_trim(region, 2 * 16, {8{8'd255, 8'h7F}});
+    end
+    configure(255, 100, 4704, 5536, 64, 4095);
+    for (int region = 0; region < 8; region++) begin
+      for (int round = 0; round < 6; round++) begin
+        group = traffic.new_group();
+        row = round % 2 ? 1 : 5;
+        dt = round == 0 ? 4095 : (round == 1 ? 0 : random.below(4096));
+        traffic.hit(region, 1, row, dt, group, random.below(20), 16);
+        traffic.hit(region, 2, row, dt, group, random.below(20), 16);
+        traffic.hit(region, 1, row + 1, dt, group, random.below(20), 16);
+        traffic.hit(region, 2, row + 1, dt, group, random.below(20), 16);
+        traffic.hit(region, 2, row + 2, dt, group, random.below(20), 16);
+        traffic.gap(region, 40);
+      end
+    end
+    set_regions(8'hFF);
+    finish_phase("aging corrections", 1, exact);
+  endtask
+
+  // watchdog
+  initial begin
+    #0.001;
+    #(6.0e4 * clock_period);
+    fail($sformatf("watchdog: %s still running at %0t", test_name, $time));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int errors;
+    errors = board.errors + bus.protocol_errors;
+    if (errors > 0) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #0.01;
+    $display("test %s seed %0d hclk offset %0.3f ns", test_name, seed, hclk_offset);
+    case (test_name)
+      "smoke": test_smoke();
+      "throughput": test_throughput();
+      "virus": test_virus();
+      "bridges": test_bridges();
+      "order": test_order();
+      "backpressure": test_backpressure();
+      "ahb": test_ahb();
+      "mbist": test_mbist();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "aging": test_aging();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
