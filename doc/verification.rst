@@ -26,7 +26,8 @@ Testbench
      - package ``manor_traffic_pkg`` with the random source, one hit lane per
        region, cluster shapes and merge patterns
    * - ``tb/ahb_master.sv``
-     - AHB-Lite master for single transfers
+     - AHB-Lite master for single transfers, which starts no transfer before
+       the fabric reset has ended
    * - ``tb/manor_tp_tb.sv``
      - clocks, resets, hit driver, output monitor, register tasks and the
        runs
@@ -68,18 +69,51 @@ The specification leaves a few points open. The bench takes them as follows:
   merged slot's flags are joined into it.
 - The biased quotient is clipped to 0 to 8,191, and either clip sets
   ``sat_sum``.
-- A hit with a single match member that lies outside its bitmap opens a slot
-  without a stall. The extra stall cycle applies only to match sets of two or
-  more.
 - Register bits above a field read as zero, and reads of write-only registers
   are not checked.
 - The stall guard counts consecutive cycles in which a beat waits with
   ``cl_ready`` low, and a refused hit is counted in ``drop_full``.
-- ``mx_ack`` and ``cl_valid`` must be low from the second rising edge of
-  ``clk`` after ``rst_n`` falls.
-- An access issued in the first ``hclk`` cycle after ``hresetn`` rises must
-  complete with the right data. After a core reset a core register may answer
-  ERROR instead.
+
+Reset timing
+------------
+
+The bench checks the reset rules of :doc:`interface` at the edges below.
+Edge counts start at the first rising edge after the reset input changes.
+``hreadyout`` and ``hresp`` are sampled at rising edges of ``hclk``, and
+``mx_ack`` and ``cl_valid`` at the falling edge of ``clk`` that follows each
+rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - event
+     - check
+   * - ``rst_n`` falls
+     - ``mx_ack`` and ``cl_valid`` are low after the first ``clk`` edge, and
+       ``mx_ack`` stays low until ``REGION_EN`` is written with a region
+       enabled. ``cl_valid`` stays low until a hit has been accepted.
+   * - ``rst_n`` falls during a *core* access
+     - the access ends with ERROR if its data phase has not ended at the
+       first ``hclk`` edge after the fall. One that ends with OKAY at that
+       edge returns the value from before the reset.
+   * - ``hresetn`` falls
+     - ``hreadyout`` is high and ``hresp`` OKAY from the second ``hclk``
+       edge through the fourth edge after ``hresetn`` rises.
+   * - ``hresetn`` rises
+     - the first transfer starts exactly at the fourth ``hclk`` edge and
+       completes with the right data, also when it reads a *core* register.
+   * - ``rst_n`` rises
+     - a *core* access that starts at the fourth ``hclk`` edge after the
+       core reset has ended (``clk`` edge 4) is carried out. In the sweeps an
+       access starts at the first, second, third or fourth such edge, and
+       before the fourth it may answer ERROR instead of the reset value.
+
+``hreadyout`` comes from a register and can follow ``hresetn`` only at the
+first edge after the fall, so the value sampled at that edge is not checked.
+At power-up the reset synchronisers see no falling edge, and these checks
+start one edge later. A transfer driven while the slave is in reset is not
+tried, because the master must not start one.
 
 Checks in every run
 -------------------
@@ -99,11 +133,16 @@ Checks in every run
   the clusters sent, and ``placed`` equals the sum of their sizes. Where every
   phase since the last clear was exact, ``placed`` and ``drop_full`` equal the
   model as well.
-- ``mx_ack`` and ``cl_valid`` are low while ``rst_n`` is low, an ERROR response
-  lasts two cycles, and no access waits for ever.
+- The reset checks above hold, an ERROR response lasts two cycles, and no
+  access waits for ever.
 
 Runs
 ----
+
+The runs use seed 1 except the three reset runs, which use seeds 3, 4 and 7
+so that each meets ``clk`` at another ``hclk`` phase. The rising edge of
+``hclk`` then comes 0.18 ns after a rising edge of ``clk`` with seed 1, 0.10
+ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +180,14 @@ Runs
        region, the 1000, 1002 and 1008 case across two tiles, diagonal tracks
        with foreign pixels inside their box and early-weighted clusters. The
        early-weighted clusters are then repeated with ``cl_ready`` low and
-       the reorder queues full.
-     - R1, R4, R5, S1
+       the reorder queues full. Then ten single-hit clusters at one time in
+       each of regions 0 to 6, which their tiles release two a cycle. The
+       other input of each merge node holds a head one unit or one cycle
+       earlier, an equal head, or nothing. Last, regions 2 to 7 fill the
+       output with ``cl_ready`` low, and region 0 sends ten clusters and
+       then ten more at one time, the second ten together with six in region
+       1, into a node that cannot pass them. Regions 0 and 1 are exact.
+     - R1, R4, R5, S1, S5
    * - ``backpressure``
      - ``cl_ready`` stays low for 16,700 cycles. Regions 0 to 3 fill their
        tiles and must count refusals. Regions 4 to 7 keep room. Clusters on
@@ -168,21 +213,22 @@ Runs
      - R8
    * - ``reset_core``
      - ``rst_n`` alone at minimum length in random mid-traffic, with ``ID``
-       and ``STATUS`` answering during it and an access in the first ``hclk``
-       cycle after it. Every core register returns to its reset value, the
-       trims stay and traffic afterwards is exact. ``rst_n`` is then asserted
-       at 28 points, 1.25 ns apart, of a core register access.
+       and ``STATUS`` answering during it and a *core* access at the fourth
+       ``hclk`` edge after it ends. Every core register returns to its reset
+       value, the trims stay and traffic afterwards is exact. ``rst_n`` is
+       then asserted at 28 points, 1.25 ns apart, of a core register access.
      - R6
    * - ``reset_fabric``
-     - ``hresetn`` alone at minimum length while hits flow, with an access in
-       the first cycle after it. The configuration stays and the clusters are
-       exact across every reset. ``hresetn`` is then asserted at 28 points of
-       a read or write that crosses to the core, whose write may or may not
-       have landed.
+     - ``hresetn`` alone at minimum length while hits flow, with a *core*
+       access at the edge where the fabric reset ends. The configuration
+       stays and the clusters are exact across every reset. ``hresetn`` is
+       then asserted at 28 points of a read or write that crosses to the
+       core, whose write may or may not have landed.
      - reset rules of :doc:`interface`
    * - ``reset_both``
-     - Both resets together at minimum length from a random state and during
-       MBIST, then the sweep of both across a core access.
+     - Both resets together at minimum length from a random state, with
+       ``ID`` read at the edge where the fabric reset ends, and during MBIST.
+       Then the sweep of both across a core access.
      - R6, R8
    * - ``aging``
      - Hits with ages of -1, 0, 1, ``cfg_max_age`` and one above it, and far

@@ -20,6 +20,7 @@ module ahb_master (
   localparam int ABORTED = 2;
   localparam int HUNG = 3;
   localparam int WAIT_LIMIT = 4000;
+  localparam int RELEASE_EDGE = 4;
 
   typedef enum int {IDLE, ADDRESS, DATA, ERROR_END} phase_t;
 
@@ -36,6 +37,14 @@ module ahb_master (
   phase_t phase = IDLE;
   int waited = 0;
   int protocol_errors = 0;
+
+  // edges since hresetn rose, and where the last transfer started and ended
+  int reset_edges = 0;
+  int released_edges = 0;
+  bit powered = 0;
+  int launch_edge = 0;
+  realtime launch_stamp = 0.0;
+  realtime done_stamp = 0.0;
 
   assign hready = hreadyout;
 
@@ -54,11 +63,28 @@ module ahb_master (
     done_response = response;
     done_data = data;
     done = 1;
+    done_stamp = $realtime;
     phase = IDLE;
+  endfunction
+
+  function automatic void check_reset_response();
+    if (!hreadyout || hresp) begin
+      protocol_errors++;
+      if (protocol_errors <= 4) begin
+        $display("BENCH FAIL: hreadyout %0b hresp %0b in the fabric reset at %0.1f ns", hreadyout, hresp, $realtime);
+      end
+    end
   endfunction
 
   always @(posedge hclk) begin
     if (!hresetn) begin
+      reset_edges++;
+      released_edges = 0;
+
+      // at power-up the synchroniser sees no falling edge, so the slave settles one edge later
+      if (reset_edges > (powered ? 1 : 2)) begin
+        check_reset_response();
+      end
       if (phase != IDLE || request) begin
         request = 0;
         finish(ABORTED, '0);
@@ -66,10 +92,19 @@ module ahb_master (
       hsel <= 1'b0;
       htrans <= 2'b00;
     end else begin
+      reset_edges = 0;
+      powered = 1;
+      released_edges++;
+      if (released_edges <= RELEASE_EDGE) begin
+        check_reset_response();
+      end
       case (phase)
         IDLE: begin
-          if (request) begin
+          // no transfer starts before the fabric reset has ended
+          if (request && released_edges >= RELEASE_EDGE) begin
             request = 0;
+            launch_edge = released_edges;
+            launch_stamp = $realtime;
             hsel <= 1'b1;
             haddr <= request_address;
             htrans <= 2'b10;

@@ -30,6 +30,7 @@ module manor_tp_tb;
   localparam int AHB_HUNG = 3;
   localparam int SLOTS_MOST = 20;
   localparam int PIPELINE_UNITS = 128;
+  localparam int CORE_RELEASE_EDGE = 4;
 
   logic         clk;
   logic         rst_n;
@@ -155,6 +156,9 @@ module manor_tp_tb;
   int edge_number = 0;
   int now_time = 0;
   int reset_edges = 0;
+  int clock_count = 0;
+  bit core_quiet = 1;
+  bit hit_since_reset = 0;
   bit offer[8];
   bit presented[8];
   bit [39:0] presented_hit[8];
@@ -265,17 +269,14 @@ module manor_tp_tb;
   // monitor and driver
   always @(posedge clk) begin
     bit [319:0] hits;
+    clock_count++;
     if (!rst_n) begin
       edge_number = 0;
       reset_edges++;
+      core_quiet = 1;
+      hit_since_reset = 0;
       board.cycle = -reset_edges;
       board.stamp = $realtime;
-      if (reset_edges > 1 && (mx_ack != 8'h00 || cl_valid)) begin
-        reset_alarms++;
-        if (reset_alarms <= 4) begin
-          fail($sformatf("mx_ack %02h cl_valid %0d while rst_n is low", mx_ack, cl_valid));
-        end
-      end
       foreach (presented[region]) begin
         presented[region] = 0;
       end
@@ -303,6 +304,7 @@ module manor_tp_tb;
           void'(models[region].accept(presented_hit[region], trim_of(region, presented_hit[region][10:0]), now_time,
                                       presented_refuse[region]));
           presented[region] = 0;
+          hit_since_reset = 1;
         end
         if (count_acks && !mx_ack[region]) begin
           ack_low[region]++;
@@ -347,9 +349,47 @@ module manor_tp_tb;
     end
   end
 
+  // outputs quiet from the first edge of a core reset until a region is enabled again
+  always @(negedge clk) begin
+    bit ack_wrong;
+    bit valid_wrong;
+    ack_wrong = core_quiet && mx_ack != 8'h00;
+    valid_wrong = (core_quiet || !hit_since_reset) && cl_valid;
+
+    // at power-up the synchronisers see no falling edge, so the outputs settle one edge later
+    if (clock_count > 1 && (ack_wrong || valid_wrong)) begin
+      reset_alarms++;
+      if (reset_alarms <= 4) begin
+        fail($sformatf("mx_ack %02h cl_valid %0d after a core reset, %s", mx_ack, cl_valid,
+                       core_quiet ? "no region enabled since" : "no hit accepted since"));
+      end
+    end
+  end
+
+  // hclk edges since the core reset ended, and the first hclk edge of the latest core reset
+  int core_open_edges = 0;
+  bit core_fall_seen = 0;
+  realtime core_fall_stamp = 0.0;
+
+  always @(posedge hclk) begin
+    if (!rst_n) begin
+      core_open_edges = 0;
+      if (!core_fall_seen) begin
+        core_fall_seen = 1;
+        core_fall_stamp = $realtime;
+      end
+    end else begin
+      core_fall_seen = 0;
+      core_open_edges = edge_number >= CORE_RELEASE_EDGE ? core_open_edges + 1 : 0;
+    end
+  end
+
   // fabric access
   task automatic access(input logic [31:0] address, input bit write, input logic [2:0] size,
                         input logic [31:0] data, output logic [31:0] read_data, output int response);
+    if (write && address == REGION_EN && data[7:0] != 8'h00) begin
+      core_quiet = 0;
+    end
     bus.request_address = address;
     bus.request_write = write;
     bus.request_size = size;
@@ -979,6 +1019,7 @@ module manor_tp_tb;
 
   task automatic test_order();
     bit exact;
+    int burst_time;
     int group;
     int column;
     int row;
@@ -1066,6 +1107,58 @@ module manor_tp_tb;
     settle_point();
     ready_percent = 100;
     finish_phase("order under back-pressure", 0, exact);
+
+    // bursts into merge nodes whose other input holds an earlier or equal head
+    configure(16, 240, 384, 976, 16, 0);
+    clear_counters();
+    set_regions(8'hFF);
+    settle_point();
+    burst_time = wrap24(longint'(edge_number) * 16 - 16);
+    burst(0, 10, burst_time);
+    burst(1, 10, burst_time - 1);
+    burst(2, 10, burst_time);
+    burst(3, 10, burst_time);
+    burst(4, 10, burst_time - 16);
+    burst(5, 10, burst_time);
+    burst(6, 10, burst_time);
+    finish_phase("order bursts", 1, exact);
+
+    // bursts into a merge node that cannot pass, with regions 2 to 7 filling the output
+    ready_percent = 0;
+    for (int region = 2; region < 8; region++) begin
+      repeat (300) begin
+        traffic.cluster(region, 1, 0, 16, 0);
+      end
+    end
+    set_regions(8'hFF);
+    while (output_stall < 300) begin
+      clocks(10);
+    end
+    settle_point();
+    burst(0, 10, wrap24(longint'(edge_number) * 16 - 16));
+    clocks(50);
+    settle_point();
+    burst_time = wrap24(longint'(edge_number) * 16 - 16);
+    burst(0, 10, burst_time);
+    burst(1, 6, burst_time);
+    clocks(140);
+    for (int region = 2; region < 8; region++) begin
+      withdraw(region);
+    end
+    finish_phase("order bursts stalled", 1, exact, 1, 8'h03);
+  endtask
+
+  // single-hit clusters at one time, which their tile releases two a cycle
+  task automatic burst(input int region, input int count, input int burst_time);
+    int group;
+    int column;
+    int row;
+    group = traffic.new_group();
+    traffic.group_time[group] = wrap24(burst_time);
+    repeat (count) begin
+      traffic.next_anchor(region, column, row);
+      traffic.hit(region, column, row, 0, group, 0, 16);
+    end
   endtask
 
   task automatic early_weighted(input int region, input int column, input int row, input int group);
@@ -1506,28 +1599,53 @@ module manor_tp_tb;
     finish_phase(phase, 1, exact, read_counts);
   endtask
 
-  // an access in the first hclk cycle after a reset ends
-  task automatic first_cycle_access(input bit core_reset, input string what);
+  int early_errors = 0;
+
+  // the first access allowed after a reset, with the hclk edges at which it started
+  task automatic first_access(input logic [31:0] address, input logic [31:0] expected, input int core_target,
+                              input string what, output int fabric_index, output int core_index);
     logic [31:0] data;
     int response;
-    access(WINDOW, 0, 3'd2, 0, data, response);
-    if (response == AHB_OKAY) begin
-      if (data != (core_reset ? 32 : config_window)) begin
-        fail($sformatf("%s: WINDOW reads %0d in the first cycle", what, data));
+    int fabric_before;
+    do begin
+      @(negedge hclk);
+    end while (bus.released_edges < bus.RELEASE_EDGE - 1 ||
+               (core_target > 0 && (edge_number < CORE_RELEASE_EDGE || core_open_edges < core_target - 1)));
+    fabric_before = bus.released_edges;
+    fork
+      access(address, 0, 3'd2, 0, data, response);
+      begin
+        @(negedge hclk);
+        core_index = core_open_edges;
       end
-    end else if (!(core_reset && response == AHB_ERROR)) begin
-      fail($sformatf("%s: WINDOW access in the first cycle answered %0d", what, response));
+    join
+    fabric_index = bus.launch_edge;
+    if (fabric_index != fabric_before + 1) begin
+      fail($sformatf("%s: bench started its access at fabric edge %0d, not %0d", what, fabric_index, fabric_before + 1));
     end
-    @(posedge hclk);
-    access(ID, 0, 3'd2, 0, data, response);
-    if (response != AHB_OKAY || data != ID_VALUE) begin
-      fail($sformatf("%s: ID answered %0d with %08h just after the reset", what, response, data));
+
+    // a core access may still answer ERROR within three hclk edges of the core reset ending
+    if (response == AHB_ERROR && core_target > 0 && core_index < CORE_RELEASE_EDGE) begin
+      early_errors++;
+      return;
+    end
+    if (response != AHB_OKAY || data != expected) begin
+      fail($sformatf("%s: %03h started at fabric edge %0d and core edge %0d answered %0d with %08h, expected %08h", what,
+                     address, fabric_index, core_index, response, data, expected));
+    end
+  endtask
+
+  task automatic expect_edge(input int index, input int wanted, input string what);
+    if (index != wanted) begin
+      fail($sformatf("%s: bench started its first access at edge %0d, not %0d", what, index, wanted));
     end
   endtask
 
   task automatic test_reset_core();
     bit [127:0] word;
     logic [31:0] data;
+    int fabric_index;
+    int core_index;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
@@ -1548,7 +1666,8 @@ module manor_tp_tb;
       end
     join
     forget_core_state();
-    first_cycle_access(1, "core reset");
+    first_access(WINDOW, 32, CORE_RELEASE_EDGE, "core reset", fabric_index, core_index);
+    expect_edge(core_index, CORE_RELEASE_EDGE, "core reset");
     wait_core_running(40);
     expect_reg(STATUS, 32'h2, "STATUS after the core reset");
     check_reset_values("after the core reset");
@@ -1566,6 +1685,8 @@ module manor_tp_tb;
   task automatic test_reset_fabric();
     bit exact;
     logic [31:0] data;
+    int fabric_index;
+    int core_index;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
@@ -1580,7 +1701,9 @@ module manor_tp_tb;
 
     // fabric reset under traffic
     reset_pulse(0, 1);
-    first_cycle_access(0, "fabric reset");
+    first_access(WINDOW, 40, CORE_RELEASE_EDGE, "fabric reset", fabric_index, core_index);
+    expect_edge(fabric_index, bus.RELEASE_EDGE, "fabric reset");
+    expect_reg(ID, ID_VALUE, "ID after the fabric reset");
     expect_reg(WINDOW, 40, "WINDOW over the fabric reset");
     expect_reg(CLOSE, 352, "CLOSE over the fabric reset");
     expect_reg(REGION_EN, 32'hFF, "REGION_EN over the fabric reset");
@@ -1595,6 +1718,8 @@ module manor_tp_tb;
 
   task automatic test_reset_both();
     bit [127:0] word;
+    int fabric_index;
+    int core_index;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
@@ -1604,7 +1729,9 @@ module manor_tp_tb;
 
     reset_pulse(1, 1);
     forget_core_state();
-    first_cycle_access(1, "both resets");
+    first_access(ID, ID_VALUE, 0, "both resets", fabric_index, core_index);
+    expect_edge(fabric_index, bus.RELEASE_EDGE, "both resets");
+    first_access(WINDOW, 32, CORE_RELEASE_EDGE, "both resets", fabric_index, core_index);
     wait_core_running(40);
     expect_reg(STATUS, 32'h2, "STATUS after both resets");
     check_reset_values("after both resets");
@@ -1631,10 +1758,20 @@ module manor_tp_tb;
   task automatic reset_sweep(input bit core, input bit fabric);
     logic [31:0] data;
     logic [31:0] previous_address;
+    logic [31:0] expected;
     int response;
     real delay;
     bit write;
     int trim_address;
+    int fabric_index;
+    int core_index;
+    int pending;
+    int ended;
+    int aborted;
+    pending = 0;
+    ended = 0;
+    aborted = 0;
+    early_errors = 0;
     for (int step_index = 0; step_index < 28; step_index++) begin
       write = step_index % 2;
       if (core) begin
@@ -1644,8 +1781,9 @@ module manor_tp_tb;
       if (!core) begin
         read_reg(TRIM_ADDR, previous_address);
       end
+      expected = core ? 1000 + step_index : config_close;
       delay = 1.25 * step_index + 0.07 * (step_index % 5);
-      @(posedge hclk);
+      @(negedge hclk);
       fork
         begin
           access(write ? TRIM_ADDR : CLOSE, write, 3'd2, trim_address, data, response);
@@ -1658,14 +1796,35 @@ module manor_tp_tb;
       if (core) begin
         forget_core_state();
       end
-      if (!fabric) begin
-        if (response == AHB_ABORTED || response == AHB_HUNG) begin
-          fail($sformatf("access with the core reset at +%0.2f ns answered %0d", delay, response));
-        end else if (response == AHB_OKAY && !write && data != 1000 + step_index) begin
-          fail($sformatf("CLOSE read %0d with the core reset at +%0.2f ns", data, delay));
+
+      // an access still waiting at the first hclk edge of a core reset ends with ERROR
+      if (response == AHB_ABORTED) begin
+        aborted++;
+        if (!fabric) begin
+          fail($sformatf("access with the core reset at +%0.2f ns was aborted", delay));
+        end
+      end else if (core && bus.done_stamp > core_fall_stamp) begin
+        pending++;
+        if (response != AHB_ERROR) begin
+          fail($sformatf("%s pending when rst_n fell at +%0.2f ns answered %0d, expected ERROR", write ? "write" : "read",
+                         delay, response));
+        end
+      end else if (response != AHB_OKAY) begin
+        ended++;
+        fail($sformatf("%s ended before the reset at +%0.2f ns answered %0d", write ? "write" : "read", delay, response));
+      end else begin
+        ended++;
+        if (!write && data != expected) begin
+          fail($sformatf("CLOSE read %0d before the reset at +%0.2f ns, expected %0d", data, delay, expected));
         end
       end
-      first_cycle_access(core, $sformatf("sweep step %0d", step_index));
+
+      first_access(CLOSE, core ? 1024 : config_close, core ? 1 + step_index % 4 : CORE_RELEASE_EDGE,
+                   $sformatf("sweep step %0d", step_index), fabric_index, core_index);
+      if (!core) begin
+        expect_edge(fabric_index, bus.RELEASE_EDGE, $sformatf("sweep step %0d", step_index));
+      end
+      expect_reg(ID, ID_VALUE, $sformatf("ID after sweep step %0d", step_index));
       if (core) begin
         wait_core_running(40);
         check_sweep_core(step_index);
@@ -1678,6 +1837,9 @@ module manor_tp_tb;
         expect_reg(CLOSE, config_close, "CLOSE after a fabric reset");
       end
     end
+    $display("reset sweep: %0d accesses ended before the reset, %0d were pending at the core reset, %0d were aborted",
+             ended, pending, aborted);
+    $display("reset sweep: %0d early accesses answered ERROR", early_errors);
   endtask
 
   task automatic check_sweep_core(input int step_index);
