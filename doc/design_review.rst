@@ -133,7 +133,7 @@ Cases of the second review
      - serious
      - A head passes when the other input's head or watermark is equal or
        later; equal heads take the lower input first.
-     - ``order`` (calibration pulse in regions 0 and 1)
+     - ``order`` (calibration pulse in regions 0 and 1); merge model
    * - S2
      - A 16-bit merge comparison wrapped after a 2.5 us output stall.
      - serious
@@ -159,7 +159,8 @@ Cases of the second review
      - serious
      - Node queues and their ready thresholds are derived from each link's
        registered loop.
-     - ``throughput`` saturation phase, ``backpressure``
+     - ``order`` (five clusters in three cycles into a blocked node),
+       ``throughput`` saturation phase, ``backpressure``; merge model
    * - S6
      - Chained merges put a cluster's time four windows before the kept
        ``t_first``.
