@@ -89,9 +89,20 @@ module manor_tile #(
 
   logic        reorder_empty;
 
-  // boundary registers for the time base and the link permission
+  // reset register at the boundary, so the reset tree has a whole cycle
+  logic reset_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
+  end
+
+  // boundary registers for the time base and the link permission
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       time_now_q  <= '0;
       out_ready_q <= 1'b0;
     end else begin
@@ -102,7 +113,7 @@ module manor_tile #(
 
   tile_status u_status (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cfg_region        (cfg_region),
     .cfg_window        (cfg_window),
     .cfg_max_age       (cfg_max_age),
@@ -135,7 +146,7 @@ module manor_tile #(
 
   tile_front u_front (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .in_valid          (in_valid),
     .in_hit            (in_hit),
     .time_now_q        (time_now_q),
@@ -153,7 +164,7 @@ module manor_tile #(
 
   tile_correct u_correct (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .front_valid  (front_valid),
     .front_pixel  (front_pixel),
     .front_toa    (front_toa),
@@ -172,7 +183,7 @@ module manor_tile #(
     .SLOTS (SLOTS)
   ) u_cluster (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .cfg_window_q        (cfg_window_q),
     .cfg_block_q         (cfg_block_q),
@@ -209,7 +220,7 @@ module manor_tile #(
     .SLOTS (SLOTS)
   ) u_close (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .time_now_q          (time_now_q),
     .cfg_close_q         (cfg_close_q),
@@ -238,7 +249,7 @@ module manor_tile #(
     .SLOTS (SLOTS)
   ) u_reorder (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .time_now_q    (time_now_q),
     .cfg_release_q (cfg_release_q),
