@@ -35,9 +35,11 @@ module manor_tp (
   logic          fabric_rst_n;
   logic          core_rst_n_at_fabric;
   logic          fabric_rst_n_at_core;
-  logic [1:0]    half_rst_n;
-  logic [3:0]    pair_rst_n;
+  logic          west_rst_n;
   logic [7:0]    column_rst_n;
+  logic [7:0]    ack_rst_n;
+  logic [3:0]    pair_local_rst_n;
+  logic [1:0]    half_local_rst_n;
   logic [7:0]    column_block;
   logic [191:0]  column_time;
 
@@ -122,13 +124,32 @@ module manor_tp (
     .rst_n_out (fabric_rst_n_at_core)
   );
 
+  // the outer merge nodes and the read-back registers take a synchroniser of
+  // their own, so they are in reset from the first edge after rst_n falls
+  for (genvar p = 0; p < 4; p++) begin : g_pair_reset
+    reset_sync u_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (pair_local_rst_n[p])
+    );
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_reset
+    reset_sync u_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (half_local_rst_n[h])
+    );
+  end
+
   // time base, core reset tree and stall guard toward the columns
   tp_time u_time (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .block        (block),
-    .half_rst_n   (half_rst_n),
-    .pair_rst_n   (pair_rst_n),
+    .west_rst_n   (west_rst_n),
     .column_rst_n (column_rst_n),
     .column_block (column_block),
     .column_time  (column_time)
@@ -163,7 +184,7 @@ module manor_tp (
   // core registers at the west end
   tp_config u_config (
     .clk                (clk),
-    .rst_n              (half_rst_n[0]),
+    .rst_n              (west_rst_n),
     .scan_en            (scan_en),
     .fabric_rst_n       (fabric_rst_n_at_core),
     .request            (request),
@@ -202,7 +223,7 @@ module manor_tp (
 
   tp_mbist u_mbist (
     .clk         (clk),
-    .rst_n       (half_rst_n[0]),
+    .rst_n       (west_rst_n),
     .request     (mbist_request),
     .engine_done (engine_done),
     .engine_fail (engine_fail),
@@ -235,11 +256,19 @@ module manor_tp (
     logic [3:0]  tile_scan_in;
     logic [3:0]  tile_scan_out;
 
+    reset_sync u_ack_reset (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .test_mode (test_mode),
+      .rst_n_out (ack_rst_n[c])
+    );
+
     tp_region #(
       .REGION (c)
     ) u_region (
       .clk                    (clk),
       .rst_n                  (column_rst_n[c]),
+      .ack_rst_n              (ack_rst_n[c]),
       .scan_en                (scan_en),
       .mx_valid               (mx_valid[c]),
       .mx_hit                 (mx_hit[40*c +: 40]),
@@ -338,7 +367,7 @@ module manor_tp (
   for (genvar h = 0; h < 2; h++) begin : g_readback
     tp_readback u_readback (
       .clk       (clk),
-      .rst_n     (half_rst_n[h]),
+      .rst_n     (half_local_rst_n[h]),
       .scan_en   (scan_en),
       .capture   (trim_read_strobe[4*h +: 4]),
       .read_data (trim_read_data[512*h +: 512]),
@@ -353,8 +382,8 @@ module manor_tp (
   tp_merge u_merge (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .half_rst_n   (half_rst_n),
-    .pair_rst_n   (pair_rst_n),
+    .half_rst_n   (half_local_rst_n),
+    .pair_rst_n   (pair_local_rst_n),
     .scan_en      (scan_en),
     .tile_valid   (tile_valid),
     .tile_cluster (tile_cluster),

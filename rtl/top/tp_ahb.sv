@@ -37,6 +37,8 @@ module tp_ahb (
   localparam logic [31:0] IDENTIFIER = 32'h4D54_5001;
 
   state_t      state;
+  logic        running;
+  logic        core_lost;
   logic        core_up;
   logic        acknowledge_sync;
   logic        idle_sync;
@@ -52,17 +54,34 @@ module tp_ahb (
   logic        core_register;
 
   // synchronisers
+  // the core's reset clears them, not the fabric's, so they keep following the
+  // core through a fabric reset and are valid when the slave starts.
   sync_2ff #(
     .WIDTH (4)
   ) u_sync (
     .clk   (hclk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     ({core_rst_n, acknowledge, core_idle, core_mbist_busy}),
     .q     ({core_up, acknowledge_sync, idle_sync, mbist_busy_sync})
   );
 
+  // one edge after the reset synchroniser, so the first transfer is taken at the fourth edge
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // core_rst_n falls with rst_n, ahead of its synchronised copy, so an access
+  // still waiting at the first hclk edge of a core reset ends with ERROR. The
+  // core clears its answer two clk edges after rst_n falls, so an answer taken
+  // while core_rst_n is high is still whole.
+  assign core_lost = !core_rst_n || !core_up;
+
   // address decode
-  assign transfer        = hsel && htrans[1] && hready;
+  assign transfer        = running && hsel && htrans[1] && hready;
   assign word            = haddr[11:2];
   assign word_access     = (hsize == 3'd2) && (haddr[1:0] == 2'd0);
   assign fabric_register = (word == 10'd0) || (word == 10'd1);
@@ -86,7 +105,7 @@ module tp_ahb (
     end else begin
       case (state)
         CORE_START: begin
-          if (!core_up) begin
+          if (core_lost) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
           end else if (!acknowledge_sync) begin
@@ -96,7 +115,7 @@ module tp_ahb (
           end
         end
         CORE_WAIT: begin
-          if (!core_up) begin
+          if (core_lost) begin
             state   <= ERROR_FIRST;
             hresp   <= 1'b1;
             request <= 1'b0;
@@ -121,7 +140,7 @@ module tp_ahb (
           hreadyout <= 1'b1;
           hresp     <= 1'b0;
           if (transfer) begin
-            if (!word_access || !(fabric_register && !hwrite) && !(core_register && core_up)) begin
+            if (!word_access || !(fabric_register && !hwrite) && !core_register) begin
               state     <= ERROR_FIRST;
               hreadyout <= 1'b0;
               hresp     <= 1'b1;

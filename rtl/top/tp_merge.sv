@@ -42,7 +42,9 @@ module tp_merge (
   for (genvar s = 0; s < 16; s++) begin : g_slot
     assign tile_time_high[8*s +: 8] = tile_time[24*s+16 +: 8];
 
-    time_in_word: assert property (@(posedge clk) disable iff (!rst_n)
+    // checked one edge late, because after a random start only the first edge
+    // pulls rst_n low through its synchroniser
+    time_in_word: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=>
       !tile_valid[s] || (tile_time[24*s +: 16] == tile_cluster[64*s +: 16]));
   end
 
@@ -76,11 +78,13 @@ module tp_merge (
 
   // A node holds its output register until the next queue takes it, and the
   // transfer is decided by that queue's ready register, so ready means two
-  // free entries. Two more keep the link at two clusters a cycle. The 184 um
-  // root links keep this loop, one register at each end.
+  // free entries. Ready stays high up to four entries, so an input that missed
+  // a transfer still holds three after the next edge, and the parent can take
+  // two from one side in every cycle. The 184 um root links keep this loop,
+  // one register at each end.
   for (genvar h = 0; h < 2; h++) begin : g_half
     tp_merge_node #(
-      .DEPTH        (4),
+      .DEPTH        (6),
       .FREE         (2),
       .SOURCE_HOLDS (1'b1)
     ) u_node (
@@ -102,7 +106,7 @@ module tp_merge (
   end
 
   tp_merge_node #(
-    .DEPTH        (4),
+    .DEPTH        (6),
     .FREE         (2),
     .SOURCE_HOLDS (1'b1)
   ) u_root (

@@ -27,8 +27,7 @@ module tp_merge_node #(
 
   // an entry is {time[23:16], word}; time[15:0] is word[15:0]
   logic [71:0]            entry [2][2][BANK];
-  logic [BANK-1:0]        write_pointer [2][2];
-  logic [BANK-1:0]        read_pointer [2][2];
+  logic [BANK-1:0]        filled [2][2];
   logic [1:0]             write_bank;
   logic [1:0]             read_bank;
   logic [COUNT_WIDTH-1:0] count [2];
@@ -51,6 +50,14 @@ module tp_merge_node #(
   logic [23:0]            difference_first;
   logic [23:0]            difference_a_after;
   logic [23:0]            difference_b_after;
+  logic [23:0]            difference_mark;
+  logic [23:0]            difference_mark0_a;
+  logic [23:0]            difference_mark0_b;
+  logic [23:0]            difference_mark1_a;
+  logic [23:0]            difference_mark1_b;
+  logic                   mark_one_low;
+  logic                   mark_below;
+  logic [23:0]            floor;
   logic                   a_first_ok;
   logic                   b_first_ok;
   logic                   a_after_ok;
@@ -91,22 +98,45 @@ module tp_merge_node #(
     assign push_two   = slot_valid[1];
     assign push_one   = slot_valid[0] && !slot_valid[1];
 
-    // the selects are low in reset, so the entry reset needs no gate of its own
+    // each bank shifts toward entry 0, so its head comes straight from a register
     for (genvar b = 0; b < 2; b++) begin : g_bank
-      logic slot_zero;
+      logic            slot_zero;
+      logic            pop;
+      logic [BANK-1:0] shifted;
+      logic [BANK-1:0] free;
+      logic [BANK-1:0] free_after_pop;
+      logic [BANK-1:0] write_here;
+      logic [BANK-1:0] shift_in;
 
       assign slot_zero     = write_bank[x] == 1'(b);
       assign bank_write[b] = slot_zero ? slot_valid[0] : slot_valid[1];
       assign bank_data[b]  = (slot[0] & {72{rst_n && slot_zero}})
                            | (slot[1] & {72{rst_n && !slot_zero}});
+      assign pop           = pop_two[x] || (pop_one[x] && (read_bank[x] == 1'(b)));
 
+      // a write lands on the lowest free entry after the shift
+      assign shifted        = {1'b0, filled[x][b][BANK-1:1]};
+      assign free           = ~filled[x][b] & {filled[x][b][BANK-2:0], 1'b1};
+      assign free_after_pop = ~shifted & {shifted[BANK-2:0], 1'b1};
+      assign write_here     = {BANK{bank_write[b]}} & (pop ? free_after_pop : free);
+      assign shift_in       = {BANK{pop && rst_n}} & shifted;
+
+      // the selects are low in reset, so the entry reset needs no gate of its own.
+      // The top entry is never shifted into, so its clock enable alone picks the write.
       for (genvar e = 0; e < BANK; e++) begin : g_entry
         logic        entry_clock;
+        logic [71:0] next_value;
         logic [71:0] value;
+
+        if (e == BANK - 1) begin : g_top
+          assign next_value = bank_data[b];
+        end else begin : g_below
+          assign next_value = (bank_data[b] & {72{write_here[e]}}) | (entry[x][b][e+1] & {72{shift_in[e]}});
+        end
 
         clock_gate u_gate (
           .clk         (clk),
-          .enable      ((bank_write[b] && write_pointer[x][b][e]) || !rst_n),
+          .enable      (write_here[e] || shift_in[e] || !rst_n),
           .test_enable (scan_en),
           .gated_clk   (entry_clock)
         );
@@ -115,31 +145,20 @@ module tp_merge_node #(
           if (!rst_n) begin
             value <= '0;
           end else begin
-            value <= bank_data[b];
+            value <= next_value;
           end
         end
 
         assign entry[x][b][e] = value;
       end
 
-      always_comb begin
-        bank_head[x][b] = '0;
-        for (int e = 0; e < BANK; e++) begin
-          bank_head[x][b] = bank_head[x][b] | (entry[x][b][e] & {72{read_pointer[x][b][e]}});
-        end
-      end
+      assign bank_head[x][b] = entry[x][b][0];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          write_pointer[x][b] <= BANK'(1);
-          read_pointer[x][b]  <= BANK'(1);
+          filled[x][b] <= '0;
         end else begin
-          if (bank_write[b]) begin
-            write_pointer[x][b] <= {write_pointer[x][b][BANK-2:0], write_pointer[x][b][BANK-1]};
-          end
-          if (pop_two[x] || (pop_one[x] && (read_bank[x] == 1'(b)))) begin
-            read_pointer[x][b] <= {read_pointer[x][b][BANK-2:0], read_pointer[x][b][BANK-1]};
-          end
+          filled[x][b] <= (pop ? shifted : filled[x][b]) | write_here;
         end
       end
     end
@@ -148,8 +167,6 @@ module tp_merge_node #(
     assign second[x]      = read_bank[x] ? bank_head[x][0] : bank_head[x][1];
     assign first_time[x]  = {first[x][71:64], first[x][15:0]};
     assign second_time[x] = {second[x][71:64], second[x][15:0]};
-    assign has_one[x]     = count[x] != '0;
-    assign has_two[x]     = count[x] > COUNT_WIDTH'(1);
 
     assign count_next = count[x]
                       + (push_two ? COUNT_WIDTH'(2) : COUNT_WIDTH'(push_one))
@@ -160,11 +177,15 @@ module tp_merge_node #(
         write_bank[x] <= 1'b0;
         read_bank[x]  <= 1'b0;
         count[x]      <= '0;
+        has_one[x]    <= 1'b0;
+        has_two[x]    <= 1'b0;
         in_ready[x]   <= 1'b0;
       end else begin
         write_bank[x] <= write_bank[x] ^ push_one;
         read_bank[x]  <= read_bank[x] ^ pop_one[x];
         count[x]      <= count_next;
+        has_one[x]    <= count_next != '0;
+        has_two[x]    <= count_next > COUNT_WIDTH'(1);
         in_ready[x]   <= count_next <= COUNT_WIDTH'(DEPTH - FREE);
       end
     end
@@ -184,8 +205,10 @@ module tp_merge_node #(
       end
     end
 
-    overflow: assert property (@(posedge clk) disable iff (!rst_n) count[x] <= COUNT_WIDTH'(DEPTH));
-    slot_order: assert property (@(posedge clk) disable iff (!rst_n) !(slot_valid[1] && !slot_valid[0]));
+    // checked one edge late, because after a random start only the first edge
+    // pulls rst_n low through its synchroniser
+    overflow: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> count[x] <= COUNT_WIDTH'(DEPTH));
+    slot_order: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(slot_valid[1] && !slot_valid[0]));
   end
 
   // time bounds of each input: its head, or its watermark when it is empty
@@ -200,11 +223,28 @@ module tp_merge_node #(
   assign difference_b_after = bound_b_after - bound_a;
 
   assign a_first_ok   = !difference_first[23];
-  assign b_first_ok   = has_one[0] ? difference_first[23] : (difference_first[23] || (difference_first == '0));
+  assign b_first_ok   = has_one[0] ? difference_first[23] : (difference_first[23] || (bound_b == bound_a));
   assign a_after_ok   = !difference_a_after[23];
-  assign b_after_a_ok = has_two[0] ? difference_a_after[23] : (difference_a_after[23] || (difference_a_after == '0));
+  assign b_after_a_ok = has_two[0] ? difference_a_after[23] : (difference_a_after[23] || (bound_b == bound_a_after));
   assign a_after_b_ok = !difference_b_after[23];
-  assign b_after_ok   = has_one[0] ? difference_b_after[23] : (difference_b_after[23] || (difference_b_after == '0));
+  assign b_after_ok   = has_one[0] ? difference_b_after[23] : (difference_b_after[23] || (bound_b_after == bound_a));
+
+  // forwarded watermark, the smallest of both marks and both bounds before the pass
+  // a queued head can lie above its own input's mark, so leaving either mark
+  // out lets the watermark fall once that input drains. All six compares run
+  // side by side to keep this path as short as the selection.
+  assign difference_mark    = mark[1] - mark[0];
+  assign difference_mark0_a = mark[0] - bound_a;
+  assign difference_mark0_b = mark[0] - bound_b;
+  assign difference_mark1_a = mark[1] - bound_a;
+  assign difference_mark1_b = mark[1] - bound_b;
+
+  assign mark_one_low = difference_mark[23];
+  assign mark_below   = mark_one_low ? (a_first_ok ? difference_mark1_a[23] : difference_mark1_b[23])
+                                     : (a_first_ok ? difference_mark0_a[23] : difference_mark0_b[23]);
+
+  assign floor = mark_below ? (mark_one_low ? mark[1] : mark[0])
+                            : (a_first_ok ? bound_a : bound_b);
 
   // selection, input 0 goes first on equal times
   // the output register keeps its clusters until the next queue takes them.
@@ -269,7 +309,7 @@ module tp_merge_node #(
     end else begin
       if (output_load) begin
         out_valid <= {take_a1 || take_b0_second || take_a0_second || take_b1, take_a0 || take_b0_first};
-        out_mark  <= a_first_ok ? bound_a : bound_b;
+        out_mark  <= floor;
       end
       empty <= !has_one[0] && !has_one[1] && (out_valid == '0);
     end

@@ -250,8 +250,9 @@ module tp_queue (
     .fail      (mbist_fail[1])
   );
 
-  // checks
-  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(!output_load && buffered && read_landing));
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(enable_a && (used_a == 8'd128)));
+  // checks, one edge late, because after a random start only the first edge
+  // pulls rst_n low through its synchroniser
+  buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(!output_load && buffered && read_landing));
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(enable_a && (used_a == 8'd128)));
 
 endmodule

@@ -31,6 +31,8 @@ module tp_readback (
     end
   end
 
-  one_strobe: assert property (@(posedge clk) disable iff (!rst_n) (capture & (capture - 4'd1)) == 4'd0);
+  // checked one edge late, because after a random start only the first edge
+  // pulls rst_n low through its synchroniser
+  one_strobe: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> (capture & (capture - 4'd1)) == 4'd0);
 
 endmodule

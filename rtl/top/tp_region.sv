@@ -3,6 +3,7 @@ module tp_region #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         ack_rst_n,
   input  logic         scan_en,
 
   input  logic         mx_valid,
@@ -170,11 +171,20 @@ module tp_region #(
   // acknowledge
   assign ack_next = enable && in_ready_q && !stall_q && !trim_take && !engine_busy;
 
+  // mx_ack has a reset of its own that asserts with rst_n, because the column
+  // reset reaches this region three edges later.
+  always_ff @(posedge clk) begin
+    if (!ack_rst_n) begin
+      mx_ack <= 1'b0;
+    end else begin
+      mx_ack <= ack_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready_q       <= 1'b0;
       stall_q          <= 1'b0;
-      mx_ack           <= 1'b0;
       hit_valid        <= 1'b0;
       hit_was_valid    <= 1'b0;
       trim_cycle       <= 1'b0;
@@ -184,7 +194,6 @@ module tp_region #(
     end else begin
       in_ready_q       <= tile_in_ready;
       stall_q          <= tile_in_stall;
-      mx_ack           <= ack_next;
       hit_valid        <= mx_valid && mx_ack;
       hit_was_valid    <= hit_valid;
       trim_cycle       <= trim_take;

@@ -2,8 +2,7 @@ module tp_time (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        block,
-  output logic [1:0]  half_rst_n,
-  output logic [3:0]  pair_rst_n,
+  output logic        west_rst_n,
   output logic [7:0]  column_rst_n,
   output logic [7:0]  column_block,
   output logic [191:0] column_time
@@ -19,6 +18,8 @@ module tp_time (
   logic [19:0] half_time [2];
   logic [19:0] pair_time [4];
   logic [19:0] column_time_high [8];
+  logic [1:0]  half_rst_n;
+  logic [3:0]  pair_rst_n;
   logic [1:0]  half_block;
   logic [3:0]  pair_block;
 
@@ -51,6 +52,8 @@ module tp_time (
       end
     end
   end
+
+  assign west_rst_n = half_rst_n[0];
 
   // column pairs
   for (genvar p = 0; p < 4; p++) begin : g_pair
