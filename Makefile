@@ -106,3 +106,5 @@ clean-tile:
 	rm -rf $(TILE)
 
 include flow/top/top.mk
+include flow/checks.mk
+include model/model.mk

@@ -1,0 +1,146 @@
+.PHONY: checks check-xprop check-slvt check-scan check-scan-tile check-scan-top check-clock-slew check-skew \
+  check-flat-timing check-ir-instances check-selftest
+
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+CHECKS ?= build/checks
+CHECK_THREADS := 2
+SIGNOFF_OUT ?= build/signoff
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+
+checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances
+
+# four-state reset
+# icarus can't elaborate the rtl's packed arrays indexed by two loop variables, so yosys
+# lowers the rtl to plain verilog first; macros and the clock gate keep their behavioural models
+XPROP_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+define xprop_run
+	@mkdir -p $(CHECKS)
+	TMPDIR=/tmp yosys -q -l $(CHECKS)/$(1)_lower.log -p "read_slang --no-implicit-memories --ignore-assertions \
+	  --empty-blackboxes scripts/xprop_stubs.sv $(2) --top manor_tp; hierarchy -top manor_tp; proc; opt_clean; \
+	  write_verilog -noattr $(CHECKS)/$(1)_lowered.v"
+	iverilog -g2012 -s xprop_tb -o $(CHECKS)/$(1).vvp scripts/xprop_tb.sv $(sort $(wildcard models/*.sv)) \
+	  $(CHECKS)/$(1)_lowered.v
+	vvp -n $(CHECKS)/$(1).vvp > $(CHECKS)/$(1).log
+endef
+
+check-xprop:
+	$(call xprop_run,xprop,$(XPROP_RTL))
+	cat $(CHECKS)/xprop.log
+	grep -q "^PASS xprop" $(CHECKS)/xprop.log
+
+# vt share
+SLVT_TILE ?= build/manor_tile/synth.v
+SLVT_TOP ?= build/manor_tp/synth.v
+
+check-slvt:
+	tclsh scripts/check_slvt.tcl $(SLVT_TILE) $(SLVT_TOP)
+
+# scan shift, tile first because the top's chains run through it; chains are stitched at global placement
+SCAN_TILE_LAYOUT ?= build/manor_tile/global_place.odb
+SCAN_TOP_LAYOUT ?= build/manor_tp/global_place.odb
+
+check-scan: check-scan-tile check-scan-top
+
+# the kit has Verilog for RVT only; the other flavours share its function, so the netlist is renamed
+check-scan-tile:
+	@mkdir -p $(CHECKS)
+	env SCAN_LAYOUT=$(SCAN_TILE_LAYOUT) SCAN_NETLIST=$(CHECKS)/scan_tile.v SCAN_CHAINS=$(CHECKS)/scan_tile.chains \
+	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_tile_chains.log
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(CHECKS)/scan_tile.v > $(CHECKS)/scan_tile_rvt.v
+	iverilog -g2012 -s scan_tb -o $(CHECKS)/scan_tile.vvp scripts/scan_tb.sv $(CHECKS)/scan_tile_rvt.v $(KIT_MODELS)
+	vvp -n $(CHECKS)/scan_tile.vvp +chains=$(CHECKS)/scan_tile.chains | tee $(CHECKS)/scan_tile.log
+	grep -q "^PASS scan" $(CHECKS)/scan_tile.log
+
+check-scan-top: check-scan-tile
+	env SCAN_LAYOUT=$(SCAN_TOP_LAYOUT) SCAN_NETLIST=$(CHECKS)/scan_top.v SCAN_CHAINS=$(CHECKS)/scan_top.chains \
+	  SCAN_BLOCK_CHAINS=$(CHECKS)/scan_tile.chains \
+	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_top_chains.log
+	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(CHECKS)/scan_top.v > $(CHECKS)/scan_top_rvt.v
+	iverilog -g2012 -DSCAN_TOP -s scan_tb -o $(CHECKS)/scan_top.vvp scripts/scan_tb.sv $(CHECKS)/scan_top_rvt.v \
+	  $(CHECKS)/scan_tile_rvt.v models/fakeram_256x128.sv models/fakeregfile_128x64.sv $(KIT_MODELS)
+	vvp -n $(CHECKS)/scan_top.vvp +chains=$(CHECKS)/scan_top.chains | tee $(CHECKS)/scan_top.log
+	grep -q "^PASS scan" $(CHECKS)/scan_top.log
+
+# clock tree slew, measured only where an sdc limits it; no measurement is written yet, so a limit fails
+CLOCK_SLEW_SDC := constraints/top/manor_tp.sdc constraints/tile/manor_tile.sdc
+
+clock_slew = ls $(1) > /dev/null || { echo "FAIL clock_slew: an sdc of $(1) is missing"; exit 1; }; \
+  if grep -q -E "set_max_transition.*-clock_path" $(1); then \
+  echo "FAIL clock_slew: a clock-path slew limit is set in $(1), and nothing measures it"; exit 1; fi; \
+  echo "PASS clock_slew: no set_max_transition -clock_path in $(1), nothing to measure"
+
+check-clock-slew:
+	@$(call clock_slew,$(CLOCK_SLEW_SDC))
+
+# hierarchy: both levels linked, with each level's parasitics from sign-off
+FLAT_FILES = FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/manor_tp/layout/final.v \
+  FLAT_BLOCK_NETLIST=$(SIGNOFF_OUT)/manor_tile/layout/final.v \
+  FLAT_TOP_PARASITICS=$(SIGNOFF_OUT)/manor_tp/parasitics FLAT_BLOCK_PARASITICS=$(SIGNOFF_OUT)/manor_tile/parasitics \
+  FLAT_SDC=constraints/top/manor_tp.sdc
+
+check-skew:
+	@mkdir -p $(CHECKS)
+	failed=0; \
+	for corner in SS TT FF; do \
+	  env $(FLAT_FILES) FLAT_MODE=func FLAT_CORNER=$$corner sta -no_init -exit scripts/check_skew.tcl \
+	    > $(CHECKS)/skew_$$corner.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL)" $(CHECKS)/skew_$$corner.log || failed=1; \
+	done; \
+	exit $$failed
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    env $(FLAT_FILES) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit scripts/check_flat_timing.tcl \
+	      > $(CHECKS)/flat_timing_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -E "^(PASS|FAIL)" $(CHECKS)/flat_timing_$${mode}_$$corner.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# ir drop of each tile copy, from the top's drop at its pins and the tile's own
+check-ir-instances:
+	tclsh scripts/check_ir_instances.tcl $(SIGNOFF_OUT)/manor_tp/ir $(SIGNOFF_OUT)/manor_tile/ir
+
+# each check on hand-made inputs: the bad ones must fail for the stated reason, the good ones pass
+CASE_FLAT = FLAT_TOP_NETLIST=tests/cases/flat/manor_tp.v FLAT_BLOCK_NETLIST=tests/cases/flat/manor_tile.v \
+  FLAT_TOP_PARASITICS=tests/cases/flat/top FLAT_BLOCK_PARASITICS=tests/cases/flat/tile FLAT_MODE=func FLAT_CORNER=SS
+
+check-selftest:
+	@mkdir -p $(CHECKS)
+	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
+	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
+	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v
+	! env SCAN_LAYOUT=tests/cases/missing.odb SCAN_NETLIST=$(CHECKS)/missing.v SCAN_CHAINS=$(CHECKS)/missing.chains \
+	  $(OPENROAD) -no_init -exit scripts/scan_chains.tcl
+	iverilog -g2012 -s scan_tb -o $(CHECKS)/scan_bad.vvp scripts/scan_tb.sv tests/cases/scan_tile_bad.v $(KIT_MODELS)
+	vvp -n $(CHECKS)/scan_bad.vvp +chains=tests/cases/scan_tile_bad.chains > $(CHECKS)/selftest_scan.log
+	! grep -q "^PASS scan" $(CHECKS)/selftest_scan.log
+	grep -q "^scan: chain 1, 2 flops, 2 inversions, 0 bits intact" $(CHECKS)/selftest_scan.log
+	grep -q "^FAIL scan: 1 of 4 chains" $(CHECKS)/selftest_scan.log
+	! ( $(call clock_slew,tests/cases/clock_slew_limit.sdc) )
+	env $(CASE_FLAT) FLAT_SDC=tests/cases/flat/pass.sdc sta -no_init -exit scripts/check_flat_timing.tcl \
+	  > $(CHECKS)/selftest_flat_pass.log 2>&1
+	! env $(CASE_FLAT) FLAT_SDC=tests/cases/flat/fail.sdc sta -no_init -exit scripts/check_flat_timing.tcl \
+	  > $(CHECKS)/selftest_flat_fail.log 2>&1
+	grep -q "^FAIL flat_timing: func SS setup -" $(CHECKS)/selftest_flat_fail.log
+	env $(CASE_FLAT) FLAT_SDC=tests/cases/flat/pass.sdc sta -no_init -exit scripts/check_skew.tcl \
+	  > $(CHECKS)/selftest_skew_pass.log 2>&1
+	! env $(CASE_FLAT) FLAT_BLOCK_NETLIST=tests/cases/flat/manor_tile_skewed.v FLAT_SDC=tests/cases/flat/pass.sdc \
+	  sta -no_init -exit scripts/check_skew.tcl > $(CHECKS)/selftest_skew_fail.log 2>&1
+	grep -q "^FAIL skew: func SS clk" $(CHECKS)/selftest_skew_fail.log
+	tclsh scripts/check_ir_instances.tcl tests/cases/ir/top tests/cases/ir/tile
+	! tclsh scripts/check_ir_instances.tcl tests/cases/ir/top_bad tests/cases/ir/tile | tee $(CHECKS)/selftest_ir.log
+	grep -q "^FAIL ir_instances: VDD worst 2.714%" $(CHECKS)/selftest_ir.log
+	! tclsh scripts/check_ir_instances.tcl tests/cases/ir/top tests/cases/missing
+	$(call xprop_run,xprop_bad,$(filter-out rtl/lib/reset_sync.sv,$(XPROP_RTL)) tests/cases/reset_sync_unreset.sv)
+	cp $(CHECKS)/xprop_bad.log $(CHECKS)/selftest_xprop.log
+	! grep -q "^PASS xprop" $(CHECKS)/selftest_xprop.log
+	grep -q "^FAIL xprop: [1-9]" $(CHECKS)/selftest_xprop.log
+	@echo "PASS selftest: every check failed on its bad input"

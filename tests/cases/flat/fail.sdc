@@ -1,0 +1,1 @@
+create_clock -name clk -period 90 [get_ports clk]
