@@ -68,6 +68,7 @@ module tile_cluster #(
   logic [SLOTS-1:0][8:0]        slot_offset;
   logic [SLOTS-1:0][3:0]        slot_column;
   logic [SLOTS-1:0][6:0]        slot_row;
+  logic [SLOTS-1:0]             occupied;
 
   logic [4:0]                   near_column;
   logic [7:0]                   near_row;
@@ -117,6 +118,7 @@ module tile_cluster #(
   logic                         first_cycle;
   logic                         merge_cycle;
   logic                         late_cycle;
+  logic [SLOTS-1:0]             sequence_slots;
   logic [SLOTS-1:0]             live;
   logic [SLOTS-1:0]             fresh;
   logic [SLOTS-1:0]             forward;
@@ -175,9 +177,6 @@ module tile_cluster #(
   logic [7:0]                   column_allowed;
   logic [7:0]                   row_allowed;
   logic                         fit;
-  logic                         keep_live;
-  logic                         source_live;
-  logic                         best_live;
   logic                         source_before_best;
   logic                         merge_do;
   logic                         split_do;
@@ -280,7 +279,10 @@ module tile_cluster #(
 
   // slot array
   // a slot in its close cycle is hidden from every claim, and a hit that matched it is placed without it
-  assign live = slot_open & ~close_pick;
+  // the kept slot can time out during its merges, so the members of a merge sequence read as closed to the time-out scan
+  // until the sequence ends, and a pick chosen in the first cycle of the sequence is dropped
+  assign live = occupied & ~close_pick;
+  assign slot_open = occupied & ~sequence_slots;
   assign close_vector = slot_open & close_pick;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
@@ -320,7 +322,7 @@ module tile_cluster #(
       .sum_write           (sum_write && sum_write_slot[i]),
       .sum_value           (sum_write_value),
       .sum_full            (sum_write_full),
-      .slot_open           (slot_open[i]),
+      .slot_open           (occupied[i]),
       .slot_first_inverted (slot_first_inverted[i]),
       .slot_column         (slot_column[i]),
       .slot_row            (slot_row[i]),
@@ -464,7 +466,7 @@ module tile_cluster #(
   assign keep_holds = |(earliest & holds_now);
 
   // lowest free slot
-  assign free = ~slot_open;
+  assign free = ~occupied;
   assign allocate_ok = |free && resv_ok && !cfg_block_q;
 
   always_comb begin
@@ -527,12 +529,9 @@ module tile_cluster #(
 
   assign fit = ~|(relative_column_used & ~column_allowed) && ~|(relative_row_used & ~row_allowed);
 
-  assign keep_live = |(keep_slot & live);
-  assign source_live = |(source_slot & live);
-  assign best_live = best_valid && |(best_slot & live);
-  assign merge_do = merge_cycle && keep_live && source_live && fit;
-  assign split_do = merge_cycle && keep_live && source_live && !fit;
-  assign merge_more = |pending && keep_live;
+  assign merge_do = merge_cycle && fit;
+  assign split_do = merge_cycle && !fit;
+  assign merge_more = |pending;
 
   always_comb begin
     source_before_best = 1'b0;
@@ -562,9 +561,9 @@ module tile_cluster #(
       finish = !merge_more && !place_pending;
     end
     if (late_cycle) begin
-      open_want = !best_live;
-      open_split = keep_live;
-      place_vector = best_live ? best_slot : '0;
+      open_want = !best_valid;
+      open_split = 1'b1;
+      place_vector = best_valid ? best_slot : '0;
       finish = 1'b1;
     end
   end
@@ -626,7 +625,13 @@ module tile_cluster #(
       place_pending <= 1'b0;
       best_valid <= 1'b0;
       pending <= '0;
+      sequence_slots <= '0;
     end else begin
+      if (advance) begin
+        sequence_slots <= '0;
+      end else if (first_cycle) begin
+        sequence_slots <= member;
+      end
       if (first_cycle) begin
         sequence_active <= multiple;
         place_pending <= multiple && !keep_holds;
@@ -737,7 +742,7 @@ module tile_cluster #(
       cluster_stall <= claim_valid && !finish;
       cluster_placed <= open_do || |place_vector;
       cluster_drop_full <= drop_do;
-      cluster_idle <= queue_empty && !match_valid && !claim_valid && !sum_busy && !(|slot_open) && (closing == 4'd0);
+      cluster_idle <= queue_empty && !match_valid && !claim_valid && !sum_busy && !(|occupied) && (closing == 4'd0);
       resv_take <= open_do;
       resv_give <= merge_do;
     end
@@ -746,6 +751,7 @@ module tile_cluster #(
   single_write: assert property (@(posedge clk) disable iff (!rst_n) ((write_vector & (write_vector - 1'b1)) == '0));
   single_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|((open_vector & place_vector) | (open_vector & merge_vector) | (place_vector & merge_vector) | (write_vector & merged_away))));
   bus_hit: assert property (@(posedge clk) disable iff (!rst_n) !(claim_valid && !merge_cycle) || ((bus_weight == {5'd0, claim_weight}) && (bus_size == 5'd1) && (bus_flags == 4'd0) && bus_bitmap[{claim_column[2:0], claim_row[2:0]}] && ((bus_bitmap & (bus_bitmap - 1'b1)) == '0)));
+  sequence_open: assert property (@(posedge clk) disable iff (!rst_n) !(merge_cycle || late_cycle) || (((keep_slot | source_slot | (best_valid ? best_slot : '0)) & (close_vector | ~occupied)) == '0));
   close_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|(close_vector & (write_vector | split_vector | merged_away))));
 
 endmodule
