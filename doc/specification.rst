@@ -306,9 +306,16 @@ queue). The configuration must satisfy:
 - ``cfg_window`` <= 255,
 - ``cfg_close`` >= ``cfg_window`` + ``cfg_max_age`` + C + P, so every hit
   that can join a slot arrives before the slot closes,
-- ``cfg_release`` >= ``cfg_close`` + ``cfg_window`` + 16 (``SLOTS`` + 16), so
-  that closing one slot a cycle and the divider pipeline cannot put a later
-  cluster of the tile before one it has sent.
+- ``cfg_release`` >= ``cfg_close`` + ``cfg_window`` + 16 (2 ``SLOTS`` + 16),
+  so that a late close cannot put a cluster of the tile behind a later one
+  that it has already sent. A close can be late by up to 2 ``SLOTS`` + 13
+  cycles: ``SLOTS`` + 2 while the slot takes part in a merge sequence, up to
+  ``SLOTS`` - 1 behind other due slots, and 12 for the read-out, divider and
+  insertion.
+
+A slot that takes part in a merge sequence is held out of the time-out scan
+until the sequence ends, so a hit's merges always finish before any of its
+slots closes. The partition is built with ``SLOTS`` = 12.
 
 With these, a cluster's membership does not depend on the cycle in which its
 hits arrive, and a hit that meets a slot in the cycle the slot closes cannot
