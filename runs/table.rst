@@ -107,3 +107,30 @@ global placement. Area is standard-cell area including taps.
      - 6.7
      - not run
      - 7100
+   * - top-synth-1
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7678
+   * - top-gpl-1
+     - top
+     - global placement
+     - -2558 (flow mode)
+     - -11,099,382
+     - not run
+     - not measured
+     - not run
+     - 10068
+   * - top-place-1
+     - top
+     - detailed placement, no timing repair
+     - -497
+     - -2,964,989
+     - -17.3
+     - not measured
+     - not run
+     - 10068

@@ -253,18 +253,48 @@ foreach script [glob -nocomplain flow/$level/*.tcl] {
 report [expr {$settings > 0}] flow_layers "$settings routing layer settings in flow/$level"
 
 # scan chains, traced from each scan_in through buffers, flops and tiles to its scan_out
-proc next_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# the next element of a chain is the nearest scan input behind a net, through buffers and inverters;
+# repair can string dozens of buffers along a chain that crosses the strip
+proc next_in_chain {net index depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$index\]"} {
+      return [list end $bterm]
     }
   }
-  return $loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set cell [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $cell] && $pin eq "SI"} {
+      return [list flop [$iterm getInst]]
+    }
+    if {$cell eq "manor_tile" && [string match {scan_in*} $pin]} {
+      return [list tile $iterm]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [next_in_chain [$output getNet] $index [expr {$depth - 1}]]
+        if {[llength $found]} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
 }
 
 set on_chain [dict create]
-set complete 0
 for {set index 0} {$index < [dict get $target chains]} {incr index} {
   set scan_in [$block findBTerm scan_in\[$index\]]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -274,43 +304,24 @@ for {set index 0} {$index < [dict get $target chains]} {incr index} {
   set net [$scan_in getNet]
   set flops 0
   set ended 0
-  set steps 0
-  while {$net ne "NULL" && $steps < 100000} {
-    incr steps
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} {
-        set ended 1
-      }
-    }
-    if {$ended} {
-      break
-    }
-    set next "NULL"
-    foreach load [next_loads $net] {
-      set inst [$load getInst]
-      set cell [[$inst getMaster] getName]
-      set pin [[$load getMTerm] getName]
-      if {[string match SDFH* $cell] && $pin eq "SI"} {
-        dict set on_chain [$inst getName] $index
-        incr flops
-        set next [[$inst findITerm QN] getNet]
-      } elseif {$cell eq "manor_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        set next [[$inst findITerm scan_out\[$bit\]] getNet]
-      } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
-        }
-      }
-      if {$next ne "NULL"} {
+  while {$net ne "NULL"} {
+    lassign [next_in_chain $net $index 64] kind object
+    if {$kind eq "flop"} {
+      if {[dict exists $on_chain [$object getName]]} {
         break
       }
+      dict set on_chain [$object getName] $index
+      incr flops
+      set net [[$object findITerm QN] getNet]
+    } elseif {$kind eq "tile"} {
+      regexp {\[(\d+)\]} [[$object getMTerm] getName] -> bit
+      set net [[[$object getInst] findITerm scan_out\[$bit\]] getNet]
+    } else {
+      set ended [expr {$kind eq "end"}]
+      break
     }
-    set net $next
   }
   report $ended scan "chain $index: $flops flops at this level, [expr {$ended ? "reaches" : "does not reach"}] scan_out\[$index\]"
-  incr complete $ended
 }
 set unchained 0
 foreach inst [$block getInsts] {
