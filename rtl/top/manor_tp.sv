@@ -70,12 +70,14 @@ module manor_tp (
 
   logic [15:0]   cfg_flush;
   logic [127:0]  trim_data;
+  logic [127:0]  trim_chain [9];
   logic [7:0]    trim_read_strobe;
   logic [1023:0] trim_read_data;
   logic [255:0]  trim_read_word;
 
   logic          mbist_request;
   logic          mbist_start;
+  logic          start_chain [9];
   logic          mbist_busy;
   logic          mbist_done;
   logic [9:0]    mbist_fail;
@@ -236,6 +238,8 @@ module manor_tp (
   // columns, region 0 at the west end
   assign counter_chain[8] = '0;
   assign idle_chain[8]    = 1'b1;
+  assign trim_chain[0]    = trim_data;
+  assign start_chain[0]   = mbist_start;
 
   for (genvar c = 0; c < 8; c++) begin : g_column
     logic        in_valid;
@@ -318,10 +322,12 @@ module manor_tp (
       .counter_out            (counter_chain[c]),
       .idle_in                (idle_chain[c+1]),
       .idle_out               (idle_chain[c]),
-      .trim_write_data        (trim_data),
+      .trim_write_data_in     (trim_chain[c]),
+      .trim_write_data_out    (trim_chain[c+1]),
       .trim_read_strobe       (trim_read_strobe[c]),
       .trim_read_data         (trim_read_data[128*c +: 128]),
-      .mbist_start            (mbist_start),
+      .mbist_start_in         (start_chain[c]),
+      .mbist_start_out        (start_chain[c+1]),
       .mbist_done             (engine_done[c]),
       .mbist_fail             (engine_fail[c])
     );
@@ -409,7 +415,7 @@ module manor_tp (
     .cfg_flush   (cfg_flush),
     .block       (block),
     .empty       (queue_empty),
-    .mbist_start (mbist_start),
+    .mbist_start (start_chain[4]),
     .mbist_done  (engine_done[9:8]),
     .mbist_fail  (engine_fail[9:8])
   );

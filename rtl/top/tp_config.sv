@@ -255,11 +255,8 @@ module tp_config (
   assign bus_trim_word   = trim_address[7:0];
 
   // trim staging register
-  // the regions write trim_data straight into their SRAMs. It is loaded at
-  // least three cycles before the SRAM write edge, and a read-back word is
-  // stable for ten cycles before it is loaded here, so both paths along the
-  // strip can be timed as two-cycle paths.
-  // the selects are low in reset, which clears the staging register
+  // trim_data is registered once in each half before it reaches the SRAMs.
+  // The selects are low in reset, which clears the staging register.
   assign staging_select = {rst_n && busy && trim_address[10],
                            rst_n && busy && !trim_address[10],
                            rst_n && !busy};

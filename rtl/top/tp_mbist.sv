@@ -10,24 +10,33 @@ module tp_mbist (
   output logic [9:0] fail
 );
 
-  logic finished;
+  // start reaches the last engine nine edges after this register, and its
+  // done flag is registered here once more, so the flags are ignored for
+  // eleven cycles after start
+  localparam logic [3:0] SETTLE_CYCLES = 4'd11;
 
-  // engines clear their done flags at the edge after start, so the flags are
-  // not looked at in the start cycle
-  assign finished = busy && !start && (&engine_done);
+  logic [3:0] settle;
+  logic       all_done;
+  logic       finished;
+
+  assign finished = busy && (settle == '0) && all_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start <= 1'b0;
-      busy  <= 1'b0;
-      done  <= 1'b0;
+      start    <= 1'b0;
+      busy     <= 1'b0;
+      done     <= 1'b0;
+      settle   <= '0;
+      all_done <= 1'b0;
+      fail     <= '0;
     end else begin
-      start <= request;
-      busy  <= request || (busy && !finished);
-      done  <= !request && (done || finished);
+      start    <= request;
+      busy     <= request || (busy && !finished);
+      done     <= !request && (done || finished);
+      settle   <= request ? SETTLE_CYCLES : settle - 4'(settle != '0);
+      all_done <= &engine_done;
+      fail     <= engine_fail;
     end
   end
-
-  assign fail = engine_fail;
 
 endmodule

@@ -35,21 +35,15 @@ module tp_merge_node #(
 
   logic [71:0]            bank_head [2][2];
   logic [71:0]            first [2];
-  logic [71:0]            second [2];
   logic [23:0]            first_time [2];
-  logic [23:0]            second_time [2];
   logic [1:0]             has_one;
   logic [1:0]             has_two;
   logic [1:0]             pop_one;
   logic [1:0]             pop_two;
 
+  logic [23:0]            sequence_time [2][4];
   logic [23:0]            bound_a;
   logic [23:0]            bound_b;
-  logic [23:0]            bound_a_after;
-  logic [23:0]            bound_b_after;
-  logic [23:0]            difference_first;
-  logic [23:0]            difference_a_after;
-  logic [23:0]            difference_b_after;
   logic [23:0]            difference_mark;
   logic [23:0]            difference_mark0_a;
   logic [23:0]            difference_mark0_b;
@@ -57,7 +51,20 @@ module tp_merge_node #(
   logic [23:0]            difference_mark1_b;
   logic                   mark_one_low;
   logic                   mark_below;
+  logic                   head_a_lower;
   logic [23:0]            floor;
+
+  logic                   a0_before_b0;
+  logic                   a1_before_b0;
+  logic                   a0_before_b1;
+  logic [1:0]             a_below_mark;
+  logic [1:0]             b_below_mark;
+  logic [9:0]             pair_before;
+  logic [3:0]             a_mark_next;
+  logic [3:0]             b_mark_next;
+  logic [2:0]             pops_a;
+  logic [2:0]             pops_b;
+
   logic                   a_first_ok;
   logic                   b_first_ok;
   logic                   a_after_ok;
@@ -163,10 +170,28 @@ module tp_merge_node #(
       end
     end
 
+    // the first four clusters of the input once this edge's arrivals are in,
+    // before this edge's pops
+    for (genvar k = 0; k < 4; k++) begin : g_sequence
+      logic [23:0] stored;
+
+      assign stored = ((k % 2 == 0) == !read_bank[x])
+                    ? {entry[x][0][k/2][71:64], entry[x][0][k/2][15:0]}
+                    : {entry[x][1][k/2][71:64], entry[x][1][k/2][15:0]};
+
+      always_comb begin
+        if (count[x] > COUNT_WIDTH'(k)) begin
+          sequence_time[x][k] = stored;
+        end else if (count[x] == COUNT_WIDTH'(k)) begin
+          sequence_time[x][k] = {slot[0][71:64], slot[0][15:0]};
+        end else begin
+          sequence_time[x][k] = {slot[1][71:64], slot[1][15:0]};
+        end
+      end
+    end
+
     assign first[x]       = read_bank[x] ? bank_head[x][1] : bank_head[x][0];
-    assign second[x]      = read_bank[x] ? bank_head[x][0] : bank_head[x][1];
     assign first_time[x]  = {first[x][71:64], first[x][15:0]};
-    assign second_time[x] = {second[x][71:64], second[x][15:0]};
 
     assign count_next = count[x]
                       + (push_two ? COUNT_WIDTH'(2) : COUNT_WIDTH'(push_one))
@@ -190,18 +215,13 @@ module tp_merge_node #(
       end
     end
 
-    // a holding source updates its mark only with its output register, so the
-    // mark never passes a cluster that waits there and is used as it comes. A
-    // tile's mark is registered so that it lands with the clusters beside it.
-    if (SOURCE_HOLDS) begin : g_mark_wires
-      assign mark[x] = in_mark[24*x +: 24];
-    end else begin : g_mark
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          mark[x] <= '0;
-        end else begin
-          mark[x] <= in_mark[24*x +: 24];
-        end
+    // the mark is registered at both kinds of link, so it can be compared a
+    // cycle ahead. A mark a cycle old is still a valid lower bound.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mark[x] <= '0;
+      end else begin
+        mark[x] <= in_mark[24*x +: 24];
       end
     end
 
@@ -211,28 +231,66 @@ module tp_merge_node #(
     slot_order: assert property (@(posedge clk) disable iff (!rst_n) rst_n |=> !(slot_valid[1] && !slot_valid[0]));
   end
 
-  // time bounds of each input: its head, or its watermark when it is empty
-  assign bound_a       = has_one[0] ? first_time[0] : mark[0];
-  assign bound_b       = has_one[1] ? first_time[1] : mark[1];
-  assign bound_a_after = has_two[0] ? second_time[0] : mark[0];
-  assign bound_b_after = has_two[1] ? second_time[1] : mark[1];
+  // compares one cycle ahead
+  // every pair of clusters that can be the heads after this edge's pops is
+  // compared now, and the pops only pick the results. This keeps the 24-bit
+  // compares out of the loop from the heads through the pops.
+  // Times are modulo 2^24, so x - y with bit 23 clear means y <= x.
+  for (genvar k = 0; k < 4; k++) begin : g_ahead_a
+    for (genvar l = 0; l < 4 - k; l++) begin : g_ahead_b
+      logic [23:0] difference_pair;
 
-  // modulo 2^24 compares; x - y with bit 23 clear means y <= x
-  assign difference_first   = bound_b - bound_a;
-  assign difference_a_after = bound_b - bound_a_after;
-  assign difference_b_after = bound_b_after - bound_a;
+      assign difference_pair            = sequence_time[1][l] - sequence_time[0][k];
+      assign pair_before[k*(9-k)/2 + l] = !difference_pair[23];
+    end
+  end
 
-  assign a_first_ok   = !difference_first[23];
-  assign b_first_ok   = has_one[0] ? difference_first[23] : (difference_first[23] || (bound_b == bound_a));
-  assign a_after_ok   = !difference_a_after[23];
-  assign b_after_a_ok = has_two[0] ? difference_a_after[23] : (difference_a_after[23] || (bound_b == bound_a_after));
-  assign a_after_b_ok = !difference_b_after[23];
-  assign b_after_ok   = has_one[0] ? difference_b_after[23] : (difference_b_after[23] || (bound_b_after == bound_a));
+  for (genvar k = 0; k < 4; k++) begin : g_ahead_mark
+    logic [23:0] difference_a;
+    logic [23:0] difference_b;
+
+    assign difference_a   = in_mark[47:24] - sequence_time[0][k];
+    assign difference_b   = in_mark[23:0] - sequence_time[1][k];
+    assign a_mark_next[k] = !difference_a[23];
+    assign b_mark_next[k] = !difference_b[23];
+  end
+
+  assign pops_a = {pop_two[0], pop_one[0], !pop_two[0] && !pop_one[0]};
+  assign pops_b = {pop_two[1], pop_one[1], !pop_two[1] && !pop_one[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a0_before_b0 <= 1'b0;
+      a1_before_b0 <= 1'b0;
+      a0_before_b1 <= 1'b0;
+      a_below_mark <= '0;
+      b_below_mark <= '0;
+    end else begin
+      a0_before_b0 <= compare_after(pair_before, pops_a, pops_b, 0, 0);
+      a1_before_b0 <= compare_after(pair_before, pops_a, pops_b, 1, 0);
+      a0_before_b1 <= compare_after(pair_before, pops_a, pops_b, 0, 1);
+      a_below_mark <= {mark_after(a_mark_next, pops_a, 1), mark_after(a_mark_next, pops_a, 0)};
+      b_below_mark <= {mark_after(b_mark_next, pops_b, 1), mark_after(b_mark_next, pops_b, 0)};
+    end
+  end
+
+  // head order, input 0 goes first on equal times; an empty input stands
+  // for its mark
+  assign a_first_ok   = has_one[1] ? a0_before_b0 : a_below_mark[0];
+  assign b_first_ok   = has_one[0] ? !a0_before_b0 : b_below_mark[0];
+  assign a_after_ok   = has_one[1] ? a1_before_b0 : a_below_mark[1];
+  assign b_after_a_ok = has_two[0] ? !a1_before_b0 : b_below_mark[0];
+  assign a_after_b_ok = has_two[1] ? a0_before_b1 : a_below_mark[0];
+  assign b_after_ok   = has_one[0] ? !a0_before_b1 : b_below_mark[1];
 
   // forwarded watermark, the smallest of both marks and both bounds before the pass
   // a queued head can lie above its own input's mark, so leaving either mark
-  // out lets the watermark fall once that input drains. All six compares run
-  // side by side to keep this path as short as the selection.
+  // out lets the watermark fall once that input drains. The lower bound is
+  // picked by the registered head order, so only the mark compares remain here.
+  assign bound_a      = has_one[0] ? first_time[0] : mark[0];
+  assign bound_b      = has_one[1] ? first_time[1] : mark[1];
+  assign head_a_lower = has_one[0] && (!has_one[1] || a0_before_b0);
+
   assign difference_mark    = mark[1] - mark[0];
   assign difference_mark0_a = mark[0] - bound_a;
   assign difference_mark0_b = mark[0] - bound_b;
@@ -240,11 +298,11 @@ module tp_merge_node #(
   assign difference_mark1_b = mark[1] - bound_b;
 
   assign mark_one_low = difference_mark[23];
-  assign mark_below   = mark_one_low ? (a_first_ok ? difference_mark1_a[23] : difference_mark1_b[23])
-                                     : (a_first_ok ? difference_mark0_a[23] : difference_mark0_b[23]);
+  assign mark_below   = mark_one_low ? (head_a_lower ? difference_mark1_a[23] : difference_mark1_b[23])
+                                     : (head_a_lower ? difference_mark0_a[23] : difference_mark0_b[23]);
 
   assign floor = mark_below ? (mark_one_low ? mark[1] : mark[0])
-                            : (a_first_ok ? bound_a : bound_b);
+                            : (head_a_lower ? bound_a : bound_b);
 
   // selection, input 0 goes first on equal times
   // the output register keeps its clusters until the next queue takes them.
@@ -314,5 +372,23 @@ module tp_merge_node #(
       empty <= !has_one[0] && !has_one[1] && (out_valid == '0);
     end
   end
+
+  // result for heads i and j after pops_a and pops_b, both one-hot
+  function automatic logic compare_after(input logic [9:0] order, input logic [2:0] a, input logic [2:0] b,
+                                         input int i, input int j);
+    logic result;
+
+    result = 1'b0;
+    for (int p = 0; p < 3; p++) begin
+      for (int q = 0; q < 3 - p; q++) begin
+        result = result | (a[p] && b[q] && order[(p+i)*(9-p-i)/2 + q + j]);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic mark_after(input logic [3:0] below, input logic [2:0] pops, input int i);
+    return (pops[0] && below[i]) || (pops[1] && below[i+1]) || (pops[2] && below[i+2]);
+  endfunction
 
 endmodule

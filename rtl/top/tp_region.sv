@@ -58,11 +58,13 @@ module tp_region #(
   input  logic         idle_in,
   output logic         idle_out,
 
-  input  logic [127:0] trim_write_data,
+  input  logic [127:0] trim_write_data_in,
+  output logic [127:0] trim_write_data_out,
   output logic         trim_read_strobe,
   output logic [127:0] trim_read_data,
 
-  input  logic         mbist_start,
+  input  logic         mbist_start_in,
+  output logic         mbist_start_out,
   output logic         mbist_done,
   output logic         mbist_fail
 );
@@ -90,6 +92,7 @@ module tp_region #(
   logic [127:0] sram_write_data;
   logic [127:0] sram_read_data;
 
+  logic         engine_rst_n;
   logic         engine_busy;
   logic         engine_enable;
   logic         engine_write;
@@ -104,6 +107,7 @@ module tp_region #(
   // three columns of the half as wires, so its pulses arrive there together.
   if (REGION % 4 == 0) begin : g_bus
     logic static_clock;
+    logic trim_clock;
 
     clock_gate u_static_gate (
       .clk         (clk),
@@ -149,6 +153,23 @@ module tp_region #(
         bus_counter_index_out  <= bus_counter_index_in;
       end
     end
+
+    // trim write data, taken the cycle before the first region of the half
+    // writes its SRAM
+    clock_gate u_trim_gate (
+      .clk         (clk),
+      .enable      ((bus_trim_valid_out && bus_trim_write_out) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (trim_clock)
+    );
+
+    always_ff @(posedge trim_clock) begin
+      if (!rst_n) begin
+        trim_write_data_out <= '0;
+      end else begin
+        trim_write_data_out <= trim_write_data_in;
+      end
+    end
   end else begin : g_bus_wires
     assign bus_enable_out         = bus_enable_in;
     assign bus_window_out         = bus_window_in;
@@ -163,6 +184,7 @@ module tp_region #(
     assign bus_trim_word_out      = bus_trim_word_in;
     assign bus_counter_region_out = bus_counter_region_in;
     assign bus_counter_index_out  = bus_counter_index_in;
+    assign trim_write_data_out    = trim_write_data_in;
   end
 
   assign enable    = bus_enable_out[REGION];
@@ -226,7 +248,7 @@ module tp_region #(
   assign sram_address    = mx_ack ? mx_hit[10:3] : local_address;
   assign sram_enable     = mx_ack || trim_cycle || engine_enable;
   assign sram_write      = (trim_cycle && trim_cycle_write) || (engine_enable && engine_write);
-  assign sram_write_data = engine_busy ? {128{engine_polarity}} : trim_write_data;
+  assign sram_write_data = engine_busy ? {128{engine_polarity}} : trim_write_data_out;
 
   trim_sram u_sram (
     .clk        (clk),
@@ -245,14 +267,26 @@ module tp_region #(
   assign trim_read_data = sram_read_data;
 
   // memory test
+  // start passes one register per region along the strip, and the engine
+  // takes a reset register of its own beside it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_rst_n    <= 1'b0;
+      mbist_start_out <= 1'b0;
+    end else begin
+      engine_rst_n    <= 1'b1;
+      mbist_start_out <= mbist_start_in;
+    end
+  end
+
   tp_mbist_engine #(
     .ADDRESS_WIDTH (8),
     .DATA_WIDTH    (128)
   ) u_mbist (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (engine_rst_n),
     .scan_en   (scan_en),
-    .start     (mbist_start),
+    .start     (mbist_start_out),
     .read_data (sram_read_data),
     .busy      (engine_busy),
     .enable    (engine_enable),
