@@ -217,6 +217,10 @@ RTL must follow them or the model must be changed and run again.
 - The forwarded watermark is computed before the edge's pass, so it does not
   wait for the pass result. It is up to one cycle late, which is safe.
 - After reset both ready registers are high.
+- The half and root nodes register the mark that comes from the node below
+  them. A mark one cycle old is still a lower bound of what that node will
+  send, so the rule holds; the model, which has one node fed by tiles, does
+  not check this step.
 - A sink that stalls is allowed in any cycle. Deadlock freedom assumes that
   it accepts again and that every tile's watermark keeps rising with
   ``time_now``.
