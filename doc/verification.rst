@@ -43,9 +43,12 @@ Every run that sends hits first runs MBIST, which leaves the trim SRAMs at
 zero, and then loads one trim word per region (column 1, rows 0 to 7) where it
 needs trims. Loading all 2,048 words would take longer than the runs
 themselves. The bench refuses to send a hit on a word whose contents it does
-not know. It checks its own configuration against the configuration rules
-with ``SLOTS`` taken as 20, and the traffic of its exact phases keeps at most
-twelve slots open in a region, so both hold for every accepted ``SLOTS``.
+not know. Every configuration under which it sends hits is checked against
+the configuration rules with ``SLOTS`` = 12, the value the partition is built
+with, so ``cfg_release`` is at least ``cfg_close`` + ``cfg_window`` + 640
+units. The register tests of ``ahb`` and the reset sweeps write other values,
+and the reset values break this rule, but no hit is sent under them. The
+traffic of the exact phases keeps at most twelve slots open in a region.
 
 Reference model
 ---------------

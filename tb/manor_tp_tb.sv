@@ -28,7 +28,8 @@ module manor_tp_tb;
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABORTED = 2;
   localparam int AHB_HUNG = 3;
-  localparam int SLOTS_MOST = 20;
+  localparam int SLOTS_BUILT = 12;
+  localparam int RELEASE_MARGIN = 16 * (2 * SLOTS_BUILT + 16);
   localparam int PIPELINE_UNITS = 128;
   localparam int CORE_RELEASE_EDGE = 4;
 
@@ -597,7 +598,7 @@ module manor_tp_tb;
     int correction;
     correction = walk_correction(trim_slope_most, dt_most) - (trim_offset_least < 0 ? trim_offset_least : 0);
     if (window > 255 || close < window + max_age + correction + PIPELINE_UNITS ||
-        release_after < close + window + 16 * (SLOTS_MOST + 16)) begin
+        release_after < close + window + RELEASE_MARGIN) begin
       fail($sformatf("bench configuration breaks the rules: window %0d max_age %0d close %0d release %0d C %0d",
                      window, max_age, close, release_after, correction));
     end
@@ -837,7 +838,7 @@ module manor_tp_tb;
     expect_reg(CLOSE, 1024, "CLOSE reset value");
     run_mbist();
     load_column_trims(32, 16);
-    configure(32, 128, 336, 944, 32, 255);
+    configure(32, 128, 336, 1008, 32, 255);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       random_clusters(region, 700, 70, 255, 16, 15, 4, 30);
@@ -893,7 +894,7 @@ module manor_tp_tb;
     end
 
     // saturation phase
-    configure(16, 64, 224, 832, 16, 0);
+    configure(16, 64, 224, 896, 16, 0);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       repeat (64 + 60 + 1024 + 16) begin
@@ -924,7 +925,7 @@ module manor_tp_tb;
     bring_up();
     run_mbist();
     load_column_trims(24, 8);
-    configure(64, 160, 384, 1024, 32, 255);
+    configure(64, 160, 384, 1088, 32, 255);
     clear_counters();
   endtask
 
@@ -933,7 +934,7 @@ module manor_tp_tb;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
-    configure(32, 512, 768, 1392, 32, 511);
+    configure(32, 512, 768, 1456, 32, 511);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       traffic.interleave(region, 2000, 3, 511, 16, 32, 25, 10, 5, 5, 30);
@@ -952,7 +953,7 @@ module manor_tp_tb;
     pattern_hit_list hits;
     bring_up();
     run_mbist();
-    configure(32, 150, 320, 928, 16, 0);
+    configure(32, 150, 320, 992, 16, 0);
     clear_counters();
 
     // spaced two-slot merges
@@ -981,7 +982,7 @@ module manor_tp_tb;
     finish_phase("bridges spaced", 1, exact, 0);
 
     // long chains back to back
-    configure(32, 300, 464, 1072, 16, 0);
+    configure(32, 300, 464, 1136, 16, 0);
     for (int region = 0; region < 8; region++) begin
       traffic.interleave(region, 900, 1, 255, 16, 32, 20, 25, 25, 30, 0);
     end
@@ -1026,7 +1027,7 @@ module manor_tp_tb;
     pattern_hit_list hits;
     bring_up();
     run_mbist();
-    configure(32, 200, 384, 1008, 16, 4095);
+    configure(32, 200, 384, 1072, 16, 4095);
     clear_counters();
 
     // calibration pulse
@@ -1109,7 +1110,7 @@ module manor_tp_tb;
     finish_phase("order under back-pressure", 0, exact);
 
     // bursts into merge nodes whose other input holds an earlier or equal head
-    configure(16, 240, 384, 976, 16, 0);
+    configure(16, 240, 384, 1040, 16, 0);
     clear_counters();
     set_regions(8'hFF);
     settle_point();
@@ -1178,7 +1179,7 @@ module manor_tp_tb;
     int row;
     bring_up();
     run_mbist();
-    configure(16, 64, 224, 832, 16, 0);
+    configure(16, 64, 224, 896, 16, 0);
     clear_counters();
 
     // regions 0 to 3 flood, 4 to 7 keep room
@@ -1331,7 +1332,7 @@ module manor_tp_tb;
     // trim access under traffic; no two hits meet, so mx_ack falls only for the port
     run_mbist();
     allow_trims(16, -8);
-    configure(8, 64, 224, 816, 16, 255);
+    configure(8, 64, 224, 880, 16, 255);
     clear_counters();
     for (int index = 0; index < 400; index++) begin
       traffic.hit(3, 0, 40 + 2 * (index % 4) + (index / 4) % 2, random.below(256), 0, random.below(4), 16);
@@ -1509,7 +1510,7 @@ module manor_tp_tb;
 
     // traffic after MBIST
     load_column_trims(16, 8);
-    configure(32, 128, 336, 944, 32, 255);
+    configure(32, 128, 336, 1008, 32, 255);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       random_clusters(region, 300, 70, 255, 16, 10, 0, 30);
@@ -1558,7 +1559,7 @@ module manor_tp_tb;
     window = random.between(4, 64);
     max_age = random.between(32, 300);
     close = window + max_age + walk_correction(trim_slope_most, 1023) - trim_offset_least + PIPELINE_UNITS + random.below(200);
-    configure(window, max_age, close, close + window + 16 * (SLOTS_MOST + 16) + random.below(300), random.between(4, 80), 1023);
+    configure(window, max_age, close, close + window + RELEASE_MARGIN + random.below(300), random.between(4, 80), 1023);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       random_clusters(region, cycles + 200, random.between(30, 100), 1023, random.between(0, 24), 20, 5, 30);
@@ -1589,7 +1590,7 @@ module manor_tp_tb;
 
   task automatic after_reset_traffic(input string phase, input bit read_counts);
     bit exact;
-    configure(32, 128, 336, 944, 32, 255);
+    configure(32, 128, 336, 1008, 32, 255);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       random_clusters(region, 200, 70, 255, 16, 15, 3, 30);
@@ -1690,7 +1691,7 @@ module manor_tp_tb;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
-    configure(40, 128, 352, 976, 24, 255);
+    configure(40, 128, 352, 1040, 24, 255);
     clear_counters();
     for (int region = 0; region < 8; region++) begin
       random_clusters(region, 3000, 70, 255, 16, 15, 3, 30);
@@ -1858,7 +1859,7 @@ module manor_tp_tb;
     run_mbist();
 
     // ages around the limit
-    configure(255, 600, 992, 1840, 64, 4095);
+    configure(255, 600, 992, 1904, 64, 4095);
     clear_counters();
     ages = '{-1, 0, 1, 599, 600, 601, -32768, 32767, 2000, -500, 500};
     for (int region = 0; region < 8; region++) begin
@@ -1912,7 +1913,7 @@ module manor_tp_tb;
       load_trim(region, 1 * 16, {8{8'd255, 8'h80}});
       load_trim(region, 2 * 16, {8{8'd255, 8'h7F}});
     end
-    configure(255, 100, 4704, 5536, 64, 4095);
+    configure(255, 100, 4704, 5600, 64, 4095);
     for (int region = 0; region < 8; region++) begin
       for (int round = 0; round < 6; round++) begin
         group = traffic.new_group();
