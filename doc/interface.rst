@@ -227,6 +227,10 @@ an access to a *core* register ends with ERROR.
 reorder queue, merge queue and queue SRAM is empty, and the output holds no
 beat.
 
+The reset values of ``WINDOW``, ``MAX_AGE``, ``CLOSE`` and ``RELEASE`` do not
+meet the release rule of the specification at the built slot count, so
+software must write all four before it enables a region.
+
 ``WINDOW``, ``MAX_AGE``, ``CLOSE``, ``RELEASE`` and ``FLUSH`` may be written
 only while ``REGION_EN`` is zero and the block is idle. A write at another
 time ends with ERROR and changes nothing. A start of MBIST is refused the same
