@@ -748,10 +748,21 @@ module tile_cluster #(
     end
   end
 
-  single_write: assert property (@(posedge clk) disable iff (!rst_n) ((write_vector & (write_vector - 1'b1)) == '0));
-  single_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|((open_vector & place_vector) | (open_vector & merge_vector) | (place_vector & merge_vector) | (write_vector & merged_away))));
-  bus_hit: assert property (@(posedge clk) disable iff (!rst_n) !(claim_valid && !merge_cycle) || ((bus_weight == {5'd0, claim_weight}) && (bus_size == 5'd1) && (bus_flags == 4'd0) && bus_bitmap[{claim_column[2:0], claim_row[2:0]}] && ((bus_bitmap & (bus_bitmap - 1'b1)) == '0)));
-  sequence_open: assert property (@(posedge clk) disable iff (!rst_n) !(merge_cycle || late_cycle) || (((keep_slot | source_slot | (best_valid ? best_slot : '0)) & (close_vector | ~occupied)) == '0));
-  close_claim: assert property (@(posedge clk) disable iff (!rst_n) !(|(close_vector & (write_vector | split_vector | merged_away))));
+  // checks
+  // a two-state register starts at zero from any start of the design, which holds
+  // every check off until a reset has acted. Synthesis removes it because only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  single_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ((write_vector & (write_vector - 1'b1)) == '0));
+  single_claim: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|((open_vector & place_vector) | (open_vector & merge_vector) | (place_vector & merge_vector) | (write_vector & merged_away))));
+  bus_hit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(claim_valid && !merge_cycle) || ((bus_weight == {5'd0, claim_weight}) && (bus_size == 5'd1) && (bus_flags == 4'd0) && bus_bitmap[{claim_column[2:0], claim_row[2:0]}] && ((bus_bitmap & (bus_bitmap - 1'b1)) == '0)));
+  sequence_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(merge_cycle || late_cycle) || (((keep_slot | source_slot | (best_valid ? best_slot : '0)) & (close_vector | ~occupied)) == '0));
+  close_claim: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(|(close_vector & (write_vector | split_vector | merged_away))));
 
 endmodule

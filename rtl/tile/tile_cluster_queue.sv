@@ -71,7 +71,18 @@ module tile_cluster_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == 4'(DEPTH))));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  // checks
+  // a two-state register starts at zero from any start of the design, which holds
+  // every check off until a reset has acted. Synthesis removes it because only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == 4'(DEPTH))));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
 
 endmodule

@@ -214,6 +214,17 @@ module tile_cluster_sum #(
 
   assign sum_busy = product_valid | add_valid | sum_write;
 
-  source_settled: assert property (@(posedge clk) disable iff (!rst_n) !(add_valid && product_valid && product_merge && |(add_target & product_source)));
+  // checks
+  // a two-state register starts at zero from any start of the design, which holds
+  // every check off until a reset has acted. Synthesis removes it because only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  source_settled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(add_valid && product_valid && product_merge && |(add_target & product_source)));
 
 endmodule

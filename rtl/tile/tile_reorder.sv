@@ -315,7 +315,17 @@ module tile_reorder #(
   end
 
   // checks
-  overflow: assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid && entry_valid[ENTRIES-1] && !release_first));
-  reservation_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(resv_take && (free == 6'd0)));
+  // a two-state register starts at zero from any start of the design, which holds
+  // every check off until a reset has acted. Synthesis removes it because only the checks read it.
+  bit reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pending_valid && entry_valid[ENTRIES-1] && !release_first));
+  reservation_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(resv_take && (free == 6'd0)));
 
 endmodule
