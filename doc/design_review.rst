@@ -168,3 +168,52 @@ Cases of the second review
      - The merge keeps the earliest ``t_first`` and rebases the other sums
        to it, so no hit lies more than one window before it.
      - ``aging``, model comparison
+
+Changes after the plan
+----------------------
+
+Work after the plan changed the architecture in the places below. Each change
+was checked against the failing case that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The first synthesis gave 55,298 cells a tile at 16 slots, against
+       26,000.
+     - minor
+     - ``SLOTS`` set to 12, the low end of the accepted range. The tile
+       stays at about 45,000 cells; the estimate is not reached.
+     - synthesis record ``tile-synth-1``; size check of the partition
+   * - C2
+     - In an eight-member merge the time-out scan closed the kept slot six
+       cycles into the sequence, so one member was never merged.
+     - serious
+     - Members of a merge sequence are held out of the scan until it ends;
+       the release rule gains the longest hold (2 ``SLOTS`` + 13 cycles).
+     - ``bridges``
+   * - C3
+     - Half and root node queues of four entries lost a beat for good when an
+       input missed one transfer at an input rate of two; output 1.980
+       clusters a cycle at seed 2.
+     - serious
+     - Six entries with the ready threshold unchanged.
+     - ``throughput`` at seeds 1, 2, 3 and 7
+   * - C4
+     - The forwarded watermark was the smaller of the two inputs' bounds only,
+       and fell by up to five units in the merge model.
+     - serious
+     - The smallest of both marks and both heads, before the pass.
+     - merge model; ``order``
+   * - C5
+     - ``mx_ack`` stayed high for three edges after ``rst_n`` fell, because
+       the core reset reaches each column through a pipeline.
+     - serious
+     - A reset synchroniser per column clears the ``mx_ack`` register.
+     - ``reset_core``, ``reset_both``
