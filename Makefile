@@ -10,8 +10,8 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-views clean-tile
-all: tile-place tile-views
+.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-final tile-views clean-tile
+all: tile-final tile-views
 
 build:
 	mkdir -p $(BUILD_CACHE)
@@ -43,7 +43,9 @@ tile-pdn: $(TILE)/pdn.odb
 tile-scan: $(TILE)/scan.odb
 tile-gpl: $(TILE)/global_place.odb
 tile-place: $(TILE)/place.odb
-tile-views: $(TILE)/views/manor_tile.lef $(TILE)/views/manor_tile_slow.lib $(TILE)/views/manor_tile_typical.lib $(TILE)/views/manor_tile_fast.lib
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.gds
 
 $(TILE)/synth.sha: $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk | build
 	$(call stamp,$(ASAP7_USE_VT) $(DONT_USE_CELLS))
@@ -90,10 +92,53 @@ $(TILE)/place.sha: $(TILE)/global_place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/
 $(TILE)/place.odb: $(TILE)/place.sha
 	$(call openroad_stage,flow/tile/place.tcl,place)
 
-# views come from the latest layout; each corner is written in a session of its own
-TILE_LAYOUT ?= $(TILE)/place.odb
+$(TILE)/cts.sha: $(TILE)/place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/cts.tcl
+	$(call stamp)
 
-$(TILE)/views.sha: $(TILE_LAYOUT) $(TILE_SDC) $(TILE_SETUP) flow/tile/abstract.tcl flow/tile/views.tcl
+$(TILE)/cts.odb: $(TILE)/cts.sha
+	$(call openroad_stage,flow/tile/cts.tcl,cts)
+
+# detailed routing takes its own thread count; use 4 when the machine's load is over 8
+ROUTE_THREADS ?= 8
+
+$(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
+	$(call stamp)
+
+$(TILE)/route.odb: $(TILE)/route.sha
+	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
+
+$(TILE)/final.sha: $(TILE)/route.odb $(TILE_SETUP) flow/tile/finish.tcl
+	$(call stamp)
+
+$(TILE)/final.odb: $(TILE)/final.sha
+	$(call openroad_stage,flow/tile/finish.tcl,finish)
+
+# gds
+# klayout reads the LEF paths of the .lyt from the DEF's folder, and a GDS streamed with wrong
+# paths loses its vias with a warning only
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TILE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(TILE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt | build
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TILE_LEFS) --reference-dir $(TILE)
+
+$(TILE)/final.gds: $(TILE)/final.odb $(TILE)/klayout.lyt
+	klayout -zz -rd design_name=manor_tile -rd in_def=$(TILE)/final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/gds-$(RUN_TIME).log
+	@ln -sfn gds-$(RUN_TIME).log $(TILE)/logs/gds.log
+
+# views come from the routed layout once it exists, else from the placed one; each corner is
+# written in a session of its own, and each mode's SDC in another
+TILE_LAYOUT ?= $(if $(wildcard $(TILE)/final.odb),$(TILE)/final.odb,$(TILE)/place.odb)
+TILE_VIEWS := $(TILE)/views/manor_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/manor_tile_$(corner).lib) \
+  $(foreach mode,func shift,$(TILE)/views/manor_tile_$(mode).sdc)
+
+tile-views: $(TILE_VIEWS)
+
+$(TILE)/views.sha: $(TILE_LAYOUT) $(TILE_SDC) $(TILE_SETUP) flow/tile/abstract.tcl flow/tile/views.tcl flow/tile/view_sdc.tcl
 	$(call stamp,$(TILE_LAYOUT))
 
 $(TILE)/views/manor_tile.lef: $(TILE)/views.sha
@@ -101,6 +146,9 @@ $(TILE)/views/manor_tile.lef: $(TILE)/views.sha
 
 $(TILE)/views/manor_tile_%.lib: $(TILE)/views.sha
 	$(call openroad_stage,flow/tile/views.tcl,views_$*,LAYOUT=$(TILE_LAYOUT) VIEW_CORNER=$*)
+
+$(TILE)/views/manor_tile_%.sdc: $(TILE)/views.sha
+	$(call openroad_stage,flow/tile/view_sdc.tcl,sdc_$*,LAYOUT=$(TILE_LAYOUT) SIGNOFF_MODE=$*)
 
 clean-tile:
 	rm -rf $(TILE)

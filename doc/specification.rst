@@ -181,7 +181,7 @@ hit with dt = 0 has w = 255. The weight is never zero.
 Clustering
 ~~~~~~~~~~
 
-A tile has ``SLOTS`` open-cluster slots (16 by default, 12 to 20 accepted).
+A tile has ``SLOTS`` open-cluster slots, 12 as built (12 to 20 accepted).
 A slot holds:
 
 - ``t_first``, the time of the hit that opened it (24 bits),

@@ -1,4 +1,5 @@
-.PHONY: top-views-changed top-synth top-floorplan top-pdn top-scan top-gpl top-place top-check tile-check check-floorplan-bad ci clean-top
+.PHONY: top-views-changed top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-route top-finish top-gds \
+  top-views top-ir top-check tile-check check-floorplan-bad ci clean-top
 
 # manor_tp
 TOP := build/manor_tp
@@ -21,6 +22,12 @@ top-pdn: $(TOP)/pdn.odb
 top-scan: $(TOP)/scan.odb
 top-gpl: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-finish: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-views: $(TOP)/views/manor_tp_slow.lib $(TOP)/views/manor_tp_typical.lib $(TOP)/views/manor_tp_fast.lib \
+  $(TOP)/views/manor_tp_shift.sdc
 
 define top_stage
 	@mkdir -p $(TOP)/logs
@@ -74,6 +81,68 @@ $(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS)
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call top_stage,flow/top/place.tcl,place)
+
+$(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl
+	$(call stamp,$(top_tile_views))
+
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	$(call top_stage,flow/top/cts.tcl,cts)
+
+# detailed routing takes 8 threads on a quiet machine and 4 on a busy one, read when the stage starts
+ROUTE_THREADS = $(shell awk '{print ($$1 < 7) ? 8 : 4}' /proc/loadavg)
+
+$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl
+	$(call stamp)
+
+$(TOP)/route.odb: $(TOP)/route.sha
+	$(call top_stage,flow/top/route.tcl,route,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(TOP)/final.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
+	$(call stamp)
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	$(call top_stage,flow/top/finish.tcl,finish,QT_QPA_PLATFORM=offscreen)
+
+# gds
+# klayout finds the lefs of its .lyt relative to the def's folder, so the .lyt is written for that
+# folder; the srams have no layout in the kit and stay empty, and so does the tile until its own
+# gds is built
+TOP_TILE_GDS ?= $(TILE)/final.gds
+TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+  $(TOP_TILE_LEF)
+TOP_GDS_FILES = $(foreach flavour,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+  $(wildcard $(TOP_TILE_GDS))
+
+$(TOP)/final.gds: $(TOP)/final.odb $(wildcard $(TOP_TILE_GDS))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_GDS_LEFS)
+	$(if $(wildcard $(TOP_TILE_GDS)),,@echo "gds: $(TOP_TILE_GDS) is not built yet, so manor_tile stays empty")
+	env GDS_ALLOW_EMPTY='fake.*$(if $(wildcard $(TOP_TILE_GDS)),,|manor_tile)' klayout -zz -rd design_name=manor_tp \
+	  -rd in_def=$(TOP)/final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(TOP)/logs/gds-$(RUN_TIME).log
+
+# views, a session for each corner's liberty and for each mode's constraints
+$(TOP)/views.sha: $(TOP)/final.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/views.tcl
+	$(call stamp)
+
+$(TOP)/views/manor_tp_%.lib: $(TOP)/views.sha
+	$(call top_stage,flow/top/views.tcl,views_$*,VIEW_CORNER=$* SIGNOFF_MODE=func)
+
+$(TOP)/views/manor_tp_shift.sdc: $(TOP)/views.sha
+	$(call top_stage,flow/top/views.tcl,views_shift,SIGNOFF_MODE=shift)
+
+# static drop under the power virus
+# the activity is sign-off's, from the bench's virus run on the final netlist, so the drop map follows
+# a sign-off run of the top; each tile draws the power of the tile's own sign-off run
+TOP_ACTIVITY ?= build/signoff_top_full/manor_tp/activity/activity.tcl
+TILE_REPORT ?= build/signoff/manor_tile/report.json
+
+top-ir: $(TOP)/final.odb
+	$(call top_stage,flow/top/ir.tcl,ir,VIEW_CORNER=typical SIGNOFF_MODE=func TOP_ACTIVITY=$(TOP_ACTIVITY) \
+	  TILE_REPORT=$(TILE_REPORT) QT_QPA_PLATFORM=offscreen)
 
 # floorplan and scan targets
 top-check: $(TOP)/place.odb
