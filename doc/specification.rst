@@ -292,6 +292,11 @@ first. Each node passes on the smaller of its inputs' watermarks and queued
 times. Clusters therefore leave the block in non-decreasing t_c across all
 regions. Clusters with equal t_c may leave in any order.
 
+A released cluster needs at least 14 cycles to reach ``cl_data`` from the
+first edge at which ``time_now - t_c > cfg_release`` holds: the tile's output
+register, three merge levels, the queue SRAM write and read, and the output
+buffer. It never leaves earlier.
+
 The output carries two clusters per beat, the earlier in ``cl_data[63:0]``.
 When a single cluster has waited alone for ``cfg_flush`` cycles it is sent
 with an empty word in ``cl_data[127:64]``.

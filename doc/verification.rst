@@ -76,6 +76,11 @@ The specification leaves a few points open. The bench takes them as follows:
   are not checked.
 - The stall guard counts consecutive cycles in which a beat waits with
   ``cl_ready`` low, and a refused hit is counted in ``drop_full``.
+- A cluster needs at least 14 cycles from its release edge, the first edge n
+  with T(n) - t_c > ``cfg_release``, to the edge at which its beat moves. The
+  specification gives no figure for this path. The value is the shortest seen
+  at the ports in every run, and it is kept exact because a looser bound
+  would not see a tile that releases half a cycle early.
 
 Reset timing
 ------------
@@ -106,6 +111,8 @@ rising edge.
    * - ``hresetn`` rises
      - the first transfer starts exactly at the fourth ``hclk`` edge and
        completes with the right data, also when it reads a *core* register.
+       A ``STATUS`` read at that edge shows the state of the core as it is,
+       under traffic, idle, in reset or running MBIST.
    * - ``rst_n`` rises
      - a *core* access that starts at the fourth ``hclk`` edge after the
        core reset has ended (``clk`` edge 4) is carried out. In the sweeps an
@@ -131,6 +138,8 @@ Checks in every run
   cluster has at least two hits.
 - In an exact phase every cluster equals one model cluster and none is left
   when the block is idle (regions disabled, ``STATUS`` idle).
+- No cluster of the model leaves earlier than the release latency given
+  above allows.
 - After the drain, ``drop_pileup`` and ``drop_age`` equal the model, ``placed``
   plus the three drop counters equals the hits accepted, ``clusters`` equals
   the clusters sent, and ``placed`` equals the sum of their sizes. Where every
@@ -164,7 +173,9 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        ``hits_per_cycle`` (hits placed over 4,096) and fails below 8.0 or on
        a refused slot. Single-hit clusters then flood every region, and
        ``clusters_per_cycle`` is taken over 1,024 cycles once every tile
-       holds releasable clusters. It fails below 2.0.
+       holds releasable clusters. It fails below 2.0. Last, regions 0 to 3
+       each send more than 2,048 single-hit clusters, and their ``clusters``
+       counters must equal the clusters that left the block.
      - R2, R3, R12, R16, S5
    * - ``virus``
      - Every region sends a hit every cycle from three interleaved patterns,
@@ -189,7 +200,10 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        earlier, an equal head, or nothing. Last, regions 2 to 7 fill the
        output with ``cl_ready`` low, and region 0 sends ten clusters and
        then ten more at one time, the second ten together with six in region
-       1, into a node that cannot pass them. Regions 0 and 1 are exact.
+       1, into a node that cannot pass them. Regions 0 and 1 are exact. In
+       between, pairs of single-hit clusters at random times leave one region
+       at a time into an empty output, with ``cfg_release`` = 1,048, so that
+       the release latency is checked on the shortest path.
      - R1, R4, R5, S1, S5
    * - ``backpressure``
      - ``cl_ready`` stays low for 16,700 cycles. Regions 0 to 3 fill their
@@ -222,11 +236,14 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        then asserted at 28 points, 1.25 ns apart, of a core register access.
      - R6
    * - ``reset_fabric``
-     - ``hresetn`` alone at minimum length while hits flow, with a *core*
-       access at the edge where the fabric reset ends. The configuration
-       stays and the clusters are exact across every reset. ``hresetn`` is
-       then asserted at 28 points of a read or write that crosses to the
-       core, whose write may or may not have landed.
+     - ``hresetn`` alone at minimum length while hits flow, with ``STATUS``
+       read at the edge where the fabric reset ends. The configuration stays
+       and the clusters are exact across every reset. ``hresetn`` is then
+       asserted at 28 points of a read or write that crosses to the core,
+       whose write may or may not have landed, each followed by a *core*
+       access at that edge. Last, fabric resets while the block is idle,
+       while the core is in reset and during MBIST, each with ``STATUS`` read
+       at that edge and a *core* access after it.
      - reset rules of :doc:`interface`
    * - ``reset_both``
      - Both resets together at minimum length from a random state, with
@@ -237,7 +254,12 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
      - Hits with ages of -1, 0, 1, ``cfg_max_age`` and one above it, and far
        in the past and future. ``cfg_window`` of 255 with eight-slot merges,
        slots merged into an ever earlier kept slot, members that do not fit,
-       and size and weight sum saturation. Then the largest walk correction
+       and size and weight sum saturation. A hit pair is then placed behind
+       ten open slots with its second hit exactly ``cfg_window`` from the
+       first, one unit beyond, or further, on either side, for windows of
+       255, 129 and 50. Clusters of 1 to 40 hits follow, with weighted offset
+       sums beyond 2^21 of either sign, some through a merge with a slot
+       opened 200 to 255 units later. Last come the largest walk correction
        (slope 255, dt 4,095) and the extreme trim offsets.
      - R6, R9, S3, S6
 

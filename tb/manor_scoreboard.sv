@@ -16,12 +16,18 @@ package manor_scoreboard_pkg;
     int outputs[8];
     int size_sums[8];
     int saturated[8];
+    int release_after;
+    int release_latency;
+    int fastest_release;
 
     function new();
       reset_order();
       errors = 0;
       cycle = 0;
       stamp = 0.0;
+      release_after = 1600;
+      release_latency = 0;
+      fastest_release = 32'h7FFF_FFFF;
       clear_counts();
     endfunction
 
@@ -86,6 +92,21 @@ package manor_scoreboard_pkg;
       return 1;
     endfunction
 
+    // cycles from the first edge at which time_now - t_c > cfg_release to the edge at which the beat moves
+    function void check_release(bit [63:0] word, int t_c, int now);
+      int slack;
+      int cycles;
+      slack = delta24(now, t_c) - release_after;
+      cycles = slack > 0 ? (slack - 1) / 16 : -((16 - slack) / 16);
+      if (cycles < fastest_release) begin
+        fastest_release = cycles;
+      end
+      if (cycles < release_latency) begin
+        fail($sformatf("cluster left %0d cycles after its release edge, at least %0d expected (t_c %06h, %s)", cycles,
+                       release_latency, t_c, describe(word)));
+      end
+    endfunction
+
     function bit well_formed(bit [63:0] word);
       int size;
       int weight_sum;
@@ -111,7 +132,9 @@ package manor_scoreboard_pkg;
       if (!well_formed(word)) begin
         fail($sformatf("malformed cluster %s", describe(word)));
       end
-      if (!take_expected(word, t_c)) begin
+      if (take_expected(word, t_c)) begin
+        check_release(word, t_c, now);
+      end else begin
         if (have_last) begin
           t_c = wrap24(last_time + ((int'(word[15:0]) - (last_time & 16'hFFFF) + 32768) & 16'hFFFF) - 32768);
         end else begin

@@ -32,6 +32,8 @@ module manor_tp_tb;
   localparam int RELEASE_MARGIN = 16 * (2 * SLOTS_BUILT + 16);
   localparam int PIPELINE_UNITS = 128;
   localparam int CORE_RELEASE_EDGE = 4;
+  // shortest path from a tile's release to the pins, as seen at the ports; the specification gives none
+  localparam int RELEASE_LATENCY = 14;
 
   logic         clk;
   logic         rst_n;
@@ -193,6 +195,7 @@ module manor_tp_tb;
     ready_random = new(seed + 1000);
     traffic = new(random);
     board = new();
+    board.release_latency = RELEASE_LATENCY;
     foreach (models[region]) begin
       models[region] = new(region);
     end
@@ -553,6 +556,7 @@ module manor_tp_tb;
     board.clear_counts();
     config_window = 32;
     config_close = 1024;
+    board.release_after = 1600;
   endtask
 
   task automatic bring_up();
@@ -609,10 +613,18 @@ module manor_tp_tb;
     write_reg(FLUSH, flush);
     config_window = window;
     config_close = close;
+    board.release_after = release_after;
     foreach (models[region]) begin
       models[region].configure(window, max_age, close, release_after);
     end
   endtask
+
+  // the release rule with bit 3 of cfg_release set
+  function automatic int release_for(input int close, input int window);
+    int release_after;
+    release_after = close + window + RELEASE_MARGIN;
+    return release_after[3] ? release_after : release_after + 8;
+  endfunction
 
   task automatic load_trim(input int region, input int word, input bit [127:0] data);
     write_reg(TRIM_ADDR, {21'h0, region[2:0], word[7:0]});
@@ -919,6 +931,28 @@ module manor_tp_tb;
       fail($sformatf("clusters_per_cycle %0.3f is below 2.0", rate));
     end
     finish_phase("throughput saturation", 0, exact);
+
+    // bit 11 of the clusters counters
+    configure(1, 32, 176, release_for(176, 1), 8, 0);
+    clear_counters();
+    for (int region = 0; region < 4; region++) begin
+      repeat (5000) begin
+        traffic.cluster(region, 1, 0, 16, 0);
+      end
+    end
+    set_regions(8'h0F);
+    clocks(4600);
+    settle_point();
+    foreach (offer[region]) begin
+      offer[region] = 0;
+      traffic.clear_lane(region);
+    end
+    finish_phase("throughput counters", 0, exact);
+    for (int region = 0; region < 4; region++) begin
+      if (board.outputs[region] <= 2048) begin
+        fail($sformatf("region %0d sent only %0d clusters", region, board.outputs[region]));
+      end
+    end
   endtask
 
   task automatic run_throughput_setup();
@@ -1123,6 +1157,16 @@ module manor_tp_tb;
     burst(5, 10, burst_time);
     burst(6, 10, burst_time);
     finish_phase("order bursts", 1, exact);
+
+    // pairs released into an empty output, one region at a time
+    configure(16, 240, 384, release_for(384, 16), 4, 0);
+    set_regions(8'hFF);
+    for (int round = 0; round < 64; round++) begin
+      settle_point();
+      burst(round % 8, 2, wrap24(longint'(edge_number) * 16 - 16 - random.below(16)));
+      clocks(12);
+    end
+    finish_phase("order releases", 1, exact);
 
     // bursts into a merge node that cannot pass, with regions 2 to 7 filling the output
     ready_percent = 0;
@@ -1686,8 +1730,6 @@ module manor_tp_tb;
   task automatic test_reset_fabric();
     bit exact;
     logic [31:0] data;
-    int fabric_index;
-    int core_index;
     bring_up();
     run_mbist();
     load_column_trims(32, 16);
@@ -1702,8 +1744,7 @@ module manor_tp_tb;
 
     // fabric reset under traffic
     reset_pulse(0, 1);
-    first_access(WINDOW, 40, CORE_RELEASE_EDGE, "fabric reset", fabric_index, core_index);
-    expect_edge(fabric_index, bus.RELEASE_EDGE, "fabric reset");
+    first_status(32'h0, 32'h7, "fabric reset under traffic");
     expect_reg(ID, ID_VALUE, "ID after the fabric reset");
     expect_reg(WINDOW, 40, "WINDOW over the fabric reset");
     expect_reg(CLOSE, 352, "CLOSE over the fabric reset");
@@ -1715,6 +1756,44 @@ module manor_tp_tb;
     reset_sweep(0, 1);
     finish_phase("fabric resets under traffic", 1, exact);
     expect_reg(FLUSH, 24, "FLUSH over the fabric resets");
+
+    // status copies at the first access after a fabric reset
+    reset_pulse(0, 1);
+    first_status(32'h2, 32'h7, "fabric reset while idle");
+    write_reg(REGION_EN, 32'h0);
+    settle_point();
+    rst_n = 1'b0;
+    clocks(8);
+    reset_pulse(0, 1);
+    first_status(32'h1, 32'h5, "fabric reset with the core in reset");
+    expect_error(REGION_EN, 0, 3'd2, 0, "read with the core in reset");
+    clocks(40);
+    #(clock_period * 0.3);
+    rst_n = 1'b1;
+    forget_core_state();
+    wait_core_running(40);
+    write_reg(MBIST_CTRL, 32'h1);
+    clocks(100);
+    reset_pulse(0, 1);
+    first_status(32'h4, 32'h5, "fabric reset during MBIST");
+    expect_error(REGION_EN, 1, 3'd2, 32'h1, "REGION_EN while MBIST is busy");
+    run_mbist_wait();
+    expect_reg(STATUS, 32'h2, "STATUS after MBIST");
+  endtask
+
+  // STATUS read by the transfer that starts at the edge where the fabric reset ends
+  task automatic first_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    int response;
+    do begin
+      @(negedge hclk);
+    end while (bus.released_edges < bus.RELEASE_EDGE - 1);
+    access(STATUS, 0, 3'd2, 0, data, response);
+    expect_edge(bus.launch_edge, bus.RELEASE_EDGE, what);
+    if (response != AHB_OKAY || (data & mask) != expected) begin
+      fail($sformatf("%s: STATUS answered %0d with %08h, expected %08h in bits %08h", what, response, data, expected,
+                     mask));
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1908,6 +1987,11 @@ module manor_tp_tb;
     start_offer(8'hFF);
     finish_phase("aging window", 1, exact, 0);
 
+    window_edges(255, 16);
+    window_edges(129, 12);
+    window_edges(50, 12);
+    heavy_clusters(24);
+
     // largest walk corrections
     for (int region = 0; region < 8; region++) begin
       load_trim(region, 1 * 16, {8{8'd255, 8'h80}});
@@ -1931,6 +2015,99 @@ module manor_tp_tb;
     finish_phase("aging corrections", 1, exact);
   endtask
 
+  // second hits just inside and just outside the window of a slot opened behind ten others
+  task automatic window_edges(input int window, input int waves);
+    bit exact;
+    int close;
+    int group;
+    int column;
+    int row;
+    int fillers;
+    int offsets[8];
+    close = (window + 900 + PIPELINE_UNITS + 7) / 8 * 8;
+    configure(window, 900, close, release_for(close, window), 16, 0);
+    for (int wave = 0; wave < waves; wave++) begin
+      offsets = '{window + 1, window, -window - 1, -window, window + 1 + random.below(128), window + 1,
+                  -window - 1 - random.below(128), window + 1};
+      fillers = wave % 3 == 2 ? random.below(10) : 10;
+      for (int region = 0; region < 8; region++) begin
+        repeat (fillers) begin
+          traffic.next_anchor(region, column, row);
+          traffic.hit(region, column, row, random.below(4096), 0, 0, random.between(400, 463));
+        end
+        traffic.next_anchor(region, column, row);
+        group = traffic.new_group();
+        traffic.hit(region, column, row, 0, group, 0, random.between(400, 463));
+        traffic.hit(region, column + 1, row, 0, group, offsets[(wave + region) % 8], 0);
+        traffic.gap(region, 72 - fillers - 2);
+      end
+    end
+    set_regions(8'hFF);
+    finish_phase($sformatf("aging window edges %0d", window), 1, exact, 0);
+  endtask
+
+  // weighted offset sums beyond 2^21, in 5 x 5 blocks eight pixels apart
+  task automatic heavy_clusters(input int count);
+    bit exact;
+    int close;
+    int spot;
+    int column;
+    int row;
+    int group;
+    int age;
+    int start;
+    int hits;
+    close = (255 + 1600 + PIPELINE_UNITS + 7) / 8 * 8;
+    configure(255, 1600, close, release_for(close, 255), 16, 4095);
+    for (int region = 0; region < 8; region++) begin
+      for (int index = 0; index < count; index++) begin
+        spot = (index + 5 * region) % 32;
+        column = (spot % 2) * 8;
+        row = (spot / 2) * 8;
+        group = traffic.new_group();
+        age = random.between(520, 600);
+        case (index % 4)
+          0: begin
+            block(region, column, row, 5, 0, random.between(1, 31), group, age, -255, 255, 4095);
+          end
+          1: begin
+            block(region, column, row, 5, 0, random.between(36, 40), group, age, 225, 255, 0);
+          end
+          2: begin
+            block(region, column, row, 5, 0, random.between(36, 40), group, age, -255, -225, 0);
+          end
+          default: begin
+            // a later slot beside the first, merged into it by the hit between them
+            start = random.between(200, 255);
+            hits = random.between(8, 11);
+            block(region, column, row, 2, 0, hits, group, age, -30, 30, 15);
+            block(region, column + 3, row, 2, start, 28 - hits, group, age, start, 255 + start, 0);
+            traffic.hit(region, column + 2, row + 2, 0, group, random.between(start, 255), age);
+          end
+        endcase
+        traffic.gap(region, 30);
+      end
+    end
+    set_regions(8'hFF);
+    finish_phase("aging heavy clusters", 1, exact, 0);
+  endtask
+
+  // hits snaking through a block five rows high
+  task automatic block(input int region, input int column, input int row, input int width, input int first_offset,
+                       input int hits, input int group, input int age, input int offset_least, input int offset_most,
+                       input int dt_most);
+    int place;
+    int across;
+    int down;
+    for (int index = 0; index < hits; index++) begin
+      place = index % (5 * width);
+      across = place / 5;
+      down = across % 2 ? 4 - place % 5 : place % 5;
+      traffic.hit(region, column + across, row + down, index == 0 ? 0 : random.below(dt_most + 1), group,
+                  index == 0 ? first_offset : random.between(offset_least, offset_most), age);
+    end
+  endtask
+
   // watchdog
   initial begin
     #0.001;
@@ -1942,6 +2119,7 @@ module manor_tp_tb;
   task automatic finish_run();
     int errors;
     errors = board.errors + bus.protocol_errors;
+    $display("fastest cluster: %0d cycles after its release edge", board.fastest_release);
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     end else begin
