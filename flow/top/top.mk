@@ -167,7 +167,7 @@ check-floorplan-bad:
 # placement and the floorplan checks; the top's early run times the tiles by views of the placed tile
 ci: $(TILE)/global_place.odb $(TOP)/synth.v
 	signoff run signoff/manor_tile.toml -j $(THREADS) --only lock,design,bench --out $(TILE)/signoff_ci
-	signoff run signoff/manor_tp.toml -j $(THREADS) --only lock,design,bench --out $(TOP)/signoff_ci
+	signoff run signoff/manor_tp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(TOP)/signoff_ci
 	signoff run signoff/manor_tile.toml -j $(THREADS) --early $(TILE)/global_place.odb
 	$(MAKE) --no-print-directory tile-views TILE_LAYOUT=$(TILE)/global_place.odb
 	signoff run signoff/manor_tp.toml -j $(THREADS) --early $(TOP)/synth.v
