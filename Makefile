@@ -10,7 +10,7 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-final tile-views clean-tile
+.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-final tile-picture tile-views clean-tile
 all: tile-final tile-views
 
 build:
@@ -129,6 +129,9 @@ $(TILE)/final.gds: $(TILE)/final.odb $(TILE)/klayout.lyt
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/gds-$(RUN_TIME).log
 	@ln -sfn gds-$(RUN_TIME).log $(TILE)/logs/gds.log
+
+tile-picture: $(TILE)/final.gds
+	klayout -zz -rd gds=$< -rd layers=$(ASAP7)/KLayout/asap7.lyp -rd picture=runs/manor_tile.png -r flow/tile/picture.py
 
 # views come from the routed layout once it exists, else from the placed one; each corner is
 # written in a session of its own, and each mode's SDC in another

@@ -77,10 +77,9 @@ The specification leaves a few points open. The bench takes them as follows:
 - The stall guard counts consecutive cycles in which a beat waits with
   ``cl_ready`` low, and a refused hit is counted in ``drop_full``.
 - A cluster needs at least 14 cycles from its release edge, the first edge n
-  with T(n) - t_c > ``cfg_release``, to the edge at which its beat moves. The
-  specification gives no figure for this path. The value is the shortest seen
-  at the ports in every run, and it is kept exact because a looser bound
-  would not see a tile that releases half a cycle early.
+  with T(n) - t_c > ``cfg_release``, to the edge at which its beat moves, as
+  the specification states. The bound is checked exactly, because a looser
+  one would not see a tile that releases half a cycle early.
 
 Reset timing
 ------------

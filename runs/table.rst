@@ -1,9 +1,13 @@
 Runs
 ====
 
-Setup slack is at SS with placement parasitics and ideal clocks, hold at FF.
-Overflow is the router-congestion overflow of the last routability pass of
-global placement. Area is standard-cell area including taps.
+Setup slack is at SS and hold at FF. Up to detailed placement the clocks are
+ideal and the parasitics are the placement estimate. After the clock tree the
+clocks are propagated, and after detailed routing the parasitics are
+extracted. Overflow up to placement is the router-congestion overflow of the
+last routability pass of global placement, and from the route stage on it is
+the global router's final overflow. Area is standard-cell area including taps,
+without fill.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +138,30 @@ global placement. Area is standard-cell area including taps.
      - not measured
      - not run
      - 10068
+   * - tile-synth-6
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6294
+   * - tile-place-4
+     - tile
+     - detailed placement
+     - +0.3
+     - 0
+     - +6.1
+     - 15.1
+     - not run
+     - 7008
+   * - tile-cts-1
+     - tile
+     - clock tree, timing repair
+     - -1.7
+     - -1.7
+     - +18.9
+     - 
+     - not run
+     - 7655
