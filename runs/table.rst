@@ -165,3 +165,12 @@ without fill.
      - 
      - not run
      - 7655
+   * - tile-route-1
+     - tile
+     - detailed route, fill, GDS
+     - -15.7
+     - -177
+     - +16.4
+     - 0
+     - 0
+     - 7678

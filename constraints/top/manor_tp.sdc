@@ -39,6 +39,15 @@ if {$mode eq "func"} {
   # functional mode holds test mode low, so the reset synchronisers are in the path
   set_case_analysis 0 [get_ports test_mode]
 }
+if {$mode eq "flow"} {
+  # the flow times the functional reset path, so test mode is held low as in func; with it free,
+  # the raw reset would be timed through every synchroniser's bypass into the registers
+  set_case_analysis 0 [get_ports test_mode]
+  # the scan enable switches only in shift mode, so the flow gives it the ten cycles of the shift period
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  # hold stays at the launch edge
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 if {$mode eq "shift"} {
   # shift mode holds the scan enable high
   set_case_analysis 1 [get_ports scan_en]

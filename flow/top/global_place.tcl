@@ -105,6 +105,11 @@ for {set r 0} {$r < 8} {incr r} {
   for {set bit [expr {24 * $r}]} {$bit < 24 * $r + 24} {incr bit} {
     lappend patterns "u_time/column_time\\\[$bit\\\]*"
   }
+  # synthesis merges the column registers that carry equal values, so some columns keep none
+  if {[llength [members_of $patterns]] == 0} {
+    puts "fence time_$r: no column register left after synthesis merged equal registers"
+    continue
+  }
   fence time_$r [list [list $tile_x2 $tile_y1 $east_x2 $core_y2]] $patterns
 }
 
