@@ -102,3 +102,25 @@ judges its repair on the global route estimate, which read 9 ps better than
 extraction here. The GDS streamed with every cell found in the kit's GDS and
 no orphan cell. The picture in ``runs/manor_tile.png`` shows the routing
 layers M2 to M6.
+
+Sign-off
+--------
+
+``signoff run signoff/manor_tile.toml --out build/signoff_tile_full`` on this
+GDS and database passed lock, placement, grid, structure, crossings, design,
+equiv, rtl, lvs, corners, parasitics, clocks (port registers within 50 ps of
+the mean), sdc, routing, drc, bench, gatesim and power. It failed three checks,
+all now in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.015704 ns (at least 0), u_cluster/match_column[3]$_DFF_P_/QN to u_cluster/claim_merge_adjacent$_DFF_P_/D; 24 of 15349 endpoints miss, by 0.1774 ns in all
+   FAIL  electrical   fail slew/func/SS: 8 pins over; worst u_close/place3677/A 0.3302 ns (at most 0.32)
+   FAIL  ir           fail drop/VDD: 0.42 % (at most 0.3), 2.94 mV at clkbuf_leaf_18_clk_regs (4.644, 118.53)
+                      fail drop/VSS: 0.33471 % (at most 0.3), 2.34 mV at clkbuf_leaf_22_clk_regs (9.504, 118.8)
+
+Sign-off's setup slack equals the flow's extracted figure to 0.01 ps. The
+worst drop on both rails sits at clock leaf buffers in the north-west, beside
+the fence of the front and correction, 21 um below the north edge. The checks that were
+still running when this record was written (mutants, coverage and the
+project checks) are not counted here.
