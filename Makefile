@@ -10,7 +10,7 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-final tile-picture tile-views clean-tile
+.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-picture tile-views clean-tile
 all: tile-final tile-views
 
 build:
@@ -45,6 +45,7 @@ tile-gpl: $(TILE)/global_place.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.gds
 
 $(TILE)/synth.sha: $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk | build
@@ -107,7 +108,13 @@ $(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 $(TILE)/route.odb: $(TILE)/route.sha
 	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
 
-$(TILE)/final.sha: $(TILE)/route.odb $(TILE_SETUP) flow/tile/finish.tcl
+$(TILE)/eco.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
+	$(call stamp)
+
+$(TILE)/eco.odb: $(TILE)/eco.sha
+	$(call openroad_stage,flow/tile/eco.tcl,eco)
+
+$(TILE)/final.sha: $(TILE)/eco.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)
 
 $(TILE)/final.odb: $(TILE)/final.sha

@@ -174,3 +174,12 @@ without fill.
      - 0
      - 0
      - 7678
+   * - tile-eco-1
+     - tile
+     - ECO repair on extracted parasitics, detailed route unfinished
+     - +2.3 (repair estimate)
+     - 0 (repair estimate)
+     - +16.4
+     - 0
+     - not measured
+     - 7678

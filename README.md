@@ -33,7 +33,7 @@ the runs named in the table.
 | top setup at SS | WNS >= 0 | -497 ps placed, before the merge and MBIST pipelining | `top-place-1` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (1.5 x 52,000 at most) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
-| top cells of its own | about 12,000 (36,000 at most) | 50,572 logic cells, before the merge pipelining | size check on `top-synth-1` |
+| top cells of its own | about 12,000 (36,000 at most) | 63,797 logic cells (50,572 before the merge pipelining) | size check; `top-synth` of the current RTL |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
 | utilization | 58% tile, 52% top | 59% tile placed, 52.7% top placed | `tile-place-4`, `top-place-1` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
@@ -53,7 +53,7 @@ the runs named in the table.
 - The top is placed but not routed with the current RTL, so its timing, IR,
   DRC, LVS and the per-instance IR sum are not measured. Its first pass from
   older RTL and views of the placed partition is in `runs/top-route-1.rst`.
-- The top's own logic is 50,572 cells at synthesis against the 36,000 that
+- The top's own logic is 63,797 cells at synthesis against the 36,000 that
   the size check allows. The two-cluster links with eight-entry queues that
   the review called for and the merge nodes' registered order decisions hold
   most of it. An RTL area pass (40,404 to 32,823 cells by Yosys) and area
