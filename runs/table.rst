@@ -183,3 +183,30 @@ without fill.
      - 0
      - not measured
      - 7678
+   * - top-place-2
+     - top
+     - detailed placement, no timing repair
+     - -1,189
+     - -2,607,004
+     - -12.4
+     - not measured
+     - not run
+     - 9939
+   * - top-route-1
+     - top
+     - clock tree and repair (propagated clocks); global route stopped unconverged
+     - -919
+     - -3,460,796
+     - -177
+     - 652,163 (global route, first pass)
+     - not run
+     - 11789
+   * - top-cts-2
+     - top
+     - clock tree and repair on the pipelined RTL (propagated clocks, hold at SS)
+     - -973
+     - -1,405,378
+     - -277
+     - not measured
+     - not run
+     - 13558

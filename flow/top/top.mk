@@ -89,13 +89,13 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call top_stage,flow/top/cts.tcl,cts)
 
 # detailed routing takes 8 threads on a quiet machine and 4 on a busy one, read when the stage starts
-ROUTE_THREADS = $(shell awk '{print ($$1 < 7) ? 8 : 4}' /proc/loadavg)
+TOP_ROUTE_THREADS = $(shell awk '{print ($$1 < 7) ? 8 : 4}' /proc/loadavg)
 
 $(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl
 	$(call stamp)
 
 $(TOP)/route.odb: $(TOP)/route.sha
-	$(call top_stage,flow/top/route.tcl,route,ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call top_stage,flow/top/route.tcl,route,ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
 $(TOP)/final.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
 	$(call stamp)

@@ -1,0 +1,51 @@
+source flow/common/setup.tcl
+source flow/top/macros.tcl
+read_db build/manor_tp/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/top/manor_tp.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+file mkdir build/manor_tp/reports
+
+# global route
+# signals stay on M2 to M7 and leave M8 and M9 to the supply straps; a run that cannot clear
+# its overflow stops here, before detailed routing
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file build/manor_tp/reports/congestion.rpt -verbose
+
+# hold and electrical repair with global route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {60 100}
+global_route -end_incremental -congestion_report_file build/manor_tp/reports/congestion_repair.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
+# antennas
+# the kit states no antenna rules, so this finds nothing until it does
+repair_antennas
+check_antennas
+
+# detailed route
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc build/manor_tp/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+check_antennas
+
+# fill
+# plain fillers only, since decaps added after routing can come too close to the wires
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+check_placement
+global_connect
+write_db build/manor_tp/route.odb
