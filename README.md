@@ -30,7 +30,7 @@ the runs named in the table.
 | partition slew | Liberty limits | 8 pins at 330 ps against 320 ps | `tile-route-1`, sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.42%, VSS 0.33% | `tile-route-1`, sign-off |
 | partition DRC, LVS | clean | clean (DRC of the flow's deck, no class beyond a stock block's) | `tile-route-1`, sign-off |
-| top setup at SS | WNS >= 0 | -497 ps placed, before the merge and MBIST pipelining | `top-place-1` |
+| top setup at SS | WNS >= 0 | -497 ps placed before the merge and MBIST pipelining; -973 ps after the clock tree with views of the placed partition | `top-place-1`, `top-cts-2` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (1.5 x 52,000 at most) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 63,797 logic cells (50,572 before the merge pipelining) | size check; `top-synth` of the current RTL |
@@ -45,14 +45,23 @@ the runs named in the table.
 ## Open items
 
 - The partition misses setup at SS by 15.7 ps on the slot array's claim path
-  and eight slew limits in the close unit. A scripted ECO round on the routed
-  database (`flow/tile/eco.tcl`) is the next step.
+  and eight slew limits in the close unit. The scripted ECO round on the
+  routed database (`flow/tile/eco.tcl`, `make tile-eco`) estimates +2.3 ps
+  and no slew miss, but its detailed route did not finish in this session, so
+  the ECO is not measured (`runs/tile-eco-1.rst`).
 - The partition's static drop is 0.42% on VDD and 0.33% on VSS against its
   0.3% share; the worst points are clock leaf buffers by the front fence. More
   M5 and M6 straps there need a new route.
-- The top is placed but not routed with the current RTL, so its timing, IR,
-  DRC, LVS and the per-instance IR sum are not measured. Its first pass from
-  older RTL and views of the placed partition is in `runs/top-route-1.rst`.
+- The top is placed but not routed, so its timing, IR, DRC, LVS and the
+  per-instance IR sum are not measured. Its global route did not converge
+  (overflow 652,163 at the first pass, 97% horizontal): the partition's
+  abstract blocks M1 to M6 over each tile and M7 runs north-south, so every
+  east-west signal must pass in the band below the tiles
+  (`runs/top-route-1.rst`). The floorplan needs the column buses kept off the
+  tiles, or a horizontal layer left free over them.
+- After the clock tree the trim SRAMs' clock arrives 337 ps after the
+  reference register at SS, and hold repair stopped at -277 ps
+  (`top-cts-2`).
 - The top's own logic is 63,797 cells at synthesis against the 36,000 that
   the size check allows. The two-cluster links with eight-entry queues that
   the review called for and the merge nodes' registered order decisions hold
