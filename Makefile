@@ -10,8 +10,17 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-picture tile-views clean-tile
-all: tile-final tile-views
+.PHONY: all signoff tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-picture tile-views clean-tile
+all: tile-final tile-views top-gds top-views
+
+# every level from a clean checkout to GDS, then sign-off and the project's own checks; a
+# failing level does not stop the others, so the whole list of misses comes out in one run
+signoff: all
+	status=0; \
+	signoff run signoff/manor_tile.toml -j $(THREADS) --out build/signoff/manor_tile || status=1; \
+	signoff run signoff/manor_tp.toml -j $(THREADS) --out build/signoff/manor_tp || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 build:
 	mkdir -p $(BUILD_CACHE)
