@@ -210,3 +210,12 @@ without fill.
      - not measured
      - not run
      - 13558
+   * - top-place-3
+     - top
+     - detailed placement with timing repair, pipelined RTL, kept time base registers, views of the partition after its clock tree
+     - -368.6
+     - -466,299
+     - -13.1
+     - not measured
+     - not run
+     - 121843 (53%)

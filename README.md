@@ -16,8 +16,8 @@ partition, `manor_tile`, which clusters the hits of one region.
 misses setup by 15.7 ps, eight slew limits by 10 ps and its IR share. The top
 is placed on its strip floorplan but not yet routed with the current RTL, and
 its own logic is twice the planned cell count. Open items are listed in
-`signoff/pending` and below. Figures come from commit COMMIT_PLACEHOLDER and
-the runs named in the table.
+`signoff/pending` and below. Figures come from the tree of commit e79f36f and
+the runs named in the table (`runs/table.rst`).
 
 ## Targets and results
 
@@ -30,7 +30,7 @@ the runs named in the table.
 | partition slew | Liberty limits | 8 pins at 330 ps against 320 ps | `tile-route-1`, sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.42%, VSS 0.33% | `tile-route-1`, sign-off |
 | partition DRC, LVS | clean | clean (DRC of the flow's deck, no class beyond a stock block's) | `tile-route-1`, sign-off |
-| top setup at SS | WNS >= 0 | -497 ps placed before the merge and MBIST pipelining; -973 ps after the clock tree with views of the placed partition | `top-place-1`, `top-cts-2` |
+| top setup at SS | WNS >= 0 | -368.6 ps placed (worst on the scan ports through the tiles); -973 ps after a clock tree on an earlier placement | `top-place-3`, `top-cts-2` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (1.5 x 52,000 at most) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 63,797 logic cells (50,572 before the merge pipelining) | size check; `top-synth` of the current RTL |
