@@ -186,7 +186,15 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        them, with ``mx_ack`` low exactly once for each stall cycle. Then
        merges of up to eight slots back to back, members that do not fit the
        kept bitmap and hits outside it, with no accepted hit lost and
-       ``mx_ack`` low at least once for each stall cycle.
+       ``mx_ack`` low at least once for each stall cycle. Two sets of waves
+       with ``cfg_window`` = 8 follow, each wave opening all twelve slots in
+       order, and eleven waves take each of the 66 pairs of slots once. In
+       the first set a hit merges a slot into the lower slot of the pair,
+       which has the earlier key, and whose bitmap holds the higher slot but
+       not the reverse. In the second set a hit outside the kept bitmap is
+       held by three members that do not fit it, the latest and a pair of
+       slots. The lower slot of the pair holds the earlier key in half of the
+       waves and the later key in the other half. Exact.
      - R10, R11, S3, S4
    * - ``order``
      - Ten clusters at one time in regions 0 and 1 and two in every other
@@ -256,10 +264,17 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        and size and weight sum saturation. A hit pair is then placed behind
        ten open slots with its second hit exactly ``cfg_window`` from the
        first, one unit beyond, or further, on either side, for windows of
-       255, 129 and 50. Clusters of 1 to 40 hits follow, with weighted offset
-       sums beyond 2^21 of either sign, some through a merge with a slot
-       opened 200 to 255 units later. Last come the largest walk correction
-       (slope 255, dt 4,095) and the extreme trim offsets.
+       255, 129 and 50. Four waves with ``cfg_window`` = 40 then open all
+       twelve slots and send each second hit a dozen hits later, so that the
+       slot's own compare decides, on a window bound of 0 or 255 or one unit
+       beyond it. A second hit beyond the window is refused for want of a
+       slot. Clusters of 1 to 40 hits follow, with weighted offset sums
+       beyond 2^21 of either sign, some through a merge with a slot opened
+       200 to 255 units later. Then 96 clusters in every region merge a
+       light hit with a slot opened 256 to 510 units later, so that t_c lies
+       up to 765 units after ``t_first``, the second quotient digit reaches
+       three and the weight sums reach 7,656. Last come the largest
+       walk correction (slope 255, dt 4,095) and the extreme trim offsets.
      - R6, R9, S3, S6
 
 R13 and R14 concern the power grid and are covered by the IR runs, not by the
@@ -273,3 +288,12 @@ Not checked
 The 24-bit time base wraps after about one million cycles, which no run
 reaches. The counters saturate at 65,535, which would take as many hits in one
 region. The ``cfg_flush`` delay and the scan ports are not checked.
+
+Some faults of ``tile_cluster`` cannot reach the ports. A merge sequence
+takes its sources latest member first and then in slot order, so a source in
+a lower slot than the best member so far can only follow the latest member,
+whose ``slot_before`` bit is then already set. The two carry-save rows of the sum
+unit's product never both hold bit 21. A merge multiplies a weight sum below
+8,192 by a key distance of 0 to 510, so its rows add up to less than 2^22,
+and a hit multiplies a weight below 256 by an offset of -256 to 255, whose
+rows share no bit above 15.

@@ -1029,6 +1029,139 @@ module manor_tp_tb;
                        models[region].stall_cycles - stalls_before[region]));
       end
     end
+
+    configure(8, 800, 936, release_for(936, 8), 16, 0);
+    key_order_waves();
+    best_member_waves();
+  endtask
+
+  // eleven rounds of six pairs cover the 66 pairs of slots once (circle method)
+  function automatic void slot_pairs(input int round, output int low[6], output int high[6]);
+    int first;
+    int second;
+    for (int pair = 0; pair < 6; pair++) begin
+      first = pair == 0 ? SLOTS_BUILT - 1 : (round + pair) % (SLOTS_BUILT - 1);
+      second = pair == 0 ? round : (round + SLOTS_BUILT - 1 - pair) % (SLOTS_BUILT - 1);
+      low[pair] = first < second ? first : second;
+      high[pair] = first < second ? second : first;
+    end
+  endfunction
+
+  // a slot opened behind a lower one with an earlier key, then a hit that merges the two
+  // the higher slot fits the lower slot's bitmap but not the reverse, so a wrong key order splits the cluster
+  task automatic key_order_waves();
+    bit exact;
+    int low[6];
+    int high[6];
+    int group;
+    int column;
+    int row;
+    set_regions(8'hFF);
+    for (int round = 0; round < SLOTS_BUILT - 1; round++) begin
+      slot_pairs(round, low, high);
+      settle_point();
+      group = traffic.new_group();
+      for (int region = 0; region < 8; region++) begin
+        for (int slot = 0; slot < SLOTS_BUILT; slot++) begin
+          for (int pair = 0; pair < 6; pair++) begin
+            column = (pair % 2) * 8 + 1;
+            row = 10 + 20 * (pair / 2);
+            if (slot == low[pair]) begin
+              for (int step_index = 0; step_index < 3; step_index++) begin
+                traffic.hit(region, column + step_index, row, 0, group, 0, 16);
+              end
+            end else if (slot == high[pair]) begin
+              traffic.hit(region, column + 4, row, 0, group, 4, 16);
+            end
+          end
+        end
+        for (int pair = 0; pair < 6; pair++) begin
+          traffic.hit(region, (pair % 2) * 8 + 4, 10 + 20 * (pair / 2), 0, group, 2, 16);
+        end
+      end
+      wait_lanes(1000);
+      clocks(40);
+    end
+    finish_phase("bridges key order", 1, exact, 0);
+  endtask
+
+  // a hit outside the kept bitmap and held by three members that do not fit it, two of them in a pair of slots
+  // the merge sequence takes the latest member first and then the pair in slot order, so the pair's keys decide
+  localparam int MEMBER_KEPT = 0;
+  localparam int MEMBER_LOWER = 1;
+  localparam int MEMBER_HIGHER = 2;
+  localparam int MEMBER_LATEST = 3;
+
+  task automatic best_member_waves();
+    bit exact;
+    int low[6];
+    int high[6];
+    int roles[SLOTS_BUILT];
+    int scenes[SLOTS_BUILT];
+    int spare[$];
+    int group;
+    int half;
+    int x;
+    int y;
+    int low_offset;
+    set_regions(8'hFF);
+    for (int wave = 0; wave < 4 * (SLOTS_BUILT - 1); wave++) begin
+      slot_pairs((wave / 2) % (SLOTS_BUILT - 1), low, high);
+      half = wave % 2;
+      low_offset = wave < 2 * (SLOTS_BUILT - 1) ? 2 : 4;
+
+      // kept, lower, higher and latest member of three scenes
+      spare.delete();
+      foreach (roles[slot]) begin
+        roles[slot] = -1;
+      end
+      for (int scene = 0; scene < 3; scene++) begin
+        roles[low[3 * half + scene]] = MEMBER_LOWER;
+        scenes[low[3 * half + scene]] = scene;
+        roles[high[3 * half + scene]] = MEMBER_HIGHER;
+        scenes[high[3 * half + scene]] = scene;
+      end
+      foreach (roles[slot]) begin
+        if (roles[slot] < 0) begin
+          spare.push_back(slot);
+        end
+      end
+      for (int scene = 0; scene < 3; scene++) begin
+        roles[spare[2 * scene + half]] = MEMBER_KEPT;
+        scenes[spare[2 * scene + half]] = scene;
+        roles[spare[2 * scene + 1 - half]] = MEMBER_LATEST;
+        scenes[spare[2 * scene + 1 - half]] = scene;
+      end
+
+      settle_point();
+      group = traffic.new_group();
+      for (int region = 0; region < 8; region++) begin
+        foreach (roles[slot]) begin
+          x = 2 + 8 * (scenes[slot] % 2);
+          y = 8 + 16 * (scenes[slot] / 2);
+          case (roles[slot])
+            MEMBER_KEPT: begin
+              for (int step_index = 4; step_index > 0; step_index--) begin
+                traffic.hit(region, x + step_index, y + 1, 0, group, 0, 16);
+              end
+            end
+            MEMBER_LOWER: traffic.hit(region, x - 1, y - 1, 0, group, low_offset, 16);
+            MEMBER_HIGHER: traffic.hit(region, x - 1, y + 1, 0, group, 6 - low_offset, 16);
+            default: begin
+              for (int step_index = 1; step_index < 4; step_index++) begin
+                traffic.hit(region, x + 1, y - step_index, 0, group, 6, 16);
+              end
+            end
+          endcase
+        end
+        for (int scene = 0; scene < 3; scene++) begin
+          traffic.hit(region, 2 + 8 * (scene % 2), 8 + 16 * (scene / 2), 0, group, 3, 16);
+        end
+      end
+      wait_lanes(1000);
+      clocks(56);
+    end
+    finish_phase("bridges best member", 1, exact, 0);
   endtask
 
   // enable first, so that only the traffic's own ack-low cycles are counted
@@ -1990,7 +2123,9 @@ module manor_tp_tb;
     window_edges(255, 16);
     window_edges(129, 12);
     window_edges(50, 12);
+    window_slots(40);
     heavy_clusters(24);
+    late_merges(96);
 
     // largest walk corrections
     for (int region = 0; region < 8; region++) begin
@@ -2046,6 +2181,44 @@ module manor_tp_tb;
     finish_phase($sformatf("aging window edges %0d", window), 1, exact, 0);
   endtask
 
+  // second hits on a window bound of the slot opened a dozen hits earlier, with the bound at 0 or 255
+  // a second hit one unit beyond the window finds every slot taken, so the bench marks it as refused
+  task automatic window_slots(input int window);
+    bit exact;
+    int close;
+    int group;
+    int pattern;
+    int columns[SLOTS_BUILT];
+    int rows[SLOTS_BUILT];
+    int first_offsets[4];
+    int second_offsets[4];
+    close = (window + 900 + PIPELINE_UNITS + 7) / 8 * 8;
+    configure(window, 900, close, release_for(close, window), 16, 0);
+    first_offsets = '{254, 256, 255, 257};
+    second_offsets = '{256 + window - 1, 256 + window, 255 - window, 256 - window};
+    set_regions(8'hFF);
+    for (int wave = 0; wave < 4; wave++) begin
+      settle_point();
+      group = traffic.new_group();
+      traffic.group_time[group] = wrap24(now_time - window - 288) & 32'hFF_FF00;
+      for (int region = 0; region < 8; region++) begin
+        for (int slot = 0; slot < SLOTS_BUILT; slot++) begin
+          columns[slot] = 1 + 4 * (slot % 4);
+          rows[slot] = 8 + 4 * (slot / 4) + 32 * wave;
+          traffic.hit(region, columns[slot], rows[slot], 0, group, first_offsets[(slot + wave) % 4], 0);
+        end
+        for (int slot = 0; slot < SLOTS_BUILT; slot++) begin
+          pattern = (slot + wave) % 4;
+          traffic.hit(region, columns[slot] + 1, rows[slot], 0, group, second_offsets[pattern], 0, 0,
+                      pattern == 0 || pattern == 3);
+        end
+      end
+      wait_lanes(1000);
+      clocks(close / 16 + 40);
+    end
+    finish_phase($sformatf("aging window slots %0d", window), 1, exact, 0);
+  endtask
+
   // weighted offset sums beyond 2^21, in 5 x 5 blocks eight pixels apart
   task automatic heavy_clusters(input int count);
     bit exact;
@@ -2090,6 +2263,67 @@ module manor_tp_tb;
     end
     set_regions(8'hFF);
     finish_phase("aging heavy clusters", 1, exact, 0);
+  endtask
+
+  // a light hit, a slot opened 256 to 510 units later with hits up to 765 units after the light one, and a hit between
+  // t_c then lies up to 765 units after t_first, where the second quotient digit of the divider is three
+  task automatic late_merges(input int count);
+    bit exact;
+    int close;
+    int size;
+    int dt_least;
+    int dt_most;
+    int first;
+    int centre;
+    int offset;
+    int place;
+    int across;
+    int spot;
+    pattern_hit_list hits;
+    close = (255 + 1600 + PIPELINE_UNITS + 7) / 8 * 8;
+    configure(255, 1600, close, release_for(close, 255), 16, 4095);
+    for (int index = 0; index < count; index++) begin
+      case (index % 8)
+        3: begin
+          size = random.between(11, 15);
+          dt_least = 0;
+          dt_most = 15;
+        end
+        7: begin
+          size = index % 16 == 7 ? random.between(26, 30) : random.between(19, 20);
+          dt_least = 0;
+          dt_most = 0;
+        end
+        default: begin
+          size = random.between(1, 6);
+          dt_least = index % 3 == 2 ? 64 : 0;
+          dt_most = index % 3 == 0 ? 511 : (index % 3 == 1 ? 63 : 2047);
+        end
+      endcase
+      first = random.between(index % 8 == 5 ? 256 : 480, 510);
+      centre = random.between(first, first + 255);
+
+      // the light hit, the late slot snaking through a 3 x 5 block, then the hit between them
+      hits.delete();
+      hits.push_back(traffic.step(0, 0, 0, random.between(1024, 4095)));
+      for (int hit_index = 0; hit_index < size; hit_index++) begin
+        place = hit_index % 15;
+        across = place / 5;
+        offset = centre + random.between(-8, 8);
+        offset = hit_index == 0 ? first : (offset < first ? first : (offset > first + 255 ? first + 255 : offset));
+        hits.push_back(traffic.step(2 + across, across % 2 ? 4 - place % 5 : place % 5, offset,
+                                    random.between(dt_least, dt_most)));
+      end
+      hits.push_back(traffic.step(1, 0, random.between(first - 255, 255), random.between(1024, 4095)));
+
+      for (int region = 0; region < 8; region++) begin
+        spot = (index + 5 * region) % 32;
+        traffic.pattern(region, (spot % 2) * 8, (spot / 2) * 8, hits, 780);
+        traffic.gap(region, 10);
+      end
+    end
+    set_regions(8'hFF);
+    finish_phase("aging late merges", 1, exact, 0);
   endtask
 
   // hits snaking through a block five rows high
