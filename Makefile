@@ -54,7 +54,7 @@ tile-gpl: $(TILE)/global_place.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
-tile-eco: $(TILE)/eco.odb
+tile-eco: $(TILE)/eco2.odb
 tile-final: $(TILE)/final.gds
 
 $(TILE)/synth.sha: $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk | build
@@ -117,13 +117,22 @@ $(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 $(TILE)/route.odb: $(TILE)/route.sha
 	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
 
+# two repair rounds on extracted parasitics; the first round's repair works on estimates for the
+# nets it reroutes and left 10.8 ps of setup (tile-eco-2), which the second sees extracted
 $(TILE)/eco.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
 	$(call stamp)
 
 $(TILE)/eco.odb: $(TILE)/eco.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco)
+	$(call openroad_stage,flow/tile/eco.tcl,eco,ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
 
-$(TILE)/final.sha: $(TILE)/eco.odb $(TILE_SETUP) flow/tile/finish.tcl
+$(TILE)/eco2.sha: $(TILE)/eco.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
+	$(call stamp)
+
+$(TILE)/eco2.odb: $(TILE)/eco2.sha
+	$(call openroad_stage,flow/tile/eco.tcl,eco2,ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+	  ECO_MOVES="-skip_buffering -skip_gate_cloning -skip_buffer_removal")
+
+$(TILE)/final.sha: $(TILE)/eco2.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)
 
 $(TILE)/final.odb: $(TILE)/final.sha

@@ -1,5 +1,7 @@
 source flow/common/setup.tcl
-read_db build/manor_tile/route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db build/manor_tile/$from.odb
 set ::clock_tree_built 1
 read_sdc constraints/tile/manor_tile.sdc
 source $platform/setRC.tcl
@@ -9,10 +11,10 @@ file mkdir build/manor_tile/reports
 set block [ord::get_db_block]
 
 # extracted parasitics
-# the route stage's SPEF is read rather than extracted here, because extraction rewrites the
-# wires it measures and the router then finds them full of shorts
+# the SPEF written after the database of the stage before is read rather than extracted here,
+# because extraction rewrites the wires it measures and the router then finds them full of shorts
 foreach corner $corners {
-  read_spef -corner $corner build/manor_tile/route.spef
+  read_spef -corner $corner build/manor_tile/$from.spef
 }
 report_worst_slack -max
 report_tns
@@ -35,11 +37,14 @@ foreach net [$block getNets] {
 }
 
 # repair on extracted parasitics
-# the margins cover the shift from the rerouted nets, which the repair sees only as estimates
+# the margins cover the shift from the rerouted nets, which the repair sees only as estimates.
+# On the first round's database the repair stopped while buffering a net of that round's repair,
+# which the incremental global router had routed to one of its three pins (RSZ-0074), so a later
+# round is kept to moves that leave every net as it is (ECO_MOVES)
 global_route -start_incremental
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$::env(ECO_MOVES)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # legalize the new and resized cells only
 set unchanged {}
@@ -98,7 +103,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file build/manor_tile/reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file build/manor_tile/reports/congestion_$to.rpt
 
 # fill
 # as in the route stage, fill goes in before detailed routing so that the router sees the decaps' M1
@@ -113,16 +118,16 @@ check_placement
 global_connect
 
 # detailed route
-detailed_route -output_drc build/manor_tile/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc build/manor_tile/reports/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas
-write_db build/manor_tile/eco.odb
+write_db build/manor_tile/$to.odb
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/manor_tile/eco.spef
+write_spef build/manor_tile/$to.spef
 foreach corner $corners {
-  read_spef -corner $corner build/manor_tile/eco.spef
+  read_spef -corner $corner build/manor_tile/$to.spef
 }
 report_design_area
 report_clock_skew
@@ -131,7 +136,7 @@ report_tns
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > build/manor_tile/reports/eco_setup.txt
+  > build/manor_tile/reports/${to}_setup.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > build/manor_tile/reports/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/manor_tile/reports/eco_electrical.txt
+  > build/manor_tile/reports/${to}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/manor_tile/reports/${to}_electrical.txt
