@@ -217,3 +217,22 @@ was checked against the failing case that called for it.
      - serious
      - A reset synchroniser per column clears the ``mx_ack`` register.
      - ``reset_core``, ``reset_both``
+   * - C6
+     - The counter select and the counter chain were registered once in each
+       half of the strip, so a read passed through four columns as wires;
+       placed, the path from the select register in column 0 through column 3
+       and back missed the period by 226 ps (top-place-4) and by 1.6 ns once
+       the region logic was held below its SRAM (top-place-5).
+     - serious
+     - Both are registered in every column. A read of column c passes
+       2 c + 2 registers, at most 16, within the 20 cycles that the
+       configuration waits.
+     - ``ahb`` (every counter of every region read back)
+   * - C7
+     - Synthesis merged the time base's column registers into one per signal,
+       which then drove all eight columns across the strip, because the keep
+       attribute named a module that synthesis had renamed.
+     - minor
+     - The attribute is set by pattern, and synthesis stops if it matches
+       fewer than the 43 registers.
+     - top synthesis log; ``u_time`` has 8 column copies of each register

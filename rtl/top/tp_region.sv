@@ -140,8 +140,6 @@ module tp_region #(
         bus_trim_write_out     <= 1'b0;
         bus_trim_region_out    <= '0;
         bus_trim_word_out      <= '0;
-        bus_counter_region_out <= '0;
-        bus_counter_index_out  <= '0;
       end else begin
         bus_update_out         <= bus_update_in;
         bus_clear_out          <= bus_clear_in;
@@ -149,8 +147,6 @@ module tp_region #(
         bus_trim_write_out     <= bus_trim_write_in;
         bus_trim_region_out    <= bus_trim_region_in;
         bus_trim_word_out      <= bus_trim_word_in;
-        bus_counter_region_out <= bus_counter_region_in;
-        bus_counter_index_out  <= bus_counter_index_in;
       end
     end
 
@@ -182,8 +178,6 @@ module tp_region #(
     assign bus_trim_write_out     = bus_trim_write_in;
     assign bus_trim_region_out    = bus_trim_region_in;
     assign bus_trim_word_out      = bus_trim_word_in;
-    assign bus_counter_region_out = bus_counter_region_in;
-    assign bus_counter_index_out  = bus_counter_index_in;
     assign trim_write_data_out    = trim_write_data_in;
   end
 
@@ -309,19 +303,28 @@ module tp_region #(
     endcase
   end
 
-  // the counter chain has a register at the west end of each half, like the bus
+  // counter select and chain
+  // both are registered in every column, since the chain through four columns as wires missed the
+  // period by up to 1.6 ns once placed; a read passes 2 c + 2 registers in column c, within the
+  // configuration's wait
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_counter_region_out <= '0;
+      bus_counter_index_out  <= '0;
+    end else begin
+      bus_counter_region_out <= bus_counter_region_in;
+      bus_counter_index_out  <= bus_counter_index_in;
+    end
+  end
+
   assign counter_passed = (bus_counter_region_out == 3'(REGION)) ? counter_selected : counter_in;
 
-  if (REGION % 4 == 0) begin : g_counter
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        counter_out <= '0;
-      end else begin
-        counter_out <= counter_passed;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_out <= '0;
+    end else begin
+      counter_out <= counter_passed;
     end
-  end else begin : g_counter_wires
-    assign counter_out = counter_passed;
   end
 
   always_ff @(posedge clk) begin
