@@ -42,7 +42,7 @@ The block's supply comes from a bump array at 45 um pitch over the whole
 strip. Bump columns start at x = 22.5 um, and rows start 22.5 um below the
 north edge. Whole columns alternate between the rails: VDD at x = 22.5 + 90k
 um and VSS at x = 67.5 + 90k um. Each bump lands on a 16 um square on M9.
-M8 and M9 carry power only. The bump grid does not repeat at the 92 um column
+M8 and M9 carry power only. The bump grid does not repeat at the 124.29 um column
 pitch, so every tile instance sees its own bumps.
 
 Static drop is held to 3% at 1.25 times the power-virus power, which is 2.4%

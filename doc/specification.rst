@@ -368,6 +368,86 @@ cluster is inserted, so the reservations alone keep the queue from
 overflowing. The other entries hold the clusters that ``cfg_release`` keeps
 back at the rated rate of one cluster in four cycles.
 
+Floorplan
+---------
+
+The top is a strip under the matrix, about 4.4 to 1, with region r in
+column r from west to east. Each column holds the region's trim SRAM against
+the north edge, mirrored so that its pins face east, and the region's tile
+east of it, also against the north edge. A 9.72 um channel separates the
+SRAM from its tile and the tile from the next column's SRAM, so the column
+pitch is 16.72 + 9.72 + 88.13 + 9.72 = 124.29 um. A 21.6 um strip at the west
+end holds the AHB-Lite slave, the configuration crossing and the MBIST
+controller. The core height follows from the placed area at 52% utilization
+and leaves a band about 88 um tall under the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - partition outline
+     - 88.13 x 139.86 um, 58% utilization target (tile-route-1)
+   * - top core
+     - 1015.96 x 228.15 um, 52% utilization target (top-place-4)
+   * - trim SRAM (fakeram_256x128)
+     - 16.72 x 84.0 um, pins on one long edge on M4
+   * - queue SRAM (fakeregfile_128x64)
+     - 8.36 x 33.6 um
+   * - channels between macros and tiles
+     - 9.72 um
+   * - band under the tiles
+     - about 88 um
+
+The tile blocks M1 to M6 over its whole outline and the trim SRAM blocks M1
+to M4, and M7 runs north to south, so no signal crosses a tile from east to
+west. Every horizontal bus of the top (the merge links, the configuration
+bus, the read-back and the counter chain) therefore runs in the band. The
+channels beside the SRAMs hold only the cells at the pins that face them, in
+exclusive fences: west of a tile the cells at the SRAM's pins, the matrix
+port buffers and the cells at the tile's ``in_*`` pins, and east of it the
+cells at the tile's configuration, counter, time base, reset and scan pins.
+The rest of each region's logic stands below its SRAM and in the band. The
+merge nodes sit in the band at the centroids of their inputs, and the queue
+SRAMs stand at the centre of the south edge with ``tp_queue`` between and
+above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+   * - ``mx_valid[r]``, ``mx_ack[r]``, ``mx_hit[40r+39:40r]``
+     - north, over the channel west of tile r
+   * - ``cl_*``, ``clk``, ``rst_n``
+     - south, at the centre
+   * - ``scan_in[c]``, ``scan_out[c]`` (c = 0 to 7)
+     - south, under the east end of tile c
+   * - AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode``,
+       ``scan_in[9:8]``, ``scan_out[9:8]``
+     - west, within the band's height
+
+Inside the partition, ``in_*`` enter on the west edge, ``out_*`` and ``clk``
+leave on the south edge towards the band, and every other pin is on the east
+edge. The partition routes on M1 to M6 with M5 straps upright and M6 straps
+across, which are its supply pins. The top routes signals on M2 to M7 and
+keeps M8 and M9 for its supply, with M7 straps across the tiles' M6 pins.
+
+Clocks
+------
+
+``clk`` runs at 1000 ps and ``hclk`` at 4000 ps. Each level builds its own
+tree on M5 wiring, the partition from BUFx12 buffers with leaves of up to 16
+registers within 20 um, the top from BUFx24 buffers 80 um apart. The tiles and SRAMs are taken off the
+top's clock net before its tree is built and hung on it afterwards, each
+through a buffer of its own beside the pin. A tile's buffer is fed from the
+tree point whose arrival is the register mean less the tile's own insertion
+delay, which its slow timing view gives (360 ps for the routed partition). An
+SRAM's buffer is fed from a point about 200 ps ahead of the register mean, so
+that its clock pin sees about the mean. Setup is judged at SS with 30 ps of
+uncertainty, hold at FF with 8 ps, and 5% of on-chip variation on cells and
+wires at both, 10% on the SRAMs, whose only view is typical.
+
 RTL rules
 ---------
 

@@ -9,7 +9,7 @@ set targets [dict create \
   tile [dict create utilization 58.0 signal_layer M6 supply_layer M6 chains 4 \
     sides {left {in_valid in_hit* in_ready in_stall} bottom {out_* clk} right {time_now* cfg_* stat_* rst_n scan_* test_mode}}] \
   top [dict create utilization 52.0 signal_layer M7 supply_layer M9 chains 10 \
-    sides {top {mx_*} bottom {cl_* clk rst_n} left {h* scan_* test_mode}}]]
+    sides {top {mx_*} bottom {cl_* clk rst_n {scan_in\[[0-7]\]} {scan_out\[[0-7]\]}} left {h* scan_* test_mode}}]]
 set target [dict get $targets $level]
 set orientations {R0 MY}
 set channel_limit 10.0

@@ -443,12 +443,12 @@ PINS 14 ;
         + FIXED ( 30000 100000 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -100 -12 ) ( 100 12 )
-        + FIXED ( 0 60000 ) N ;
+        + LAYER M5 ( -12 -100 ) ( 12 100 )
+        + FIXED ( 120000 0 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -100 -12 ) ( 100 12 )
-        + FIXED ( 0 61000 ) N ;
+        + LAYER M5 ( -12 -100 ) ( 12 100 )
+        + FIXED ( 121000 0 ) N ;
 END PINS
 NETS 15 ;
     - cl_valid ( PIN cl_valid ) + USE SIGNAL ;
