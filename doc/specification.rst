@@ -402,13 +402,14 @@ and leaves a band about 88 um tall under the tiles.
 The tile blocks M1 to M6 over its whole outline and the trim SRAM blocks M1
 to M4, and M7 runs north to south, so no signal crosses a tile from east to
 west. Every horizontal bus of the top (the merge links, the configuration
-bus, the read-back and the counter chain) therefore runs in the band. The
-channels beside the SRAMs hold only the cells at the pins that face them, in
-exclusive fences: west of a tile the cells at the SRAM's pins, the matrix
-port buffers and the cells at the tile's ``in_*`` pins, and east of it the
-cells at the tile's configuration, counter, time base, reset and scan pins.
-The rest of each region's logic stands below its SRAM and in the band. The
-merge nodes sit in the band at the centroids of their inputs, and the queue
+bus, the read-back and the counter chain) therefore runs in the band, and no
+net may have both ends north of it on either side of a tile. Each region's
+logic stands below its SRAM and in the channel beside it, in an exclusive
+fence, except the registers of the chains that run from column to column
+(configuration bus, counter, idle, MBIST start and trim data), which stand in
+the band. The channel east of each tile holds only the cells at the tile's
+configuration, counter, time base, reset and scan pins, also in an exclusive
+fence. The merge nodes sit in the band at the centroids of their inputs, and the queue
 SRAMs stand at the centre of the south edge with ``tp_queue`` between and
 above them.
 

@@ -212,10 +212,46 @@ without fill.
      - 13558
    * - top-place-3
      - top
-     - detailed placement with timing repair, pipelined RTL, kept time base registers, views of the partition after its clock tree
+     - detailed placement with timing repair, pipelined RTL (the time base keep did not take, see top-place-4), views of the routed partition before its ECO
      - -368.6
      - -466,299
      - -13.1
-     - not measured
+     - 543,118 (global route, 3 passes)
      - not run
      - 121843 (53%)
+   * - tile-eco-2
+     - tile
+     - first ECO round on extracted parasitics, detailed route, extraction
+     - -10.8
+     - -57.6
+     - +14.0
+     - 0
+     - 0
+     - 7679
+   * - tile-eco-3
+     - tile
+     - second ECO round (sizing and swaps), detailed route, extraction, GDS
+     - +8.1
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7680
+   * - top-place-4
+     - top
+     - detailed placement with timing repair, exclusive fences at the channel pins
+     - -226.4
+     - -4,985
+     - -6.0
+     - 491,662 (global route, 3 passes)
+     - not run
+     - 121606 (52%)
+   * - top-place-5
+     - top
+     - as top-place-4, with each region's logic fenced below its SRAM after global placement
+     - -1,592.8
+     - -861,975
+     - -4.9
+     - 168,621 (global route, 3 passes); 0 after 13 passes
+     - not run
+     - 121580 (52%)
