@@ -194,7 +194,12 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        not the reverse. In the second set a hit outside the kept bitmap is
        held by three members that do not fit it, the latest and a pair of
        slots. The lower slot of the pair holds the earlier key in half of the
-       waves and the later key in the other half. Exact.
+       waves and the later key in the other half. Then a hit right behind a
+       two-slot merge touches only the slot merged away, and a hit outside
+       the kept bitmap has one other member, which neither fits nor holds it.
+       Last, two waves fill all twelve slots with lines of eight pixels, along
+       rows and then along columns, and a hit beside the pixels of one line
+       but outside its bitmap belongs to the neighbouring line. Exact.
      - R10, R11, S3, S4
    * - ``order``
      - Ten clusters at one time in regions 0 and 1 and two in every other
@@ -210,7 +215,12 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        1, into a node that cannot pass them. Regions 0 and 1 are exact. In
        between, pairs of single-hit clusters at random times leave one region
        at a time into an empty output, with ``cfg_release`` = 1,048, so that
-       the release latency is checked on the shortest path.
+       the release latency is checked on the shortest path. Then every tile
+       holds back 27 clusters with ``cfg_release`` = 2,408. Most open with a
+       light hit and take a heavy one 250 units later, and every fifth is a
+       single hit that closes after them but has an earlier t_c than the last
+       four or five. Over two rounds these insertions shift every entry of
+       the reorder queue, the deepest with 26 entries held.
      - R1, R4, R5, S1, S5
    * - ``backpressure``
      - ``cl_ready`` stays low for 16,700 cycles. Regions 0 to 3 fill their
@@ -286,8 +296,13 @@ Not checked
 -----------
 
 The 24-bit time base wraps after about one million cycles, which no run
-reaches. The counters saturate at 65,535, which would take as many hits in one
-region. The ``cfg_flush`` delay and the scan ports are not checked.
+reaches. Bits 19 to 23 of the time base are zero in every run, since bit 19
+first rises 32,768 cycles after a core reset and no run lasts 23,000 cycles.
+A fault that holds one of these bits of a tile's time register at zero
+therefore cannot be seen. Bit 21 would need 131,072 cycles, about 20 s of
+simulation on its own. The counters saturate at 65,535, which would take as
+many hits in one region. The ``cfg_flush`` delay and the scan ports are not
+checked.
 
 Some faults of ``tile_cluster`` cannot reach the ports. A merge sequence
 takes its sources latest member first and then in slot order, so a source in

@@ -1033,6 +1033,88 @@ module manor_tp_tb;
     configure(8, 800, 936, release_for(936, 8), 16, 0);
     key_order_waves();
     best_member_waves();
+    merge_scenes();
+    frame_waves();
+  endtask
+
+  // a hit right behind a two-slot merge that touches only the slot merged away, then a hit outside the kept
+  // frame whose other member neither fits that frame nor holds the hit
+  task automatic merge_scenes();
+    bit exact;
+    int group;
+    int column;
+    int row;
+    configure(32, 240, 400, release_for(400, 32), 16, 0);
+    for (int region = 0; region < 8; region++) begin
+      for (int round = 0; round < 4; round++) begin
+        column = (round + region) % 4 * 2 + 1;
+        row = 2 + 12 * round;
+        group = traffic.new_group();
+        traffic.hit(region, column, row, 0, group, 0, 16);
+        traffic.hit(region, column + 1, row, 0, group, 0, 16);
+        traffic.hit(region, column + 3, row, 0, group, 2, 16);
+        traffic.hit(region, column + 2, row, 0, group, 4, 16);
+        traffic.hit(region, column + 4, row, 0, group, 4, 16);
+        traffic.gap(region, 4);
+
+        column = (round + region) % 4 + 1;
+        row += 4;
+        group = traffic.new_group();
+        for (int step_index = 0; step_index < 5; step_index++) begin
+          traffic.hit(region, column + step_index, row, 0, group, 0, 16);
+        end
+        for (int step_index = 9; step_index > 5; step_index--) begin
+          traffic.hit(region, column + step_index, row, 0, group, 2, 16);
+        end
+        traffic.hit(region, column + 5, row, 0, group, 4, 16);
+        traffic.gap(region, 4);
+      end
+    end
+    set_regions(8'hFF);
+    finish_phase("bridges merge scenes", 1, exact, 0);
+  endtask
+
+  // twelve slots, each with a line of eight pixels across its frame, and beside each line a hit outside that
+  // frame which belongs to the neighbouring line
+  task automatic frame_waves();
+    bit exact;
+    int group;
+    int x;
+    int y;
+    int along[8];
+    along = '{3, 2, 1, 0, 4, 5, 6, 7};
+    configure(32, 320, 2200, release_for(2200, 32), 16, 0);
+    set_regions(8'hFF);
+    for (int upright = 0; upright < 2; upright++) begin
+      settle_point();
+      for (int region = 0; region < 8; region++) begin
+        for (int pair = 0; pair < 6; pair++) begin
+          x = upright ? 5 * (pair % 3) : 0;
+          y = upright ? 32 * (pair / 3) : 8 * pair;
+          group = traffic.new_group();
+          foreach (along[index]) begin
+            line_hit(region, group, upright, x, y, along[index], 0);
+          end
+          foreach (along[index]) begin
+            line_hit(region, group, upright, x, y, along[index] + 8, 2);
+          end
+          line_hit(region, group, upright, x, y, 12, 1);
+          line_hit(region, group, upright, x, y, 3, 1);
+        end
+      end
+      wait_lanes(1000);
+      clocks(150);
+    end
+    finish_phase("bridges frames", 1, exact, 0);
+  endtask
+
+  task automatic line_hit(input int region, input int group, input bit upright, input int x, input int y,
+                          input int along, input int across);
+    if (upright) begin
+      traffic.hit(region, x + across, y + along, 0, group, 0, 16);
+    end else begin
+      traffic.hit(region, x + along, y + across, 0, group, 0, 16);
+    end
   endtask
 
   // eleven rounds of six pairs cover the 66 pairs of slots once (circle method)
@@ -1300,6 +1382,7 @@ module manor_tp_tb;
       clocks(12);
     end
     finish_phase("order releases", 1, exact);
+    deep_insertions();
 
     // bursts into a merge node that cannot pass, with regions 2 to 7 filling the output
     ready_percent = 0;
@@ -1324,6 +1407,38 @@ module manor_tp_tb;
       withdraw(region);
     end
     finish_phase("order bursts stalled", 1, exact, 1, 8'h03);
+  endtask
+
+  // 27 clusters held back in each tile, every fifth a single hit that closes after the others but goes ahead of
+  // the last four or five, whose heavy second hit puts their t_c 249 units after t_first
+  task automatic deep_insertions();
+    bit exact;
+    int group;
+    int column;
+    int row;
+    configure(255, 320, 704, 2408, 16, 4095);
+    set_regions(8'hFF);
+    for (int round = 0; round < 2; round++) begin
+      settle_point();
+      for (int region = 0; region < 8; region++) begin
+        for (int index = 0; index < 27; index++) begin
+          column = (index % 4) * 4 + 1;
+          row = (index / 4) * 4 + 64 * round;
+          if ((index + round) % 5 == 4 || index == 26) begin
+            traffic.hit(region, column, row, 0, 0, 0, 304);
+            traffic.gap(region, 2);
+          end else begin
+            group = traffic.new_group();
+            traffic.hit(region, column, row, 4095, group, 0, 304);
+            traffic.hit(region, column + 1, row, 0, group, 250, 304);
+            traffic.gap(region, 1);
+          end
+        end
+      end
+      wait_lanes(1000);
+      clocks(200);
+    end
+    finish_phase("order deep insertions", 1, exact, 0);
   endtask
 
   // single-hit clusters at one time, which their tile releases two a cycle
