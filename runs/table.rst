@@ -255,3 +255,12 @@ without fill.
      - 168,621 (global route, 3 passes); 0 after 13 passes
      - not run
      - 121580 (52%)
+   * - top-place-6
+     - top
+     - detailed placement with timing repair, column fences in global placement, counter chain registered per column
+     - -550.8
+     - -420,216
+     - -13.1
+     - not measured
+     - not run
+     - 121900 (53%)

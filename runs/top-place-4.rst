@@ -1,5 +1,5 @@
-top-place-4 and top-place-5: keeping the north of the strip free of crossing nets
-=================================================================================
+top-place-4 to top-place-6: keeping the north of the strip free of crossing nets
+===================================================================================
 
 The global route of top-route-1 did not converge. A check of three rip-up
 passes on the layout of top-place-3 (``global_route -congestion_iterations 3
@@ -109,3 +109,46 @@ region logic held below its SRAM is routable:
    M4             3421699        708879           20.72%             0 /  0 /  0
    M6             2300232        436867           18.99%             0 /  0 /  0
    Total         19108517       3863209           20.22%             0 /  0 /  0
+
+top-place-6
+-----------
+
+The next run put the fences into global placement in a form the placer
+accepts: an inclusive fence for each column over the space below its SRAM
+and the channel beside it, holding the region's logic but not the registers
+of the column-to-column chains (``*_out*``), which the placer then puts in
+the band. After global placement the column fences become exclusive, with
+the cells at the SRAM's pins and the tile's west pins added, and the
+channels east of the tiles get their fences. The same synthesis now has the
+counter chain registered in every column. The repair after legalisation
+left new buffers in the fences and over the macros, which the legaliser
+could not place within its displacement limit (DPL-0036), so every
+legalisation of the top now starts by moving cells to their side of the
+fences (``flow/top/fences.tcl``).
+
+.. code-block:: text
+
+   fences: 14937 cells moved to their side of the fences
+   final | 50 | 3744 | 208 | 14 | 238 | +0.1% | -354.878 | ...
+   fences: 156 cells moved to their side of the fences
+   worst slack max -550.80
+   tns max -420215.97
+   worst slack min -13.05
+
+The worst paths now run from the configuration bus register of column 0
+into the ``cfg_*`` pins of tiles 2 and 3 and into the bus register of
+column 4. The bus is registered once in each half of the strip, so its
+static fields reach the other three columns of the half as wires, here
+about 300 um with 240 to 300 ps wire segments between the repair buffers
+that the fence moves displaced. Next come the read strobes of the trim
+read-back (-414 ps). The static fields change only while every region is
+disabled and the block is idle, but no exception is taken for them without
+a proof. A register stage in every column, as for the counter chain,
+would need the update pulse and the trim pulses to stay aligned with it,
+which the read-back and trim write rely on, so it is an RTL change that was
+not made in this run. The placement moves of ``fences.tcl`` also cost
+wirelength (legalised HPWL rose by 45% in top-place-5), so fences that the
+global placer keeps exclusive itself would do better.
+
+A global route of this placement with up to 30 rip-up passes was started
+for the record.

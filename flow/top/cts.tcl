@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
+source flow/top/fences.tcl
 read_db build/manor_tp/place.odb
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl
@@ -42,6 +43,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -buf_list BUFx24_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
   -distance_between_buffers 80 -macro_clustering_size 4 -macro_clustering_max_diameter 50 -repair_clock_nets
 set displacement {60 100}
+clear_fences
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
@@ -121,7 +123,9 @@ proc nearest_tap {taps x y target {leaves_only 0}} {
 # wires to the tiles would slow the whole tree's root
 # every macro clock pin gets a buffer of its own beside it, which parts the tree from the tile's
 # input load. An sram fed so from a leaf still saw its clock 340 ps after the reference register at
-# SS, and hold repair stopped at -277 ps, so its tap needs to come earlier than the leaves.
+# SS (170 ps of buffer and wire behind a leaf already 60 ps above the mean), and hold repair stopped
+# at -277 ps on the matrix inputs into its address pins. Its tap is therefore taken from any level
+# of the tree, aimed 200 ps ahead of the register mean, so that the pin sees about the mean.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 set index 0
 foreach pair $macro_clocks {
@@ -132,7 +136,7 @@ foreach pair $macro_clocks {
   if {[[$inst getMaster] getName] eq "manor_tile"} {
     set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - $insertion}]]
   } else {
-    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y $mean 1]
+    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 200.0}]]
   }
   lassign $tap tap_net - - arrival
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
@@ -149,11 +153,19 @@ foreach pair $macro_clocks {
 global_connect
 estimate_parasitics -placement
 repair_clock_nets
+clear_fences
 detailed_placement -max_displacement $displacement
 
 # port budgets against the built tree
 read_sdc constraints/top/manor_tp.sdc
 estimate_parasitics -placement
+foreach pair $macro_clocks {
+  lassign $pair iterm
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin ne ""} {
+    puts [format "cts: %s at %.1f ps, register mean %.1f ps" [get_property $pin full_name] [get_property $pin arrival_max_rise] $mean]
+  }
+}
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -165,6 +177,7 @@ report_worst_slack -min
 # -max_iterations did not bound it
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 10 -verbose
+clear_fences
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement

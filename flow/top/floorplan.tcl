@@ -143,13 +143,27 @@ set cluster_span [expr {$queue_gap / 2 + $queue_width + $gap}]
 set_io_pin_constraint -pin_names $south_names \
   -region [format "bottom:%.3f-%.3f" [expr {$centre_x - $cluster_span}] [expr {$centre_x + $cluster_span}]]
 
+# each tile's chain leaves on the south edge under the tile's east end, where its scan pins are, so
+# that the wire from tile 7 does not run the length of the strip to the west edge
+for {set c 0} {$c < 8} {incr c} {
+  set tile_x2 [ord::dbu_to_microns [[[lindex $tiles $c] getBBox] xMax]]
+  set_io_pin_constraint -pin_names [list "scan_in\[$c\]" "scan_out\[$c\]"] \
+    -region [format "bottom:%.3f-%.3f" [expr {$tile_x2 - 40.0}] [expr {$tile_x2 - 25.0}]]
+}
+
 set west_names {}
 foreach port [$block getBTerms] {
-  if {[regexp {^(h|scan_|test_mode)} [$port getName]]} {
-    lappend west_names [$port getName]
+  set name [$port getName]
+  if {[regexp {^scan_(in|out)\[([0-7])\]$} $name]} {
+    continue
+  }
+  if {[regexp {^(h|scan_|test_mode)} $name]} {
+    lappend west_names $name
   }
 }
-set_io_pin_constraint -pin_names $west_names -region left:*
+# at the band's height, since the north of the west end holds no cells
+set_io_pin_constraint -pin_names $west_names \
+  -region [format "left:%.3f-%.3f" [expr {$margin + 1.0}] [expr {$core_top - $tile_height - 1.0}]]
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 

@@ -85,33 +85,60 @@ set core_x1 [ord::dbu_to_microns [$core xMin]]
 set core_y1 [ord::dbu_to_microns [$core yMin]]
 set core_y2 [ord::dbu_to_microns [$core yMax]]
 
-# region logic in the channel between its trim sram and its tile, with its matrix port buffers
-for {set r 0} {$r < 8} {incr r} {
-  lassign [box_of [lindex $trims $r]] - - trim_x2 -
-  lassign [box_of [lindex $tiles $r]] tile_x1 tile_y1 - -
-  set ports [list "mx_valid\[$r\]" "mx_ack\[$r\]"]
-  for {set bit [expr {40 * $r}]} {$bit < 40 * $r + 40} {incr bit} {
-    lappend ports "mx_hit\[$bit\]"
+# cells next to a macro's pins or a port's buffer, found through the nets that join them; clock and
+# supply nets and nets of more than 16 pins are left out, so that only the first cell of each path
+# is taken
+proc adjacent_cells {iterms} {
+  set found [dict create]
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} {
+      continue
+    }
+    foreach pin $pins {
+      set inst [$pin getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set found [$inst getName] $inst
+      }
+    }
   }
-  fence region_$r [list [list $trim_x2 $tile_y1 $tile_x1 $core_y2]] [list "g_column?$r?.u_region/*"] $ports
+  return [dict values $found]
 }
 
-# each column's time base, reset and stall guard registers in the channel east of its tile, where
-# the tile takes them
-for {set r 0} {$r < 8} {incr r} {
-  lassign [box_of [lindex $tiles $r]] - tile_y1 tile_x2 -
-  set east_x2 [expr {$r < 7 ? [lindex [box_of [lindex $trims [expr {$r + 1}]]] 0] : [ord::dbu_to_microns [$core xMax]]}]
-  set patterns [list "u_time/column_rst_n\\\[$r\\\]*" "u_time/column_block\\\[$r\\\]*"]
-  for {set bit [expr {24 * $r}]} {$bit < 24 * $r + 24} {incr bit} {
-    lappend patterns "u_time/column_time\\\[$bit\\\]*"
+proc port_iterms {ports} {
+  set block [ord::get_db_block]
+  set iterms {}
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      lappend iterms $iterm
+    }
   }
-  # synthesis merges the column registers that carry equal values, so some columns keep none
-  if {[llength [members_of $patterns]] == 0} {
-    puts "fence time_$r: no column register left after synthesis merged equal registers"
-    continue
-  }
-  fence time_$r [list [list $tile_x2 $tile_y1 $east_x2 $core_y2]] $patterns
+  return $iterms
 }
+
+# an exclusive fence: its members stay inside and every other cell outside
+proc north_fence {name box members} {
+  set block [ord::get_db_block]
+  if {[llength $members] == 0} {
+    error "fence $name has no members"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.0f um2 of cells in %s" $name [llength $members] [area_of $members] $box]
+}
+
+set band_top [lindex [box_of [lindex $tiles 0]] 1]
+set trim_bottom [lindex [box_of [lindex $trims 0]] 1]
 
 # output queue between the queue srams and over them
 lassign [box_of [lindex $queues 0]] queue_x1 queue_y1 channel_x1 queue_y2
@@ -122,7 +149,7 @@ fence queue [list [list $channel_x1 $queue_y1 $channel_x2 $queue_y2] [list $queu
 
 # merge nodes at the centroids of their inputs, each as wide as its cells need at half density;
 # the root stands above the output queue
-set band_top [expr {[lindex [box_of [lindex $tiles 0]] 1] - 1.0}]
+set merge_top [expr {$band_top - 1.0}]
 set density 0.5
 set inputs {}
 foreach tile $tiles {
@@ -142,8 +169,8 @@ foreach level {pair half root} {
       set pattern "u_merge/u_root/*"
       set bottom [expr {$queue_top + 1.0}]
     }
-    set half_width [expr {[area_of [members_of [list $pattern]]] / $density / ($band_top - $bottom) / 2}]
-    fence merge_${level}_$node [list [list [expr {$centre - $half_width}] $bottom [expr {$centre + $half_width}] $band_top]] \
+    set half_width [expr {[area_of [members_of [list $pattern]]] / $density / ($merge_top - $bottom) / 2}]
+    fence merge_${level}_$node [list [list [expr {$centre - $half_width}] $bottom [expr {$centre + $half_width}] $merge_top]] \
       [list $pattern]
     incr node
   }
@@ -151,37 +178,133 @@ foreach level {pair half root} {
 }
 
 # fabric side, configuration and the mbist controller at the west end, with the west port buffers
-lassign [box_of [lindex $trims 0]] west_x2 - - -
+lassign [box_of [lindex $tiles 0]] west_x2 - - -
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(h|scan_|test_mode)} [$bterm getName]]} {
     lappend ports [$bterm getName]
   }
 }
-fence west [list [list $core_x1 $core_y1 $west_x2 $core_y2]] [list "u_ahb/*" "u_config/*" "u_mbist/*"] $ports
+fence west [list [list $core_x1 $core_y1 $west_x2 $band_top]] [list "u_ahb/*" "u_config/*" "u_mbist/*"] $ports
+
+# each region's logic below its trim sram and in the channel beside it, but for the registers of the
+# chains that run from column to column (configuration bus, counter, idle, mbist start, trim data),
+# which stay in the band so that every link between two columns has an end there
+for {set r 0} {$r < 8} {incr r} {
+  lassign [box_of [lindex $trims $r]] - - trim_x2 -
+  lassign [box_of [lindex $tiles $r]] tile_x1 - - -
+  set pocket_x1 [expr {$r == 0 ? $core_x1 : [lindex [box_of [lindex $tiles [expr {$r - 1}]]] 2]}]
+  set members {}
+  foreach inst [members_of [list "g_column?$r?.u_region/*"]] {
+    if {![[$inst getMaster] isSequential] || ![string match "*_out*" [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set ports [list "mx_valid\[$r\]" "mx_ack\[$r\]"]
+  for {set bit [expr {40 * $r}]} {$bit < 40 * $r + 40} {incr bit} {
+    lappend ports "mx_hit\[$bit\]"
+  }
+  set region [odb::dbRegion_create $block column_$r]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $pocket_x1 $band_top $tile_x1 $trim_bottom] {ord::microns_to_dbu $value}]
+  odb::dbBox_create $region {*}[lmap value [list $trim_x2 $trim_bottom $tile_x1 $core_y2] {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region column_$r]
+  foreach inst [concat $members [adjacent_cells [port_iterms $ports]]] {
+    $group addInst $inst
+  }
+  puts [format "fence column_%d: %d cells, %.0f um2 of cells" $r [llength $members] [area_of $members]]
+}
 
 # timing-driven global placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
-# scan chains by location
-# chains 0 to 7 run through the tiles as the RTL wires them; the top's own flops form chain 8 on clk
-# and chain 9 on hclk, each running east from the west end along its lower half and back along its upper half
-source flow/common/scan.tcl
-foreach {clock index} {clk 8 hclk 9} {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq $clock} {
-      lappend flops $inst
+# the north of the strip
+# the tiles block M1 to M6 and the trim srams M1 to M4, so a net whose ends lie in the north on either
+# side of a tile has to leave its bounding box by the tile's height to reach the band, and the global
+# router did not converge (top-place-3, top-place-4). After global placement the column fences become
+# exclusive, with the cells at the sram's pins and at the tile's west pins added, and the channel east
+# of each tile gets an exclusive fence for the cells at the tile's east pins (configuration, counters,
+# time base, reset, scan). The global placer diverged with exclusive fences this small in place.
+for {set r 0} {$r < 8} {incr r} {
+  set trim [lindex $trims $r]
+  set tile [lindex $tiles $r]
+  lassign [box_of $tile] - - tile_x2 -
+  set east_x2 [expr {$r < 7 ? [lindex [box_of [lindex $trims [expr {$r + 1}]]] 0] : [ord::dbu_to_microns [$core xMax]]}]
+  set west_pins [$trim getITerms]
+  set east_pins {}
+  foreach iterm [$tile getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^in_} $pin]} {
+      lappend west_pins $iterm
+    } elseif {![regexp {^(out_|clk$|VDD$|VSS$)} $pin]} {
+      lappend east_pins $iterm
     }
   }
-  set flops [lsort -command compare_y $flops]
-  set half [expr {[llength $flops] / 2}]
-  set lower [lsort -increasing -command compare_x [lrange $flops 0 [expr {$half - 1}]]]
-  set upper [lsort -decreasing -command compare_x [lrange $flops $half end]]
-  connect_scan_chain [usable_chain_end [concat $lower $upper]] $index
-  puts "scan: chain $index on $clock, [llength $flops] flops"
+  set region [$block findRegion column_$r]
+  $region setRegionType EXCLUSIVE
+  set group [lindex [$region getGroups] 0]
+  foreach inst [adjacent_cells $west_pins] {
+    $group addInst $inst
+  }
+  north_fence east_$r [list $tile_x2 $trim_bottom $east_x2 $core_y2] [adjacent_cells $east_pins]
+}
+
+# west of the first trim sram, above the band, only the row ends
+set region [odb::dbRegion_create $block west_north]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value \
+  [list $core_x1 $trim_bottom [lindex [box_of [lindex $trims 0]] 0] $core_y2] {ord::microns_to_dbu $value}]
+odb::dbGroup_create $region west_north
+
+# scan chains by location
+# chains 0 to 7 run through the tiles as the RTL wires them; the top's own flops form chain 8 on clk
+# and chain 9 on hclk, each running east from the west end through the lower half of the band and
+# back through the rest, in 10 um columns up one column and down the next, so that no link between
+# two flops in the north crosses a tile
+source flow/common/scan.tcl
+proc snake {flops direction} {
+  set entries {}
+  foreach inst $flops {
+    set x [ord::dbu_to_microns [flop_x $inst]]
+    lappend entries [list [expr {int($x / 10.0)}] [flop_y $inst] $inst]
+  }
+  set entries [lsort -integer $direction -index 0 $entries]
+  set order {}
+  set start 0
+  set up 1
+  while {$start < [llength $entries]} {
+    set column [lindex $entries $start 0]
+    set end $start
+    while {$end < [llength $entries] && [lindex $entries $end 0] == $column} {
+      incr end
+    }
+    foreach entry [lsort -integer [expr {$up ? "-increasing" : "-decreasing"}] -index 1 \
+        [lrange $entries $start [expr {$end - 1}]]] {
+      lappend order [lindex $entry 2]
+    }
+    set up [expr {!$up}]
+    set start $end
+  }
+  return $order
+}
+set band_middle [ord::microns_to_dbu [expr {($core_y1 + $band_top) / 2}]]
+foreach {clock index} {clk 8 hclk 9} {
+  set lower {}
+  set upper {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [clock_root [$inst findITerm CLK]] eq $clock} {
+      if {[flop_y $inst] < $band_middle} {
+        lappend lower $inst
+      } else {
+        lappend upper $inst
+      }
+    }
+  }
+  set order [concat [snake $lower -increasing] [snake $upper -decreasing]]
+  connect_scan_chain [usable_chain_end $order] $index
+  puts "scan: chain $index on $clock, [llength $order] flops"
 }
 
 # ties and electrical repair

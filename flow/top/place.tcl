@@ -6,6 +6,10 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# cells to their side of the fences beside the srams
+source flow/top/fences.tcl
+clear_fences
+
 # repair buffers on nets that pass over a tile start out inside it, so let the legaliser move
 # them out past the tile's edge
 set displacement {60 100}
@@ -14,6 +18,7 @@ estimate_parasitics -placement
 
 # setup repair at the slow corner, then legalise again
 repair_timing -setup -repair_tns 100
+clear_fences
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 estimate_parasitics -placement

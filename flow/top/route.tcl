@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
+source flow/top/fences.tcl
 read_db build/manor_tp/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/top/manor_tp.sdc
@@ -23,6 +24,7 @@ report_worst_slack -min
 repair_design
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
+clear_fences
 detailed_placement -max_displacement {60 100}
 global_route -end_incremental -congestion_report_file build/manor_tp/reports/congestion_repair.rpt
 check_placement -verbose

@@ -76,13 +76,13 @@ $(TOP)/global_place.sha: $(TOP)/scan.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) 
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call top_stage,flow/top/global_place.tcl,global_place)
 
-$(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/place.tcl
+$(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/place.tcl flow/top/fences.tcl
 	$(call stamp)
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call top_stage,flow/top/place.tcl,place)
 
-$(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl
+$(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl flow/top/fences.tcl
 	$(call stamp,$(top_tile_views))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
@@ -91,7 +91,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 # detailed routing takes 8 threads on a quiet machine and 4 on a busy one, read when the stage starts
 TOP_ROUTE_THREADS = $(shell awk '{print ($$1 < 7) ? 8 : 4}' /proc/loadavg)
 
-$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl
+$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/fences.tcl
 	$(call stamp)
 
 $(TOP)/route.odb: $(TOP)/route.sha

@@ -1,0 +1,15 @@
+name,figure,value
+manor_tile,bench_clusters_per_cycle,2
+manor_tile,bench_hits_per_cycle,8
+manor_tile,cell_area_um2,7627.47
+manor_tile,core_area_um2,11837.8
+manor_tile,die_area_um2,12325.6
+manor_tile,excepted_endpoints,0
+manor_tile,exceptions,4
+manor_tile,hold_slack_ns,0.015683
+manor_tile,period_ns,1
+manor_tile,power_mw,5.0237
+manor_tile,setup_slack_ns,0.008091
+manor_tile,synth_cells,45121
+manor_tile,timed_endpoints,31276
+manor_tile,wire_length_um,333233
