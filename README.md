@@ -11,13 +11,21 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed partition](runs/manor_tile.png)
 
-**Not signed off.** The partition is routed to GDS and has had a full `signoff` run
-(`tile-route-1`): it passes the logic, layout, deck and function checks but
-misses setup by 15.7 ps, eight slew limits by 10 ps and its IR share. The top
-is placed on its strip floorplan but not yet routed with the current RTL, and
-its own logic is twice the planned cell count. Open items are listed in
-`signoff/pending` and below. Figures come from the tree of commit e79f36f and
-the runs named in the table (`runs/table.rst`).
+**Not signed off.** The partition is routed, repaired in two scripted ECO
+rounds on extracted parasitics and streamed to GDS. Its full `signoff` run
+passes every check but its IR share (VDD 0.42%, VSS 0.33% against 0.3%).
+The top is synthesized and placed on its strip floorplan, but not yet
+routed, so none of its layout, timing or IR checks
+has run. Its own logic is 65,092 cells against the 36,000 that the size
+check allows. Open items are listed in `signoff/pending` and below. The
+partition's figures come from its sign-off run on the tree of commit 888fb13
+(`runs/signoff.csv`), the top's from the runs named in the table
+(`runs/table.rst`) with the scripts of commit 80f830a.
+
+RTL freeze is not declared. The last RTL changes registered the counter
+chain in every column and kept the time base registers per column (design
+review C6 and C7), both called for by placed timing of the top, and placed
+timing now calls for the same on the configuration bus (`top-place-6`).
 
 ## Targets and results
 
@@ -25,57 +33,60 @@ the runs named in the table (`runs/table.rst`).
 |---|---|---|---|
 | hits accepted a cycle, sustained | 8.0 | 8.000 | bench `+test=throughput` |
 | clusters out a cycle, saturated | 2.0 | 2.000 | bench `+test=throughput` (seeds 1, 2, 3, 7) |
-| partition setup at SS, 1.0 GHz | WNS >= 0 | -15.7 ps (24 endpoints), routed and extracted | `tile-route-1`, sign-off |
-| partition hold at FF | >= 0 | +16.4 ps | `tile-route-1` |
-| partition slew | Liberty limits | 8 pins at 330 ps against 320 ps | `tile-route-1`, sign-off |
-| partition IR share at power-virus load | 0.3% | VDD 0.42%, VSS 0.33% | `tile-route-1`, sign-off |
-| partition DRC, LVS | clean | clean (DRC of the flow's deck, no class beyond a stock block's) | `tile-route-1`, sign-off |
-| top setup at SS | WNS >= 0 | -368.6 ps placed (worst on the scan ports through the tiles); -973 ps after a clock tree on an earlier placement | `top-place-3`, `top-cts-2` |
+| partition setup at SS, 1.0 GHz | WNS >= 0 | +8.1 ps, routed and extracted | `tile-eco-3`, sign-off |
+| partition hold at FF | >= 0 | +15.7 ps | `tile-eco-3`, sign-off |
+| partition slew | Liberty limits | met | `tile-eco-3`, sign-off |
+| partition IR share at power-virus load | 0.3% | VDD 0.42%, VSS 0.33% | `tile-eco-3`, sign-off |
+| partition DRC, LVS, equivalence | clean | clean | `tile-eco-3`, sign-off |
+| top setup at SS | WNS >= 0 | -550.8 ps placed (ideal clocks, flow mode), worst on the configuration bus; not routed | `top-place-6` |
+| top global route | no overflow | 0 after 13 passes on the previous placement | `top-place-5` |
 | top IR share | 2.1% | not measured | |
-| partition cells | about 26,000 (1.5 x 52,000 at most) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
-| top cells of its own | about 12,000 (36,000 at most) | 63,797 logic cells (50,572 before the merge pipelining) | size check; `top-synth` of the current RTL |
+| partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
+| top cells of its own | about 12,000 (36,000 at most) | 65,092 logic cells | size check of the current RTL |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 59% tile placed, 52.7% top placed | `tile-place-4`, `top-place-1` |
+| utilization | 58% tile, 52% top | 65% tile routed, 53% top placed | sign-off, `top-place-6` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
-| coverage | 90% lines and branches | 99.2% lines, 97.5% branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off `mutants` |
+| coverage | 90% lines and branches | 99.2% lines, 97.6% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 87% and 80% (partition run) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
 | scan shift | every chain | four partition chains of 1,932 to 1,935 flops intact | `make check-scan-tile` |
 
 ## Open items
 
-- The partition misses setup at SS by 15.7 ps on the slot array's claim path
-  and eight slew limits in the close unit. The scripted ECO round on the
-  routed database (`flow/tile/eco.tcl`, `make tile-eco`) estimates +2.3 ps
-  and no slew miss, but its detailed route did not finish in this session, so
-  the ECO is not measured (`runs/tile-eco-1.rst`).
 - The partition's static drop is 0.42% on VDD and 0.33% on VSS against its
-  0.3% share; the worst points are clock leaf buffers by the front fence. More
-  M5 and M6 straps there need a new route.
-- The top is placed but not routed, so its timing, IR, DRC, LVS and the
-  per-instance IR sum are not measured. Its global route did not converge
-  (overflow 652,163 at the first pass, 97% horizontal): the partition's
-  abstract blocks M1 to M6 over each tile and M7 runs north-south, so every
-  east-west signal must pass in the band below the tiles
-  (`runs/top-route-1.rst`). The floorplan needs the column buses kept off the
-  tiles, or a horizontal layer left free over them.
-- After the clock tree the trim SRAMs' clock arrives 337 ps after the
-  reference register at SS, and hold repair stopped at -277 ps
-  (`top-cts-2`).
-- The top's own logic is 63,797 cells at synthesis against the 36,000 that
-  the size check allows. The two-cluster links with eight-entry queues that
-  the review called for and the merge nodes' registered order decisions hold
-  most of it. An RTL area pass (40,404 to 32,823 cells by Yosys) and area
-  mapping in ABC (9% fewer) were tried.
+  0.3% share. The worst points are clock leaf buffers at the west edge by
+  the front fence (x = 4.6 um), the farthest from the M5 straps; more straps
+  there need a new route of the partition.
+- Placed timing of the top misses by 550.8 ps (TNS -420 ns, `top-place-6`).
+  The worst paths run from the configuration bus register of column 0 into
+  the `cfg_*` pins of tiles 2 and 3, because the bus is registered once in
+  each half of the strip and reaches three columns as wires, then the trim
+  read-back strobes (-414 ps). A register stage in every column, kept in
+  step with the update and trim pulses, is the RTL change this calls for.
+- The top is placed but not routed, so its timing, clock tree, IR, DRC, LVS,
+  equivalence and the per-instance IR sum are not measured, and `make
+  signoff` has not been run through. Its global route converged once each
+  region's logic was held below its SRAM in an exclusive fence, with the
+  registers of the column-to-column chains in the band (`runs/top-place-4.rst`).
+  The clock tree now takes the trim SRAMs' clock from a tree point ahead of
+  the register mean, which is not yet measured.
+- The top's own logic is 65,092 cells against 36,000. The merge tree holds
+  about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
+  need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
+  the plan gives the whole merge. An RTL area pass and area mapping in ABC
+  were tried.
 - The partition is 45,121 cells at 12 slots, against the 26,000 estimate, so
-  the strip is 4.5:1 and 1016 um wide rather than 5:1.
-- Three mutants survive in the all group: the low byte of a slot's window
-  compare, a carry term of the close divider and bit 21 of the weighted-sum
-  carry.
+  the strip is 4.4:1 and 1016 um wide rather than 5:1.
+- The partition's last sign-off run left five survivors in its mutant
+  draw, and two more in the reorder queue. New bench phases catch four of the
+  five on hand-mutated copies, but no mutant run has been made with them.
+  Three faults are shown out of reach of the ports (`doc/verification.rst`):
+  two in the cluster unit and bit 21 of the tile's time register, which no
+  run lasts long enough to set.
 - The flat timing, skew and per-instance IR scripts have run only on their
   test cases, because the top has no routed layout yet.
-- Shift-mode timing of the top relies on sign-off's run; the flow holds
-  `test_mode` low.
+- The partition's ECO round 1 was not rerun after its script took variables
+  (`runs/tile-eco-3.rst`); a clean `make` runs both rounds.
 
 ## Use
 
