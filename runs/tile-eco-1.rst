@@ -45,7 +45,7 @@ and was stopped:
    Completing 30% with 818157 violations.
    elapsed time = 00:08:46, memory = 20450.09 (MB).
 
-OpenROAD issue 11471 reports that ``extract_parasitics`` rewrites the routed
+A report in the OpenROAD tracker says that ``extract_parasitics`` rewrites the routed
 wires it measures and that the result is no longer clean, which fits this
 count. The cause was not confirmed here. The stage now reads
 ``route.spef``, written by the route stage after its database was saved, and
