@@ -261,6 +261,6 @@ without fill.
      - -550.8
      - -420,216
      - -13.1
-     - not measured
+     - not converged after 18 passes (global route, stopped)
      - not run
      - 121900 (53%)

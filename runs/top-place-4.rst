@@ -150,5 +150,7 @@ not made in this run. The placement moves of ``fences.tcl`` also cost
 wirelength (legalised HPWL rose by 45% in top-place-5), so fences that the
 global placer keeps exclusive itself would do better.
 
-A global route of this placement with up to 30 rip-up passes was started
-for the record.
+A global route of this placement with up to 30 rip-up passes had not
+converged when it was stopped in its 18th pass, after 24 minutes; its
+overflow was not printed. Whether the chain registers in the band or the
+displaced repair buffers hold it up was not examined.
