@@ -66,8 +66,10 @@ timing now calls for the same on the configuration bus (`top-place-6`).
 - The top is placed but not routed, so its timing, clock tree, IR, DRC, LVS,
   equivalence and the per-instance IR sum are not measured, and `make
   signoff` has not been run through. Its global route converged once each
-  region's logic was held below its SRAM in an exclusive fence, with the
-  registers of the column-to-column chains in the band (`runs/top-place-4.rst`).
+  region's logic was held below its SRAM in an exclusive fence
+  (`top-place-5`), but on the current placement (`top-place-6`, with the
+  chain registers in the band) it had not converged after 18 passes
+  (`runs/top-place-4.rst`).
   The clock tree now takes the trim SRAMs' clock from a tree point ahead of
   the register mean, which is not yet measured.
 - The top's own logic is 65,092 cells against 36,000. The merge tree holds
