@@ -28,7 +28,6 @@
     "rtl/top/tp_merge.sv",
     "rtl/top/tp_merge_node.sv",
     "rtl/top/tp_queue.sv",
-    "rtl/top/tp_readback.sv",
     "rtl/top/tp_region.sv",
     "rtl/top/tp_time.sv"
   ],

@@ -225,7 +225,7 @@ was checked against the failing case that called for it.
        the region logic was held below its SRAM (top-place-5).
      - serious
      - Both are registered in every column. A read of column c passes
-       2 c + 2 registers, at most 16, within the 20 cycles that the
+       2 c + 2 registers, at most 16, within the 24 cycles that the
        configuration waits.
      - ``ahb`` (every counter of every region read back)
    * - C7
@@ -236,3 +236,25 @@ was checked against the failing case that called for it.
      - The attribute is set by pattern, and synthesis stops if it matches
        fewer than the 43 registers.
      - top synthesis log; ``u_time`` has 8 column copies of each register
+   * - C8
+     - The configuration bus was registered in columns 0 and 4 only, so its
+       fields crossed three columns as wires. Placed, the path from the
+       ``max_age`` register of column 0 to the tile of column 2 and to the
+       register of column 4 missed the period by 551 ps (top-place-6).
+     - serious
+     - The bus is registered in every column, trim write data included.
+       Column r sees each pulse r + 1 cycles after the core-side register,
+       so pulses keep their order and spacing.
+     - ``ahb``, ``reset_core``, ``reset_both`` (trim writes and read-backs in
+       several columns); top-place-7
+   * - C9
+     - The trim read-back took the SRAM words of four columns to one capture
+       register in the middle of each half. Placed, the strobe of column 1
+       reached it 414 ps late (top-place-6).
+     - serious
+     - A 128-bit read-back chain through the columns: in the cycle of its
+       strobe a column puts its SRAM word on the chain, otherwise it passes
+       its neighbour's word. The configuration waits 24 cycles, and the
+       slowest read, of column 7, needs fewer.
+     - ``ahb``, ``reset_core``, ``reset_both``; assertion ``one_word`` in
+       ``tp_region``; top-place-7

@@ -88,8 +88,8 @@ $(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call top_stage,flow/top/cts.tcl,cts)
 
-# detailed routing takes 8 threads on a quiet machine and 4 on a busy one, read when the stage starts
-TOP_ROUTE_THREADS = $(shell awk '{print ($$1 < 7) ? 8 : 4}' /proc/loadavg)
+# detailed routing at a fixed thread count, so that it repeats exactly
+TOP_ROUTE_THREADS = 8
 
 $(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/fences.tcl
 	$(call stamp)

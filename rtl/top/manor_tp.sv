@@ -71,9 +71,8 @@ module manor_tp (
   logic [15:0]   cfg_flush;
   logic [127:0]  trim_data;
   logic [127:0]  trim_chain [9];
-  logic [7:0]    trim_read_strobe;
-  logic [1023:0] trim_read_data;
-  logic [255:0]  trim_read_word;
+  logic          read_valid_chain [9];
+  logic [127:0]  read_word_chain [9];
 
   logic          mbist_request;
   logic          mbist_start;
@@ -220,7 +219,7 @@ module manor_tp (
     .counter            (counter_chain[0]),
     .cfg_flush          (cfg_flush),
     .trim_data          (trim_data),
-    .trim_read_word     (trim_read_word)
+    .trim_read_word     (read_word_chain[0])
   );
 
   tp_mbist u_mbist (
@@ -237,6 +236,8 @@ module manor_tp (
 
   // columns, region 0 at the west end
   assign counter_chain[8] = '0;
+  assign read_valid_chain[8] = 1'b0;
+  assign read_word_chain[8] = '0;
   assign idle_chain[8]    = 1'b1;
   assign trim_chain[0]    = trim_data;
   assign start_chain[0]   = mbist_start;
@@ -324,8 +325,10 @@ module manor_tp (
       .idle_out               (idle_chain[c]),
       .trim_write_data_in     (trim_chain[c]),
       .trim_write_data_out    (trim_chain[c+1]),
-      .trim_read_strobe       (trim_read_strobe[c]),
-      .trim_read_data         (trim_read_data[128*c +: 128]),
+      .read_valid_in          (read_valid_chain[c+1]),
+      .read_word_in           (read_word_chain[c+1]),
+      .read_valid_out         (read_valid_chain[c]),
+      .read_word_out          (read_word_chain[c]),
       .mbist_start_in         (start_chain[c]),
       .mbist_start_out        (start_chain[c+1]),
       .mbist_done             (engine_done[c]),
@@ -366,18 +369,6 @@ module manor_tp (
       .test_mode        (test_mode),
       .scan_in          (tile_scan_in),
       .scan_out         (tile_scan_out)
-    );
-  end
-
-  // trim read-back, one capture register in the middle of each half
-  for (genvar h = 0; h < 2; h++) begin : g_readback
-    tp_readback u_readback (
-      .clk       (clk),
-      .rst_n     (half_local_rst_n[h]),
-      .scan_en   (scan_en),
-      .capture   (trim_read_strobe[4*h +: 4]),
-      .read_data (trim_read_data[512*h +: 512]),
-      .word      (trim_read_word[128*h +: 128])
     );
   end
 

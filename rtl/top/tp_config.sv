@@ -39,11 +39,12 @@ module tp_config (
 
   output logic [15:0]   cfg_flush,
   output logic [127:0]  trim_data,
-  input  logic [255:0]  trim_read_word
+  input  logic [127:0]  trim_read_word
 );
 
-  // counter read-back and trim access through the strip, with margin
-  localparam logic [4:0] SLOW_CYCLES = 5'd20;
+  // counter read-back and trim access through the strip, with margin; the
+  // slowest is a trim read of column 7 (19 cycles)
+  localparam logic [4:0] SLOW_CYCLES = 5'd24;
 
   logic        request_sync;
   logic        fabric_up;
@@ -83,7 +84,7 @@ module tp_config (
   logic [6:0]  register_clock;
   logic [3:0]  staging_load;
   logic [3:0]  staging_clock;
-  logic [2:0]  staging_select;
+  logic [1:0]  staging_select;
 
   // crossing, request and fabric reset state
   sync_2ff #(
@@ -255,10 +256,12 @@ module tp_config (
   assign bus_trim_word   = trim_address[7:0];
 
   // trim staging register
-  // trim_data is registered once in each half before it reaches the SRAMs.
+  // trim_data is registered in every column before it reaches the SRAMs, and
+  // the read-back word comes back on a chain through the columns: a read of
+  // column c reaches trim_read_word 2 c + 5 cycles after the start edge, at
+  // most 19, within the SLOW_CYCLES wait.
   // The selects are low in reset, which clears the staging register.
-  assign staging_select = {rst_n && busy && trim_address[10],
-                           rst_n && busy && !trim_address[10],
+  assign staging_select = {rst_n && busy,
                            rst_n && !busy};
 
   for (genvar k = 0; k < 4; k++) begin : g_staging
@@ -279,8 +282,7 @@ module tp_config (
         value <= '0;
       end else begin
         value <= (request_data & {32{staging_select[0]}})
-               | (trim_read_word[32*k +: 32] & {32{staging_select[1]}})
-               | (trim_read_word[128+32*k +: 32] & {32{staging_select[2]}});
+               | (trim_read_word[32*k +: 32] & {32{staging_select[1]}});
       end
     end
 

@@ -60,8 +60,10 @@ module tp_region #(
 
   input  logic [127:0] trim_write_data_in,
   output logic [127:0] trim_write_data_out,
-  output logic         trim_read_strobe,
-  output logic [127:0] trim_read_data,
+  input  logic         read_valid_in,
+  input  logic [127:0] read_word_in,
+  output logic         read_valid_out,
+  output logic [127:0] read_word_out,
 
   input  logic         mbist_start_in,
   output logic         mbist_start_out,
@@ -101,84 +103,71 @@ module tp_region #(
 
   logic [15:0]  counter_selected;
   logic [15:0]  counter_passed;
+  logic         static_clock;
+  logic         trim_clock;
+  logic         trim_read_strobe;
+  logic         read_clock;
 
-  // configuration bus stage, static fields load on an update pulse
-  // the bus is registered once in each half of the strip and reaches the other
-  // three columns of the half as wires, so its pulses arrive there together.
-  if (REGION % 4 == 0) begin : g_bus
-    logic static_clock;
-    logic trim_clock;
+  // configuration bus stage, static fields load on an update pulse.
+  // The bus is registered in every column, so no path of it spans more than
+  // one column pitch; column r sees a pulse r + 1 cycles after the core-side
+  // register, and pulses keep their spacing from column to column.
+  clock_gate u_static_gate (
+    .clk         (clk),
+    .enable      (bus_update_in || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (static_clock)
+  );
 
-    clock_gate u_static_gate (
-      .clk         (clk),
-      .enable      (bus_update_in || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (static_clock)
-    );
-
-    always_ff @(posedge static_clock) begin
-      if (!rst_n) begin
-        bus_enable_out  <= 8'd0;
-        bus_window_out  <= 8'd32;
-        bus_max_age_out <= 16'd512;
-        bus_close_out   <= 16'd1024;
-        bus_release_out <= 16'd1600;
-      end else begin
-        bus_enable_out  <= bus_enable_in;
-        bus_window_out  <= bus_window_in;
-        bus_max_age_out <= bus_max_age_in;
-        bus_close_out   <= bus_close_in;
-        bus_release_out <= bus_release_in;
-      end
+  always_ff @(posedge static_clock) begin
+    if (!rst_n) begin
+      bus_enable_out  <= 8'd0;
+      bus_window_out  <= 8'd32;
+      bus_max_age_out <= 16'd512;
+      bus_close_out   <= 16'd1024;
+      bus_release_out <= 16'd1600;
+    end else begin
+      bus_enable_out  <= bus_enable_in;
+      bus_window_out  <= bus_window_in;
+      bus_max_age_out <= bus_max_age_in;
+      bus_close_out   <= bus_close_in;
+      bus_release_out <= bus_release_in;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        bus_update_out         <= 1'b0;
-        bus_clear_out          <= 1'b0;
-        bus_trim_valid_out     <= 1'b0;
-        bus_trim_write_out     <= 1'b0;
-        bus_trim_region_out    <= '0;
-        bus_trim_word_out      <= '0;
-      end else begin
-        bus_update_out         <= bus_update_in;
-        bus_clear_out          <= bus_clear_in;
-        bus_trim_valid_out     <= bus_trim_valid_in;
-        bus_trim_write_out     <= bus_trim_write_in;
-        bus_trim_region_out    <= bus_trim_region_in;
-        bus_trim_word_out      <= bus_trim_word_in;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_update_out         <= 1'b0;
+      bus_clear_out          <= 1'b0;
+      bus_trim_valid_out     <= 1'b0;
+      bus_trim_write_out     <= 1'b0;
+      bus_trim_region_out    <= '0;
+      bus_trim_word_out      <= '0;
+    end else begin
+      bus_update_out         <= bus_update_in;
+      bus_clear_out          <= bus_clear_in;
+      bus_trim_valid_out     <= bus_trim_valid_in;
+      bus_trim_write_out     <= bus_trim_write_in;
+      bus_trim_region_out    <= bus_trim_region_in;
+      bus_trim_word_out      <= bus_trim_word_in;
     end
+  end
 
-    // trim write data, taken the cycle before the first region of the half
-    // writes its SRAM
-    clock_gate u_trim_gate (
-      .clk         (clk),
-      .enable      ((bus_trim_valid_out && bus_trim_write_out) || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (trim_clock)
-    );
+  // trim write data, taken the cycle before this column's region writes
+  // its SRAM
+  clock_gate u_trim_gate (
+    .clk         (clk),
+    .enable      ((bus_trim_valid_out && bus_trim_write_out) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (trim_clock)
+  );
 
-    always_ff @(posedge trim_clock) begin
-      if (!rst_n) begin
-        trim_write_data_out <= '0;
-      end else begin
-        trim_write_data_out <= trim_write_data_in;
-      end
+  always_ff @(posedge trim_clock) begin
+    if (!rst_n) begin
+      trim_write_data_out <= '0;
+    end else begin
+      trim_write_data_out <= trim_write_data_in;
     end
-  end else begin : g_bus_wires
-    assign bus_enable_out         = bus_enable_in;
-    assign bus_window_out         = bus_window_in;
-    assign bus_max_age_out        = bus_max_age_in;
-    assign bus_close_out          = bus_close_in;
-    assign bus_release_out        = bus_release_in;
-    assign bus_update_out         = bus_update_in;
-    assign bus_clear_out          = bus_clear_in;
-    assign bus_trim_valid_out     = bus_trim_valid_in;
-    assign bus_trim_write_out     = bus_trim_write_in;
-    assign bus_trim_region_out    = bus_trim_region_in;
-    assign bus_trim_word_out      = bus_trim_word_in;
-    assign trim_write_data_out    = trim_write_data_in;
   end
 
   assign enable    = bus_enable_out[REGION];
@@ -257,8 +246,34 @@ module tp_region #(
   assign tile_in_valid = hit_valid;
   assign tile_in_hit   = {sram_read_data[16*hit[2:0] +: 16], hit};
 
-  // read-back word, captured for the half of the strip in the cycle of the strobe
-  assign trim_read_data = sram_read_data;
+  // trim read-back chain toward the configuration block: in the cycle of its
+  // strobe a column puts its SRAM word on the chain, otherwise it passes the
+  // word of its eastern neighbour. The last word stays on the chain until the
+  // next read-back, so the core-side staging register may take it late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_out <= 1'b0;
+    end else begin
+      read_valid_out <= trim_read_strobe || read_valid_in;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (trim_read_strobe || read_valid_in || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (!rst_n) begin
+      read_word_out <= '0;
+    end else if (trim_read_strobe) begin
+      read_word_out <= sram_read_data;
+    end else begin
+      read_word_out <= read_word_in;
+    end
+  end
 
   // memory test
   // start passes one register per region along the strip, and the engine
@@ -341,5 +356,9 @@ module tp_region #(
   assign cfg_close   = bus_close_out;
   assign cfg_release = bus_release_out;
   assign cfg_clear   = bus_clear_out;
+
+  // read-backs are one at a time, so a strobe never meets a word passing
+  // from the east
+  one_word: assert property (@(posedge clk) disable iff (!rst_n) !(trim_read_strobe && read_valid_in));
 
 endmodule
