@@ -236,8 +236,11 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        refused while enabled or busy, and core registers while the core is in
        reset. A trim write and read-back on the word that hits are using take
        one ``mx_ack`` cycle each, with the old trim before and the new trim
-       after. A region is disabled in mid-traffic, and ``COMMAND`` clears the
-       counters.
+       after. The same follows in regions 7 and 0, the two ends of the
+       read-back chain, where each word is read back over the other in the
+       staging register and all four data words are compared. Region 3 keeps
+       its ``mx_ack`` high meanwhile. A region is disabled in mid-traffic, and
+       ``COMMAND`` clears the counters.
      - R7, R8
    * - ``mbist``
      - MBIST start is refused while enabled and while not idle. It passes on
@@ -302,7 +305,13 @@ A fault that holds one of these bits of a tile's time register at zero
 therefore cannot be seen. Bit 21 would need 131,072 cycles, about 20 s of
 simulation on its own. The counters saturate at 65,535, which would take as
 many hits in one region. The ``cfg_flush`` delay and the scan ports are not
-checked.
+checked, and no run reads back a trim word of region 2 or 4.
+
+The trim read-back of region 7, the slowest read of the read-back chain, is
+checked in ``ahb``. With the wait for a slow access cut from 24 to 17 cycles,
+``ahb`` fails on all four data words, the first with ``trim read-back of
+region 7: 040 reads 10f80ffc, expected 0f010b08``, and the other eleven runs
+pass. With 18 cycles ``ahb`` passes, and with 24 every run passes.
 
 Some faults of ``tile_cluster`` cannot reach the ports. A merge sequence
 takes its sources latest member first and then in slot order, so a source in

@@ -264,3 +264,12 @@ without fill.
      - not converged after 18 passes (global route, stopped)
      - not run
      - 121900 (53%)
+   * - top-place-7
+     - top
+     - detailed placement with timing repair, configuration bus and trim read-back registered in every column
+     - -145.0
+     - -19,127
+     - -13.4
+     - 67,258 (global route, 4 passes)
+     - not run
+     - 122854 (53%)

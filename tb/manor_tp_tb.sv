@@ -1555,6 +1555,8 @@ module manor_tp_tb;
     logic [31:0] registers[$];
     logic [31:0] widths[$];
     bit [127:0] word;
+    bit [127:0] far_word;
+    bit [127:0] near_word;
     int counts[5];
     bring_up();
 
@@ -1630,7 +1632,7 @@ module manor_tp_tb;
       traffic.hit(3, 0, 40 + 2 * (index % 4) + (index / 4) % 2, random.below(256), 0, random.below(4), 16);
       traffic.gap(3, 2);
     end
-    set_regions(8'h08);
+    set_regions(8'h89);
     clocks(100);
     settle_point();
     ack_low[3] = 0;
@@ -1656,6 +1658,51 @@ module manor_tp_tb;
     if (ack_low[3] != 2) begin
       fail($sformatf("trim write and read-back took %0d mx_ack cycles", ack_low[3]));
     end
+
+    // both ends of the chain
+    // each word is read back over the other region's word, so a stale or early capture differs in all four data words
+    settle_point();
+    for (int index = 0; index < 300; index++) begin
+      for (int region = 0; region < 8; region += 7) begin
+        traffic.hit(region, 0, 40 + 2 * (index % 4) + (index / 4) % 2, random.below(256), 0, random.below(4), 16);
+        traffic.gap(region, 2);
+      end
+    end
+    clocks(30);
+    settle_point();
+    ack_low[0] = 0;
+    ack_low[3] = 0;
+    ack_low[7] = 0;
+    count_acks = 1;
+    far_word = random_trim_word(16, 8);
+    near_word = random_trim_word(16, 8);
+    load_trim(7, 5, far_word);
+    load_trim(0, 5, near_word);
+    write_reg(TRIM_ADDR, {21'h0, 3'd7, 8'd5});
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, far_word[32 * k +: 32], "trim read-back of region 7");
+    end
+    write_reg(TRIM_ADDR, {21'h0, 3'd0, 8'd5});
+    write_reg(TRIM_READ, 1);
+    for (int k = 0; k < 4; k++) begin
+      expect_reg(TRIM_DATA0 + 4 * k, near_word[32 * k +: 32], "trim read-back of region 0");
+    end
+    clocks(20);
+    settle_point();
+    count_acks = 0;
+    if (trim_pending[0] || trim_pending[7]) begin
+      fail("trim write in region 0 or 7 never took the region's port");
+    end
+    if (ack_low[0] != 2 || ack_low[7] != 2 || ack_low[3] != 0) begin
+      fail($sformatf("trim accesses in regions 0 and 7 took %0d and %0d mx_ack cycles, and %0d in region 3",
+                     ack_low[0], ack_low[7], ack_low[3]));
+    end
+    if (traffic.lanes[0].size() == 0 || traffic.lanes[7].size() == 0) begin
+      fail("hits in regions 0 and 7 ran out before the trim checks ended");
+    end
+    withdraw(0);
+    withdraw(7);
 
     // a region disabled in mid-traffic
     for (int index = 0; index < 100; index++) begin
