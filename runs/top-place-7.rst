@@ -22,9 +22,10 @@ so that 10,000 gcells of zero capacity over the tiles carried its branches
 The RTL now registers the bus in every column (design review C8) and passes
 the read-back along a 128-bit chain through the columns (C9). A trim read of
 column c reaches the configuration block 2 c + 5 cycles after its start, so
-the configuration now waits 24 cycles for a slow access. The bench fails
-when the wait is cut to 14 cycles (a read of column 6 returns zeros) and
-passes at 16, so the bench reads no trim word from column 7. Synthesis gave
+the configuration now waits 24 cycles for a slow access. The bench of the
+time failed when the wait was cut to 14 cycles (a read of column 6 returned
+zeros) and passed at 16, since it read no trim word from column 7. A read of
+column 7 added to ``ahb`` since then fails at 17 cycles and passes at 18. Synthesis gave
 77,735 cells, against 65,092 before.
 
 .. list-table::
