@@ -10,7 +10,7 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all signoff tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-final tile-picture tile-views clean-tile
+.PHONY: all signoff tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-spread tile-final tile-picture tile-views clean-tile
 all: tile-final tile-views top-gds top-views
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks; a
@@ -55,6 +55,7 @@ tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
 tile-eco: $(TILE)/eco2.odb
+tile-spread: $(TILE)/spread.odb
 tile-final: $(TILE)/final.gds
 
 $(TILE)/synth.sha: $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk | build
@@ -132,7 +133,15 @@ $(TILE)/eco2.odb: $(TILE)/eco2.sha
 	$(call openroad_stage,flow/tile/eco.tcl,eco2,ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 	  ECO_MOVES="-skip_buffering -skip_gate_cloning -skip_buffer_removal")
 
-$(TILE)/final.sha: $(TILE)/eco2.odb $(TILE_SETUP) flow/tile/finish.tcl
+# the clock leaf buffers that the tree piled into a few rail sections are spread out, since they
+# gave the partition's worst static drop (tile-spread-1)
+$(TILE)/spread.sha: $(TILE)/eco2.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.tcl
+	$(call stamp)
+
+$(TILE)/spread.odb: $(TILE)/spread.sha
+	$(call openroad_stage,flow/tile/spread.tcl,spread,SPREAD_FROM=$(TILE)/eco2.odb SPREAD_TO=$(TILE)/spread.odb)
+
+$(TILE)/final.sha: $(TILE)/spread.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)
 
 $(TILE)/final.odb: $(TILE)/final.sha
