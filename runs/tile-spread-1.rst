@@ -60,7 +60,8 @@ rerouted 31 nets. The detailed route took 1 h 25 min at 4 threads (18.4 GB).
 The figures come from sign-off runs with ``--only power,ir``, ``--only
 placement,grid,routing,antenna,slack`` and ``--only
 drc,lvs,electrical,clocks`` on a copy of the configuration that named this
-layout, which passed. The worst drop is now at (43.9, 67.2) um on VDD and at
+layout. Every check passed, and ``ir`` reported only that the two pending IR
+rows no longer cover a failure (they are now removed). The worst drop is now at (43.9, 67.2) um on VDD and at
 the east die edge on VSS, both unchanged from before. The function checks
 (gatesim, equivalence) did not run on this netlist, and the partition's
 full sign-off run has to be repeated. The stage's run stopped on its last
