@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
 source flow/top/fences.tcl
+source flow/top/join.tcl
 read_db build/manor_tp/place.odb
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl
@@ -9,8 +10,52 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the platform's clock wire is 51 ohm/um, and the tree runs on M5 with 19
 set_wire_rc -clock -layer M5
+file mkdir build/manor_tp/reports
 
 set block [ord::get_db_block]
+
+# clock gates beside their registers
+# a gate inside a region's fence below its sram drove its registers in the band through 220 ps
+# of wire and a subtree of its own, 630 ps after the free registers beside them (hold -486 ps
+# in top-cts-3), so each gate leaves its fence for the centre of its registers. An ICGx1 still
+# took 227 ps to drive its subtree (top-cts-4), so the gates are ICGx4.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  $inst swapMaster $gate_master
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getRegion] ne "NULL" && ![inside $x $y [[$group getRegion] getBoundaries]]} {
+    $group removeInst $inst
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > [ord::microns_to_dbu 20]} {
+    $inst setLocation $x $y
+    incr moved_gates
+  }
+}
+puts "cts: $moved_gates clock gates moved to their registers"
+join_fences
+clear_fences
+legalize {60 100}
 
 # macro clock pins off the tree
 # the builder balanced the tiles' insertion delay with 1,488 delay buffers and clocked registers
@@ -38,13 +83,17 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off"
 # clock tree
 # the builder still puts the clock gates on a tree of their own and delays the register tree to
 # match it; BUFx24 alone, 80 um apart, and gates clustered within 50 um gave the lowest mean latency
-# of the settings tried (675 ps against 780 with BUFx12 and the default clustering)
+# of the settings tried (675 ps against 780 with BUFx12 and the default clustering). Without level
+# balance, hold repair stalled at -184 ps on scan paths inside one merge node, where gated and free
+# registers meet, so the levels behind the gates are balanced.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -buf_list BUFx24_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
-  -distance_between_buffers 80 -macro_clustering_size 4 -macro_clustering_max_diameter 50 -repair_clock_nets
+  -distance_between_buffers 80 -macro_clustering_size 4 -macro_clustering_max_diameter 50 -repair_clock_nets \
+  -balance_levels
 set displacement {60 100}
+join_fences
 clear_fences
-detailed_placement -max_displacement $displacement
+legalize $displacement
 estimate_parasitics -placement
 
 # tile insertion delay, the max_clock_tree_path of the slow view's clk pin
@@ -100,15 +149,15 @@ foreach inst [$block getInsts] {
   dict lappend taps $port [list [[$inst findITerm Y] getNet] $x $y [get_property $output arrival_max_rise] $leaf]
 }
 
-proc nearest_tap {taps x y target {leaves_only 0}} {
+proc nearest_tap {taps x y target {within 1e9}} {
   set best ""
   set best_cost 0
   foreach tap $taps {
     lassign $tap net tap_x tap_y arrival leaf
-    if {$leaves_only && !$leaf} {
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance > $within} {
       continue
     }
-    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
     set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $tap
@@ -127,6 +176,7 @@ proc nearest_tap {taps x y target {leaves_only 0}} {
 # at -277 ps on the matrix inputs into its address pins. Its tap is therefore taken from any level
 # of the tree, aimed 200 ps ahead of the register mean, so that the pin sees about the mean.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set goals [dict create]
 set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm net
@@ -139,6 +189,7 @@ foreach pair $macro_clocks {
     set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 200.0}]]
   }
   lassign $tap tap_net - - arrival
+  dict set goals $iterm [expr {[[$inst getMaster] getName] eq "manor_tile" ? $mean - $insertion : $mean}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -150,11 +201,50 @@ foreach pair $macro_clocks {
   incr index
   puts [format "cts: %s/%s on %s, %.1f ps" [$inst getName] [[$iterm getMTerm] getName] [$tap_net getName] $arrival]
 }
+
+# taps corrected by the measured arrival
+# the wire from the tap and the buffer's own delay put the tiles' pins 35 to 200 ps behind their
+# goal. Each macro moves once, before the clock nets are buffered, to the tap that is as much
+# earlier as its pin was late, among the taps no further than the first, since a tap further off
+# brings a longer wire: with any tap allowed, a second round took the root for the far tiles and
+# put them 420 ps late.
+read_sdc constraints/top/manor_tp.sdc
+estimate_parasitics -placement
+set index 0
+foreach pair $macro_clocks {
+  lassign $pair iterm net
+  set port [[lindex [$net getBTerms] 0] getName]
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set buffer [$block findInst macro_clock_buffer_$index]
+  set input [$buffer findITerm A]
+  set error [expr {[get_property $pin arrival_max_rise] - [dict get $goals $iterm]}]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set tap ""
+  foreach candidate [dict get $taps $port] {
+    lassign $candidate tap_net tap_x tap_y tap_arrival
+    if {$tap_net eq [$input getNet]} {
+      set reach [ord::dbu_to_microns [expr {abs($tap_x - $pin_x) + abs($tap_y - $pin_y)}]]
+      set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$tap_arrival - $error}] [expr {$reach + 20.0}]]
+    }
+  }
+  if {$tap eq ""} {
+    error "[get_property $pin full_name] hangs on no tap of the tree"
+  }
+  if {[lindex $tap 0] ne [$input getNet]} {
+    $input disconnect
+    $input connect [lindex $tap 0]
+  }
+  puts [format "cts: %s off by %.1f ps, tap %s at %.1f ps" [get_property $pin full_name] $error \
+    [[lindex $tap 0] getName] [lindex $tap 3]]
+  incr index
+}
+
 global_connect
 estimate_parasitics -placement
 repair_clock_nets
+join_fences
 clear_fences
-detailed_placement -max_displacement $displacement
+legalize $displacement
 
 # port budgets against the built tree
 read_sdc constraints/top/manor_tp.sdc
@@ -166,19 +256,99 @@ foreach pair $macro_clocks {
     puts [format "cts: %s at %.1f ps, register mean %.1f ps" [get_property $pin full_name] [get_property $pin arrival_max_rise] $mean]
   }
 }
+
+# gates hung ahead by their lateness
+# the builder hangs a gate on a leaf like a register, so its subtree adds its own levels behind
+# the mean (400 ps at the hit registers in top-cts-4). Each gate moves to the tap, within 200 um,
+# that is as much earlier as its registers are late, and never to a later one.
+proc gated_registers {net} {
+  set pins {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend pins [$inst getName]/[[$sink getMTerm] getName]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[gated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $pins
+}
+
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_input [$inst findITerm CLK]
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  if {[llength $registers] == 0 || [[$clock_input getNet] getBTerms] ne ""} {
+    continue
+  }
+  set total 0.0
+  foreach name $registers {
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  set late [expr {$total / [llength $registers] - $mean}]
+  if {$late < 30.0} {
+    continue
+  }
+  set port ""
+  foreach term [[$clock_input getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set port [buffered_root [$term getInst]]
+    }
+  }
+  if {$port eq "" || ![dict exists $taps $port]} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set earlier {}
+  foreach candidate [dict get $taps $port] {
+    if {[lindex $candidate 3] < $gate_arrival - 20.0} {
+      lappend earlier $candidate
+    }
+  }
+  set tap [nearest_tap $earlier $gate_x $gate_y [expr {$gate_arrival - $late}] 200.0]
+  if {$tap ne "" && [lindex $tap 0] ne [$clock_input getNet]} {
+    $clock_input disconnect
+    $clock_input connect [lindex $tap 0]
+    incr rehung
+    puts [format "cts: %s %.1f ps late, from %.1f to the tap at %.1f ps" [$inst getName] $late $gate_arrival [lindex $tap 3]]
+  }
+}
+puts "cts: $rehung clock gates hung ahead"
+estimate_parasitics -placement
+repair_clock_nets
+join_fences
+clear_fences
+legalize $displacement
+estimate_parasitics -placement
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_clock_skew
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > build/manor_tp/reports/cts_hold_before.txt
 
 # setup, then hold at both corners
+# hold buffers are held to 2% of the cells: with the gated registers late, repair spent 16,711
+# buffers (top-cts-4) on the matrix inputs in the channels and the legaliser then ran for long
 # setup repair works on the worst endpoint only and skips the last-gasp sizing, since the worst
 # paths (the tiles' reset from one merged register, the merge nodes) need the rtl or synthesis: on a
 # fifth of the endpoints it ran 22 minutes, moved the worst slack from -1,315 to -933 ps, and
 # -max_iterations did not bound it
 repair_timing -setup -repair_tns 0 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# the repair stops with RSZ-0060 at the buffer limit, which leaves the buffers it has placed
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+join_fences
 clear_fences
-detailed_placement -max_displacement $displacement
+legalize $displacement
 check_placement -verbose
 estimate_parasitics -placement
 

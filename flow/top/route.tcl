@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
 source flow/top/fences.tcl
+source flow/top/join.tcl
 read_db build/manor_tp/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/top/manor_tp.sdc
@@ -17,15 +18,20 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/manor_tp/reports/congestion.rpt -verbose
 
-# hold and electrical repair with global route parasitics
+# electrical, setup and hold repair with global route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -repair_tns 50 -skip_last_gasp -verbose
+# the repair stops with RSZ-0060 at the buffer limit, which leaves the buffers it has placed
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
 global_route -start_incremental
+join_fences
 clear_fences
-detailed_placement -max_displacement {60 100}
+legalize {60 100}
 global_route -end_incremental -congestion_report_file build/manor_tp/reports/congestion_repair.rpt
 check_placement -verbose
 
@@ -51,3 +57,22 @@ filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 check_placement
 global_connect
 write_db build/manor_tp/route.odb
+
+# timing on extracted parasitics
+# the kit has one set of extraction rules, so both corners read the same SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/manor_tp/route.spef
+foreach corner $corners {
+  read_spef -corner $corner build/manor_tp/route.spef
+}
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  > build/manor_tp/reports/route_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  > build/manor_tp/reports/route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/manor_tp/reports/route_electrical.txt

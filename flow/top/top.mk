@@ -82,7 +82,7 @@ $(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS)
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call top_stage,flow/top/place.tcl,place)
 
-$(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl flow/top/fences.tcl
+$(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl flow/top/fences.tcl flow/top/join.tcl
 	$(call stamp,$(top_tile_views))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
@@ -91,7 +91,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 # detailed routing at a fixed thread count, so that it repeats exactly
 TOP_ROUTE_THREADS = 8
 
-$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/fences.tcl
+$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/fences.tcl flow/top/join.tcl
 	$(call stamp)
 
 $(TOP)/route.odb: $(TOP)/route.sha
