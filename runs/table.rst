@@ -273,3 +273,12 @@ without fill.
      - 67,258 (global route, 4 passes)
      - not run
      - 122854 (53%)
+   * - top-cts-9
+     - top
+     - clock tree, macro taps and gates re-hung, setup and hold repair (hold buffers at 2%)
+     - -287.1
+     - -533,378
+     - -200.1
+     - 
+     - not run
+     - 124021 (53%)
