@@ -6,10 +6,10 @@ manor_tile,core_area_um2,11837.8
 manor_tile,die_area_um2,12325.6
 manor_tile,excepted_endpoints,0
 manor_tile,exceptions,4
-manor_tile,hold_slack_ns,0.015683
+manor_tile,hold_slack_ns,0.014526
 manor_tile,period_ns,1
-manor_tile,power_mw,5.0237
-manor_tile,setup_slack_ns,0.008091
+manor_tile,power_mw,4.98336
+manor_tile,setup_slack_ns,0.007432
 manor_tile,synth_cells,45121
 manor_tile,timed_endpoints,31276
-manor_tile,wire_length_um,333233
+manor_tile,wire_length_um,333323
