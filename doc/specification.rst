@@ -13,6 +13,11 @@ The ports, registers, resets and handshakes are given in
 :doc:`interface`. Chip-level matters (time base, matrix flush, bumps and
 power) are in :doc:`integration`.
 
+The RTL is frozen at the state of commit 969aca9, the last change being the
+register stage of the configuration bus and the trim read-back chain in every
+column (design review C8 and C9). Later changes to the frozen design are made
+as ECOs on its databases.
+
 Levels and units
 ----------------
 
