@@ -197,9 +197,14 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        waves and the later key in the other half. Then a hit right behind a
        two-slot merge touches only the slot merged away, and a hit outside
        the kept bitmap has one other member, which neither fits nor holds it.
-       Last, two waves fill all twelve slots with lines of eight pixels, along
+       Two waves then fill all twelve slots with lines of eight pixels, along
        rows and then along columns, and a hit beside the pixels of one line
-       but outside its bitmap belongs to the neighbouring line. Exact.
+       but outside its bitmap belongs to the neighbouring line. Last, two
+       waves open all twelve slots in pairs and merge each pair with a hit
+       between them, so that each slot is the kept slot once. Right behind
+       each merging hit comes a hit that touches only the slot merged away.
+       Its match runs while the merge is written, so it reaches the kept slot
+       only through the forwarded merge. Exact.
      - R10, R11, S3, S4
    * - ``order``
      - Ten clusters at one time in regions 0 and 1 and two in every other
@@ -220,7 +225,11 @@ ns after with seed 3, and 0.21 ns and 0.37 ns before with seeds 4 and 7.
        light hit and take a heavy one 250 units later, and every fifth is a
        single hit that closes after them but has an earlier t_c than the last
        four or five. Over two rounds these insertions shift every entry of
-       the reorder queue, the deepest with 26 entries held.
+       the reorder queue, the deepest with 26 entries held. The run ends with
+       28 single-hit clusters in every tile, which fill its reorder queue.
+       A slot opens only while two entries are free, so the last two open in
+       consecutive cycles, and the last cluster is inserted at the tail in
+       entry 27. Exact.
      - R1, R4, R5, S1, S5
    * - ``backpressure``
      - ``cl_ready`` stays low for 16,700 cycles. Regions 0 to 3 fill their

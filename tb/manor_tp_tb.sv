@@ -1035,6 +1035,7 @@ module manor_tp_tb;
     best_member_waves();
     merge_scenes();
     frame_waves();
+    kept_slot_waves();
   endtask
 
   // a hit right behind a two-slot merge that touches only the slot merged away, then a hit outside the kept
@@ -1106,6 +1107,45 @@ module manor_tp_tb;
       clocks(150);
     end
     finish_phase("bridges frames", 1, exact, 0);
+  endtask
+
+  // two-slot merges whose kept slot takes each of the twelve slots, each followed by a hit that touches only the
+  // slot merged away, so that the hit reaches the kept slot through the forwarded merge
+  // the gap after each pair leaves room for the ack-low cycle of its merge, so that no later pair is parted by it
+  task automatic kept_slot_waves();
+    bit exact;
+    int group;
+    int pair;
+    int column;
+    int row;
+    configure(8, 1400, 1536, release_for(1536, 8), 16, 0);
+    set_regions(8'hFF);
+    for (int wave = 0; wave < 2; wave++) begin
+      settle_point();
+      group = traffic.new_group();
+      for (int region = 0; region < 8; region++) begin
+        for (int slot = 0; slot < SLOTS_BUILT; slot++) begin
+          pair = slot / 2;
+          column = 1 + 8 * (pair % 2);
+          row = 8 + 16 * (pair / 2) + 64 * wave;
+          if (slot % 2 == wave) begin
+            traffic.hit(region, column, row, 0, group, 0, 16);
+          end else begin
+            traffic.hit(region, column + 2, row, 0, group, 2, 16);
+          end
+        end
+        for (pair = 0; pair < SLOTS_BUILT / 2; pair++) begin
+          column = 1 + 8 * (pair % 2);
+          row = 8 + 16 * (pair / 2) + 64 * wave;
+          traffic.hit(region, column + 1, row, 0, group, 4, 16);
+          traffic.hit(region, column + 3, row, 0, group, 4, 16);
+          traffic.gap(region, 10);
+        end
+      end
+      wait_lanes(1000);
+      clocks(1536 / 16 + 40);
+    end
+    finish_phase("bridges kept slots", 1, exact, 0);
   endtask
 
   task automatic line_hit(input int region, input int group, input bit upright, input int x, input int y,
@@ -1407,6 +1447,25 @@ module manor_tp_tb;
       withdraw(region);
     end
     finish_phase("order bursts stalled", 1, exact, 1, 8'h03);
+    full_queue();
+  endtask
+
+  // 28 single-hit clusters fill every reorder queue, the last at the tail in entry 27
+  // a slot opens only while two entries are free, so the last two clusters open in consecutive cycles
+  task automatic full_queue();
+    bit exact;
+    configure(16, 64, 224, 2400, 16, 0);
+    set_regions(8'hFF);
+    settle_point();
+    for (int region = 0; region < 8; region++) begin
+      for (int index = 0; index < 28; index++) begin
+        traffic.hit(region, (index % 4) * 4 + 1, (index / 4) * 4 + 1, 0, 0, 0, 16);
+        if (index < 26) begin
+          traffic.gap(region, index == 25 ? 2 : 1);
+        end
+      end
+    end
+    finish_phase("order full queue", 1, exact, 0);
   endtask
 
   // 27 clusters held back in each tile, every fifth a single hit that closes after the others but goes ahead of

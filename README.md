@@ -49,7 +49,7 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | utilization | 58% tile, 52% top | 65% tile routed, 53% top placed | sign-off, `top-place-7` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), partition passes with three survivors | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
 | scan shift | every chain | four partition chains of 1,906 to 1,908 flops intact; the top's chains not yet simulated to the end | `make check-scan-tile` |
 
@@ -76,11 +76,12 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   were tried.
 - The partition is 45,121 cells at 12 slots, against the 26,000 estimate, so
   the strip is 4.4:1 and 1016 um wide rather than 5:1.
-- The partition's sign-off mutant draw left three survivors: one in the
-  cluster unit's forwarding, one in the reorder queue's insertion, and bit 21
-  of the tile's time register, which no run lasts long enough to set
-  (`doc/verification.rst`). The top's draw left two, both shown out of reach
-  of the ports.
+- The partition's sign-off mutant draw left three survivors. New phases of
+  `bridges` (kept slots in every position) and `order` (a full reorder queue)
+  catch two of them, shown on hand-mutated copies and by a partition mutant
+  run (96.7% and 100%). The third, bit 21 of the tile's time register, needs
+  a run longer than any in the bench. The top's draw left two, both shown
+  out of reach of the ports (`doc/verification.rst`).
 - The partition's spread ECO was run before its electrical report was put
   in a catch (`runs/tile-spread-1.rst`), and the partition's views used by
   the top's runs so far are those from before the spread ECO.
