@@ -284,10 +284,10 @@ without fill.
      - 124021 (53%)
    * - top-route-2
      - top
-     - global route of top-cts-9, stopped at pass 15 of 50 when the session's runs ended
+     - global route of top-cts-9, stopped at pass 19 of 50 when the session's runs ended
      - 
      - 
      - 
-     - not converged after 15 passes (no figure printed)
+     - not converged after 19 passes (no figure printed)
      - not run
      - 

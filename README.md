@@ -18,7 +18,7 @@ and a third that spread the clock leaf buffers over the supply rails
 (`runs/tile-spread-1.rst`). The top is placed with WNS -145.0 ps
 (`top-place-7`) and has its clock tree (`top-cts-9`, setup -287.1 ps, hold
 -200.1 ps). Its route (`top-route-2`) was still in global routing, at pass
-15 of 50, when the session's runs ended, so none of its layout, timing or IR
+19 of 50, when the session's runs ended, so none of its layout, timing or IR
 checks has run. Its own logic is 70,983
 cells against the 36,000 that the size check allows. Open items are listed
 in `signoff/pending` and below. The partition's figures come from its
@@ -42,7 +42,7 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
 | top setup at SS | WNS >= 0 | -145.0 ps placed (ideal clocks), -287.1 ps after the clock tree; not routed | `top-place-7`, `top-cts-9` |
 | top hold at FF | >= 0 | -200.1 ps after the clock tree, hold repair held to 2% of the cells | `top-cts-9` |
-| top global route | no overflow | 67,258 after 4 passes on the placement; not converged after 15 passes after the clock tree (stopped) | `top-place-7`, `top-route-2` |
+| top global route | no overflow | 67,258 after 4 passes on the placement; not converged after 19 passes after the clock tree (stopped) | `top-place-7`, `top-route-2` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
@@ -52,13 +52,13 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
-| scan shift | every chain | four partition chains of 1,906 to 1,908 flops intact; the top's chains not yet simulated to the end | `make check-scan-tile` |
+| scan shift | every chain | four partition chains of 1,906 to 1,908 flops intact; the top's ten chains not simulated to the end (no result after 95 minutes) | `make check-scan-tile` |
 
 ## Open items
 
-- The top is not routed yet. The global route of `top-route-2` ran 15 of
-  its 50 rip-up passes in 75 minutes, each slower than the last, and a
-  four-pass check on the same database had not finished in 55 minutes, so
+- The top is not routed yet. The global route of `top-route-2` ran 19 of
+  its 50 rip-up passes in 115 minutes, each slower than the last, and a
+  four-pass check on the same database had not finished in 85 minutes, so
   the cells that the tree and the hold repair added (2,208 hold buffers, 447
   of them joined to the region fences beside the SRAMs) are the first
   suspect. Its clock
