@@ -118,19 +118,24 @@ $(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 $(TILE)/route.odb: $(TILE)/route.sha
 	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
 
+# the detailed router's result follows its thread count, so each round after the route runs at
+# the count of the run that made the signed-off partition
+TILE_ECO_THREADS = 6
+TILE_ECO2_THREADS = 4
+
 # two repair rounds on extracted parasitics; the first round's repair works on estimates for the
 # nets it reroutes and left 10.8 ps of setup (tile-eco-2), which the second sees extracted
 $(TILE)/eco.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
 	$(call stamp)
 
 $(TILE)/eco.odb: $(TILE)/eco.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco,ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
+	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
 
 $(TILE)/eco2.sha: $(TILE)/eco.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
 	$(call stamp)
 
 $(TILE)/eco2.odb: $(TILE)/eco2.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco2,ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
+	$(call openroad_stage,flow/tile/eco.tcl,eco2,THREADS=$(TILE_ECO2_THREADS) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
 	  ECO_MOVES="-skip_buffering -skip_gate_cloning -skip_buffer_removal")
 
 # the clock leaf buffers that the tree piled into a few rail sections are spread out, since they
@@ -139,7 +144,7 @@ $(TILE)/spread.sha: $(TILE)/eco2.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.
 	$(call stamp)
 
 $(TILE)/spread.odb: $(TILE)/spread.sha
-	$(call openroad_stage,flow/tile/spread.tcl,spread,SPREAD_FROM=$(TILE)/eco2.odb SPREAD_TO=$(TILE)/spread.odb)
+	$(call openroad_stage,flow/tile/spread.tcl,spread,THREADS=$(TILE_ECO2_THREADS) SPREAD_FROM=$(TILE)/eco2.odb SPREAD_TO=$(TILE)/spread.odb)
 
 $(TILE)/final.sha: $(TILE)/spread.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)

@@ -3,13 +3,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
+VERILATOR ?= verilator
 CHECKS ?= build/checks
 CHECK_THREADS := 2
 SIGNOFF_OUT ?= build/signoff
-KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
-  asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
-  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-
 checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances
 
 # four-state reset
@@ -42,28 +39,57 @@ check-slvt:
 # scan shift, tile first because the top's chains run through it; chains are stitched at global placement
 SCAN_TILE_LAYOUT ?= build/manor_tile/global_place.odb
 SCAN_TOP_LAYOUT ?= build/manor_tp/global_place.odb
+SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+SCAN_LEF := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 check-scan: check-scan-tile check-scan-top
 
-# the kit has Verilog for RVT only; the other flavours share its function, so the netlist is renamed
-check-scan-tile:
+# cell models from the liberty of every flavour, so the netlist is simulated as placed
+$(CHECKS)/scan_cells.v: scripts/scan_cells.tcl $(SCAN_LIBERTY) $(SCAN_LEF)
 	@mkdir -p $(CHECKS)
+	rm -f $@
+	env SCAN_LIBERTY="$(SCAN_LIBERTY)" SCAN_LEF="$(SCAN_LEF)" SCAN_CELLS=$@.part \
+	  yosys -q -l $(CHECKS)/scan_cells.log -c scripts/scan_cells.tcl || { echo "FAIL scan: no cell models"; exit 1; }
+	mv $@.part $@
+
+# verilator is two-state, so flops start from a random reset and each shift is run from several seeds
+SCAN_SEEDS := 1 2
+
+# verilator's own parallel build of a hierarchical model verilates the tile twice into the same files,
+# so verilation and the c++ build are run apart; -O1 keeps the build short
+define scan_sim
+	rm -rf $(CHECKS)/$(1)_obj $(CHECKS)/$(1).log
+	$(VERILATOR) --main --exe --timing -j 4 -Wno-lint -Wno-style -Wno-UNOPTFLAT --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique --top-module scan_tb -Mdir $(CHECKS)/$(1)_obj -o $(1) \
+	  $(2) scripts/scan_tb.sv $(CHECKS)/scan_cells.v > $(CHECKS)/$(1)_build.log 2>&1 \
+	  && $(MAKE) -j 4 -C $(CHECKS)/$(1)_obj $(3) OPT_FAST=-O1 OPT_SLOW=-O0 >> $(CHECKS)/$(1)_build.log 2>&1 \
+	  || { tail -20 $(CHECKS)/$(1)_build.log; echo "FAIL scan: $(1) does not build"; exit 1; }
+	for seed in $(SCAN_SEEDS); do \
+	  $(CHECKS)/$(1)_obj/$(1) +chains=$(4) +verilator+rand+reset+2 +verilator+seed+$$seed; \
+	done > $(CHECKS)/$(1).log 2>&1
+	cat $(CHECKS)/$(1).log
+endef
+
+scan_passed = ! grep -q "^FAIL" $(1) && test "$$(grep -c "^PASS scan" $(1))" -eq $(words $(SCAN_SEEDS))
+
+check-scan-tile: $(CHECKS)/scan_cells.v
+	rm -f $(CHECKS)/scan_tile.v $(CHECKS)/scan_tile.chains
 	env SCAN_LAYOUT=$(SCAN_TILE_LAYOUT) SCAN_NETLIST=$(CHECKS)/scan_tile.v SCAN_CHAINS=$(CHECKS)/scan_tile.chains \
 	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_tile_chains.log
-	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(CHECKS)/scan_tile.v > $(CHECKS)/scan_tile_rvt.v
-	iverilog -g2012 -s scan_tb -o $(CHECKS)/scan_tile.vvp scripts/scan_tb.sv $(CHECKS)/scan_tile_rvt.v $(KIT_MODELS)
-	vvp -n $(CHECKS)/scan_tile.vvp +chains=$(CHECKS)/scan_tile.chains | tee $(CHECKS)/scan_tile.log
-	grep -q "^PASS scan" $(CHECKS)/scan_tile.log
+	$(call scan_sim,scan_tile,$(CHECKS)/scan_tile.v,-f Vscan_tb.mk,$(CHECKS)/scan_tile.chains)
+	$(call scan_passed,$(CHECKS)/scan_tile.log)
 
+# the tile is verilated once, as a hierarchical block, rather than inlined in all eight copies
 check-scan-top: check-scan-tile
+	rm -f $(CHECKS)/scan_top.v $(CHECKS)/scan_top.chains
 	env SCAN_LAYOUT=$(SCAN_TOP_LAYOUT) SCAN_NETLIST=$(CHECKS)/scan_top.v SCAN_CHAINS=$(CHECKS)/scan_top.chains \
 	  SCAN_BLOCK_CHAINS=$(CHECKS)/scan_tile.chains \
 	  $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/scan_chains.tcl 2>&1 | tee $(CHECKS)/scan_top_chains.log
-	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(CHECKS)/scan_top.v > $(CHECKS)/scan_top_rvt.v
-	iverilog -g2012 -DSCAN_TOP -s scan_tb -o $(CHECKS)/scan_top.vvp scripts/scan_tb.sv $(CHECKS)/scan_top_rvt.v \
-	  $(CHECKS)/scan_tile_rvt.v models/fakeram_256x128.sv models/fakeregfile_128x64.sv $(KIT_MODELS)
-	vvp -n $(CHECKS)/scan_top.vvp +chains=$(CHECKS)/scan_top.chains | tee $(CHECKS)/scan_top.log
-	grep -q "^PASS scan" $(CHECKS)/scan_top.log
+	$(call scan_sim,scan_top,-DSCAN_TOP --hierarchical scripts/scan_top.vlt $(CHECKS)/scan_top.v $(CHECKS)/scan_tile.v \
+	  models/fakeram_256x128.sv models/fakeregfile_128x64.sv,-f Vscan_tb_hier.mk hier_build,$(CHECKS)/scan_top.chains)
+	$(call scan_passed,$(CHECKS)/scan_top.log)
 
 # clock tree slew, measured only where an sdc limits it; no measurement is written yet, so a limit fails
 CLOCK_SLEW_SDC := constraints/top/manor_tp.sdc constraints/tile/manor_tile.sdc
@@ -112,15 +138,14 @@ check-ir-instances:
 CASE_FLAT = FLAT_TOP_NETLIST=tests/cases/flat/manor_tp.v FLAT_BLOCK_NETLIST=tests/cases/flat/manor_tile.v \
   FLAT_TOP_PARASITICS=tests/cases/flat/top FLAT_BLOCK_PARASITICS=tests/cases/flat/tile FLAT_MODE=func FLAT_CORNER=SS
 
-check-selftest:
+check-selftest: $(CHECKS)/scan_cells.v
 	@mkdir -p $(CHECKS)
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
 	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
 	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v
 	! env SCAN_LAYOUT=tests/cases/missing.odb SCAN_NETLIST=$(CHECKS)/missing.v SCAN_CHAINS=$(CHECKS)/missing.chains \
 	  $(OPENROAD) -no_init -exit scripts/scan_chains.tcl
-	iverilog -g2012 -s scan_tb -o $(CHECKS)/scan_bad.vvp scripts/scan_tb.sv tests/cases/scan_tile_bad.v $(KIT_MODELS)
-	vvp -n $(CHECKS)/scan_bad.vvp +chains=tests/cases/scan_tile_bad.chains > $(CHECKS)/selftest_scan.log
+	$(call scan_sim,selftest_scan,tests/cases/scan_tile_bad.v,-f Vscan_tb.mk,tests/cases/scan_tile_bad.chains)
 	! grep -q "^PASS scan" $(CHECKS)/selftest_scan.log
 	grep -q "^scan: chain 1, 2 flops, 2 inversions, 0 bits intact" $(CHECKS)/selftest_scan.log
 	grep -q "^FAIL scan: 1 of 4 chains" $(CHECKS)/selftest_scan.log

@@ -11,7 +11,7 @@ module scan_tb;
   localparam int EXTRA_BITS = 32;
 
   logic              clk = 1'b0;
-  logic [CHAINS-1:0] scan_in = 'x;
+  logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
 `ifdef SCAN_TOP
@@ -44,35 +44,55 @@ module scan_tb;
   int inversions [CHAINS];
   int longest = 0;
 
-  initial begin
+  // under verilator a block runs on past $finish, so the reading stops with a return
+  function automatic string read_chains();
     string path;
+    string line;
+    string canonical;
     int file;
     int index;
     int chain_length;
     int chain_inversions;
+    int number = 0;
     int found = 0;
     if (!$value$plusargs("chains=%s", path)) begin
-      $display("FAIL scan: no +chains=FILE given");
-      $finish;
+      return "no +chains=FILE given";
     end
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("FAIL scan: chain file %s is missing", path);
-      $finish;
+      return $sformatf("chain file %s is missing", path);
     end
-    while ($fscanf(file, "chain %d length %d inversions %d\n", index, chain_length, chain_inversions) == 3) begin
-      if (index < CHAINS) begin
-        length[index] = chain_length;
-        inversions[index] = chain_inversions;
-        found++;
-        if (chain_length > longest) begin
-          longest = chain_length;
-        end
+    while (!$feof(file)) begin
+      if ($fgets(line, file) == 0) begin
+        break;
+      end
+      number++;
+      void'($sscanf(line, "chain %d length %d inversions %d", index, chain_length, chain_inversions));
+      canonical = $sformatf("chain %0d length %0d inversions %0d", index, chain_length, chain_inversions);
+      if ((line != canonical && line != {canonical, "\n"})
+          || index < 0 || index >= CHAINS || chain_length < 1 || length[index] != 0) begin
+        $fclose(file);
+        return $sformatf("line %0d of %s is not a new chain of this design", number, path);
+      end
+      length[index] = chain_length;
+      inversions[index] = chain_inversions;
+      found++;
+      if (chain_length > longest) begin
+        longest = chain_length;
       end
     end
     $fclose(file);
     if (found != CHAINS) begin
-      $display("FAIL scan: %0d of %0d chains in %s", found, CHAINS, path);
+      return $sformatf("%0d of %0d chains in %s", found, CHAINS, path);
+    end
+    return "";
+  endfunction
+
+  initial begin
+    string problem;
+    problem = read_chains();
+    if (problem != "") begin
+      $display("FAIL scan: %s", problem);
       $finish;
     end
   end
@@ -87,8 +107,7 @@ module scan_tb;
     return state[7];
   endfunction
 
-  // a chain's output is unknown until its first bit arrives, then repeats what went in
-  int early [CHAINS];
+  // flops start from verilator's random reset, so nothing is compared before a chain's first bit
   int wrong [CHAINS];
   int intact [CHAINS];
 
@@ -100,12 +119,8 @@ module scan_tb;
     for (int k = 0; k < cycles; k++) begin
       @(negedge clk);
       for (int c = 0; c < CHAINS; c++) begin
-        if (k < length[c]) begin
-          if (!$isunknown(scan_out[c])) begin
-            early[c]++;
-          end
-        end else if (k < length[c] + longest + EXTRA_BITS) begin
-          if (scan_out[c] === (pattern(c, k - length[c]) ^ inversions[c][0])) begin
+        if (k >= length[c] && k < length[c] + longest + EXTRA_BITS) begin
+          if (scan_out[c] == (pattern(c, k - length[c]) ^ inversions[c][0])) begin
             intact[c]++;
           end else begin
             wrong[c]++;
@@ -116,9 +131,9 @@ module scan_tb;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
-      $display("scan: chain %0d, %0d flops, %0d inversions, %0d bits intact, %0d wrong, %0d known before the first bit",
-               c, length[c], inversions[c], intact[c], wrong[c], early[c]);
-      if (wrong[c] != 0 || early[c] != 0 || intact[c] != longest + EXTRA_BITS) begin
+      $display("scan: chain %0d, %0d flops, %0d inversions, %0d bits intact, %0d wrong",
+               c, length[c], inversions[c], intact[c], wrong[c]);
+      if (wrong[c] != 0 || intact[c] != longest + EXTRA_BITS) begin
         failed++;
       end
     end

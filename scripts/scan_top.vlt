@@ -1,0 +1,3 @@
+`verilator_config
+
+hier_block -module "manor_tile"
