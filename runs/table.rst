@@ -284,10 +284,28 @@ without fill.
      - 124021 (53%)
    * - top-route-2
      - top
-     - global route of top-cts-9, stopped at pass 19 of 50 when the session's runs ended
+     - global route of top-cts-9, stopped at pass 19 of 50 when the session's runs ended; with the clock nets' spacing rule taken off, 99,444 after 2 passes
      - 
      - 
      - 
      - not converged after 19 passes (no figure printed)
      - not run
      - 
+   * - top-place-8
+     - top
+     - detailed placement, merge nodes moved from under the column channels
+     - -311.4
+     - -26,254
+     - -12.3
+     - 90,088 (global route, 2 passes)
+     - not run
+     - 122864 (53%)
+   * - top-place-9
+     - top
+     - detailed placement, each region's logic in a fence of its own in the band
+     - -93.6
+     - -7,428
+     - -1.5
+     - 17,523 (global route, 2 passes)
+     - not run
+     - 123132 (53%)

@@ -121,22 +121,6 @@ proc port_iterms {ports} {
   return $iterms
 }
 
-# an exclusive fence: its members stay inside and every other cell outside
-proc north_fence {name box members} {
-  set block [ord::get_db_block]
-  if {[llength $members] == 0} {
-    error "fence $name has no members"
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "fence %s: %d cells, %.0f um2 of cells in %s" $name [llength $members] [area_of $members] $box]
-}
-
 set band_top [lindex [box_of [lindex $tiles 0]] 1]
 set trim_bottom [lindex [box_of [lindex $trims 0]] 1]
 
@@ -147,34 +131,55 @@ set queue_top [expr {$queue_y2 + 12.0}]
 fence queue [list [list $channel_x1 $queue_y1 $channel_x2 $queue_y2] [list $queue_x1 $queue_y2 $queue_x2 $queue_top]] \
   [list "u_queue/*"]
 
-# merge nodes at the centroids of their inputs, each as wide as its cells need at half density;
-# the root stands above the output queue
+# merge nodes beside the centroids of their inputs, each as wide as its cells need at half density.
+# A centroid falls in the channel between two tiles, where every net of the column above comes down
+# into the band, and a node there left the global route unconverged (top-route-2), so each node
+# stands under the tile next to that channel, on the side of the node it feeds. The root stands
+# west of the output queue.
 set merge_top [expr {$band_top - 1.0}]
 set density 0.5
+set gaps {}
+for {set t 0} {$t < 7} {incr t} {
+  lappend gaps [list [lindex [box_of [lindex $tiles $t]] 2] [lindex [box_of [lindex $tiles [expr {$t + 1}]]] 0]]
+}
 set inputs {}
 foreach tile $tiles {
   lassign [box_of $tile] x1 - x2 -
   lappend inputs [expr {($x1 + $x2) / 2}]
 }
-foreach level {pair half root} {
+set levels {pair half root}
+set centres_of [dict create]
+foreach level $levels {
   set centres {}
   foreach {west east} $inputs {
     lappend centres [expr {($west + $east) / 2}]
   }
+  dict set centres_of $level $centres
+  set inputs $centres
+}
+foreach level $levels next {half root {}} {
   set node 0
-  foreach centre $centres {
-    set pattern "u_merge/g_$level?$node?.u_node/*"
-    set bottom $core_y1
-    if {$level eq "root"} {
-      set pattern "u_merge/u_root/*"
-      set bottom [expr {$queue_top + 1.0}]
+  foreach centre [dict get $centres_of $level] {
+    set pattern [expr {$level eq "root" ? "u_merge/u_root/*" : "u_merge/g_$level?$node?.u_node/*"}]
+    set width [expr {[area_of [members_of [list $pattern]]] / $density / ($merge_top - $core_y1)}]
+    set x1 [expr {$queue_x1 - $width}]
+    if {$level ne "root"} {
+      set parent [lindex [dict get $centres_of $next] [expr {$node / 2}]]
+      set gap {}
+      foreach candidate $gaps {
+        if {$centre > [lindex $candidate 0] && $centre < [lindex $candidate 1]} {
+          set gap $candidate
+        }
+      }
+      if {$gap eq ""} {
+        error "merge node $level $node at $centre lies in no channel between tiles"
+      }
+      lassign $gap gap_x1 gap_x2
+      set x1 [expr {$parent > $centre ? $gap_x2 : $gap_x1 - $width}]
     }
-    set half_width [expr {[area_of [members_of [list $pattern]]] / $density / ($merge_top - $bottom) / 2}]
-    fence merge_${level}_$node [list [list [expr {$centre - $half_width}] $bottom [expr {$centre + $half_width}] $merge_top]] \
-      [list $pattern]
+    fence merge_${level}_$node [list [list $x1 $core_y1 [expr {$x1 + $width}] $merge_top]] [list $pattern]
     incr node
   }
-  set inputs $centres
 }
 
 # fabric side, configuration and the mbist controller at the west end, with the west port buffers
@@ -187,69 +192,81 @@ foreach bterm [$block getBTerms] {
 }
 fence west [list [list $core_x1 $core_y1 $west_x2 $band_top]] [list "u_ahb/*" "u_config/*" "u_mbist/*"] $ports
 
-# each region's logic below its trim sram and in the channel beside it, but for the registers of the
-# chains that run from column to column (configuration bus, counter, idle, mbist start, trim data),
-# which stay in the band so that every link between two columns has an end there
+# each region in the band below its column's channel, but for the buffers of its matrix ports. With
+# the whole region in the channel, 1,449 nets crossed the band's top edge below column 1, against
+# about 1,700 vertical tracks, and global routing did not converge there (top-route-2); the nets of
+# the sram's pins and the tile's west pins cross it in any case. The band fence of column 0 stands
+# under the tile's west end, since the fabric side fills the band below its channel.
+set region_density 0.4
 for {set r 0} {$r < 8} {incr r} {
-  lassign [box_of [lindex $trims $r]] - - trim_x2 -
-  lassign [box_of [lindex $tiles $r]] tile_x1 - - -
+  set trim [lindex $trims $r]
+  set tile [lindex $tiles $r]
+  lassign [box_of $trim] - - trim_x2 -
+  lassign [box_of $tile] tile_x1 - - -
   set pocket_x1 [expr {$r == 0 ? $core_x1 : [lindex [box_of [lindex $tiles [expr {$r - 1}]]] 2]}]
-  set members {}
-  foreach inst [members_of [list "g_column?$r?.u_region/*"]] {
-    if {![[$inst getMaster] isSequential] || ![string match "*_out*" [$inst getName]]} {
-      lappend members $inst
-    }
-  }
+
+  # channel
   set ports [list "mx_valid\[$r\]" "mx_ack\[$r\]"]
   for {set bit [expr {40 * $r}]} {$bit < 40 * $r + 40} {incr bit} {
     lappend ports "mx_hit\[$bit\]"
   }
+  set channel_cells [adjacent_cells [port_iterms $ports]]
   set region [odb::dbRegion_create $block column_$r]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value [list $pocket_x1 $band_top $tile_x1 $trim_bottom] {ord::microns_to_dbu $value}]
   odb::dbBox_create $region {*}[lmap value [list $trim_x2 $trim_bottom $tile_x1 $core_y2] {ord::microns_to_dbu $value}]
   set group [odb::dbGroup_create $region column_$r]
-  foreach inst [concat $members [adjacent_cells [port_iterms $ports]]] {
+  set in_channel [dict create]
+  foreach inst $channel_cells {
+    $group addInst $inst
+    dict set in_channel [$inst getName] 1
+  }
+
+  # band
+  set members {}
+  foreach inst [members_of [list "g_column?$r?.u_region/*" "u_time/column_rst_n?$r?*"]] {
+    if {![dict exists $in_channel [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  set width [expr {$tile_x1 - $pocket_x1}]
+  set band_x1 [expr {$r == 0 ? $tile_x1 : $pocket_x1}]
+  set height [expr {[area_of $members] / $region_density / $width}]
+  set region [odb::dbRegion_create $block region_$r]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $band_x1 [expr {$band_top - 1.0 - $height}] [expr {$band_x1 + $width}] \
+    [expr {$band_top - 1.0}]] {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region region_$r]
+  foreach inst $members {
     $group addInst $inst
   }
-  puts [format "fence column_%d: %d cells, %.0f um2 of cells" $r [llength $members] [area_of $members]]
+  puts [format "fence column_%d: %d cells in the channel, %d cells, %.0f um2 of cells in the band, %.1f um high" \
+    $r [llength $channel_cells] [llength $members] [area_of $members] $height]
 }
 
 # timing-driven global placement
+# the placer's first timing-driven repair stopped on the mbist data polarity of columns 7 and 5
+# (RSZ-2008, an internal error of the rebuffering), so the nets that the polarity drives in every
+# column are left to the repair after placement
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set polarity {}
+for {set r 0} {$r < 8} {incr r} {
+  foreach pin [get_pins -of_objects [get_nets "g_column\\\[$r\\\].u_region/engine_polarity"] -filter "direction == input"] {
+    lappend polarity {*}[get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+  }
+}
+puts "placement: [llength $polarity] nets of the mbist data polarity held"
+set_dont_touch $polarity
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+unset_dont_touch $polarity
 
 # the north of the strip
 # the tiles block M1 to M6 and the trim srams M1 to M4, so a net whose ends lie in the north on either
 # side of a tile has to leave its bounding box by the tile's height to reach the band, and the global
-# router did not converge (top-place-3, top-place-4). After global placement the column fences become
-# exclusive, with the cells at the sram's pins and at the tile's west pins added, and the channel east
-# of each tile gets an exclusive fence for the cells at the tile's east pins (configuration, counters,
-# time base, reset, scan). The global placer diverged with exclusive fences this small in place.
-for {set r 0} {$r < 8} {incr r} {
-  set trim [lindex $trims $r]
-  set tile [lindex $tiles $r]
-  lassign [box_of $tile] - - tile_x2 -
-  set east_x2 [expr {$r < 7 ? [lindex [box_of [lindex $trims [expr {$r + 1}]]] 0] : [ord::dbu_to_microns [$core xMax]]}]
-  set west_pins [$trim getITerms]
-  set east_pins {}
-  foreach iterm [$tile getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[regexp {^in_} $pin]} {
-      lappend west_pins $iterm
-    } elseif {![regexp {^(out_|clk$|VDD$|VSS$)} $pin]} {
-      lappend east_pins $iterm
-    }
-  }
-  set region [$block findRegion column_$r]
-  $region setRegionType EXCLUSIVE
-  set group [lindex [$region getGroups] 0]
-  foreach inst [adjacent_cells $west_pins] {
-    $group addInst $inst
-  }
-  north_fence east_$r [list $tile_x2 $trim_bottom $east_x2 $core_y2] [adjacent_cells $east_pins]
-}
+# router did not converge (top-place-3, top-place-4). The regions' fences in the band keep their
+# logic out of the north. The channels stay open to the repair: made exclusive, they left it no place
+# for a buffer on the nets from the band to an sram's pins, and the run stopped (RSZ-2008).
 
 # west of the first trim sram, above the band, only the row ends
 set region [odb::dbRegion_create $block west_north]

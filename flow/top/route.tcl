@@ -15,6 +15,16 @@ file mkdir build/manor_tp/reports
 # its overflow stops here, before detailed routing
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# clock nets at the default width and spacing
+# with overflow left after its passes, the global router takes the tree's spacing rule off two or
+# three nets at a time and starts its passes again (GRT-0273), which ran for hours on 337 nets
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/manor_tp/reports/congestion.rpt -verbose
 
