@@ -309,3 +309,21 @@ without fill.
      - 17,523 (global route, 2 passes)
      - not run
      - 123132 (53%)
+   * - top-cts-10
+     - top
+     - clock tree of top-place-9, macro taps and gates re-hung, setup and hold repair (hold buffers at 2%)
+     - -248.2 (clk); -327.8 on the flow mode's scan enable
+     - -440,952
+     - -241.1
+     - 
+     - not run
+     - 124254 (53%)
+   * - top-route-3
+     - top
+     - global route of top-cts-10, then repair; the setup repair at global route was stopped after 300 of 4,408 endpoints and the stage restarted without it
+     - -407.2 (global route parasitics, before repair)
+     - 
+     - -292.9
+     - 0 after 15 passes
+     - running
+     - 

@@ -15,15 +15,20 @@ partition, `manor_tile`, which clusters the hits of one region.
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
 and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`). The top is placed with WNS -145.0 ps
-(`top-place-7`) and has its clock tree (`top-cts-9`, setup -287.1 ps, hold
--200.1 ps). Its route (`top-route-2`) was still in global routing, at pass
-19 of 50, when the session's runs ended, so none of its layout, timing or IR
-checks has run. Its own logic is 70,983
-cells against the 36,000 that the size check allows. Open items are listed
-in `signoff/pending` and below. The partition's figures come from its
-sign-off run on the tree of commit 7486d28; the top's from the runs named in
-the table (`runs/table.rst`) with the scripts of commit 7486d28.
+(`runs/tile-spread-1.rst`). The top's global route now converges: each
+region's logic stands in a fence of its own in the band below its column's
+channel, which took the overflow after two passes from 90,088 to 17,523 and
+to none after twelve (`top-place-9`, `runs/top-route-2.rst`). Placed WNS is
+-93.6 ps. Its clock tree (`top-cts-10`) leaves setup at -248.2 ps and hold at
+-241.1 ps, since the tiles' clock pins and the register tree's leaves are
+far from balanced (`runs/top-cts-10.rst`). Its route (`top-route-3`) is
+running, restarted without the setup repair at global route, which had
+reached 300 of 4,408 endpoints in 6 minutes. Its own logic is 70,983 cells against the 36,000 that the size
+check allows. Open items are listed in `signoff/pending` and below. The
+partition's figures come from its sign-off run on the tree of commit
+7486d28; the top's from the runs named in the table (`runs/table.rst`) with
+the scripts of commit b14561c
+(`top-route-3` with those of the commit that first records it).
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -40,41 +45,37 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -145.0 ps placed (ideal clocks), -287.1 ps after the clock tree; not routed | `top-place-7`, `top-cts-9` |
-| top hold at FF | >= 0 | -200.1 ps after the clock tree, hold repair held to 2% of the cells | `top-cts-9` |
-| top global route | no overflow | 67,258 after 4 passes on the placement; not converged after 19 passes after the clock tree (stopped) | `top-place-7`, `top-route-2` |
+| top setup at SS | WNS >= 0 | -93.6 ps placed (ideal clocks), -248.2 ps after the clock tree | `top-place-9`, `top-cts-10` |
+| top hold at FF | >= 0 | -241.1 ps after the clock tree (worse of the two corners), hold repair held to 2% of the cells | `top-cts-10` |
+| top global route | no overflow | none after 12 passes on the placement, none after 15 passes after the clock tree | `top-place-9`, `top-route-3` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed | sign-off, `top-place-7` |
+| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed | sign-off, `top-place-9` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
-| scan shift | every chain | four partition chains of 1,906 to 1,908 flops intact; the top's ten chains not simulated to the end (no result after 95 minutes) | `make check-scan-tile` |
+| scan shift | every chain | four partition chains of 1,906 to 1,908 flops and the top's ten chains (8 of 7,630, 13,477 and 92 flops) shift intact in Verilator, from two random start states | `make check-scan`, `top-place-9` |
 
 ## Open items
 
-- The top is not routed yet. The global route of `top-route-2` ran 19 of
-  its 50 rip-up passes in 115 minutes, each slower than the last, and a
-  four-pass check on the same database had not finished in 85 minutes, so
-  the cells that the tree and the hold repair added (2,208 hold buffers, 447
-  of them joined to the region fences beside the SRAMs) are the first
-  suspect. Its clock
-  tree leaves tiles 0, 1 and 5 to 7
-  clocked 110 to 270 ps after their goal, since no earlier tap of the tree
-  lies near them, and the worst setup path is the core reset of a column,
-  one time-base register that drives about 500 registers through 800 ps of
-  buffers (`runs/top-cts-3.rst`). Hold repair stopped at its limit of 2,208
-  buffers with -200 ps on the matrix inputs.
-- Placed timing of the top misses the -50 ps aim by 95 ps (`top-place-7`):
-  the core reset of column 6 into the bus registers and the counter select
-  of column 4, which runs from the band to the multiplexer below the SRAM
-  and back.
-- The top's timing, IR, DRC, LVS and equivalence are not measured, and
-  `make signoff` has not been run through. The flat timing, skew and
-  per-instance IR scripts have run only on their test cases.
+- The top's clock tree is the main open item. The registers sit at 644 ps on
+  average, so the tiles, with 362 ps inside, need their clock pins at 282
+  ps; hung on taps of the macro tree, they are 42 to 319 ps off that goal.
+  Registers on gated branches hung on earlier taps are clocked from about
+  500 ps, registers on late leaves at 825 ps, and the worst hold and setup
+  paths run between the two (`runs/top-cts-10.rst`). The tiles need a trunk
+  of their own, and the register tree a tighter balance, before the top's
+  timing can close.
+- Placed timing of the top misses the -50 ps aim by 44 ps (`top-place-9`):
+  the matrix inputs into the trim SRAM's address, which now run from the
+  north edge to the region's logic in the band and back up to the SRAM.
+- The top has no routed layout yet, so its timing, IR, DRC, LVS and
+  equivalence are not measured, and `make signoff` has not run through. The
+  flat timing, skew and per-instance IR scripts have run only on their test
+  cases.
 - The top's own logic is 70,983 cells against 36,000. The merge tree holds
   about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
   need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
@@ -90,8 +91,9 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   a run longer than any in the bench. The top's draw left two, both shown
   out of reach of the ports (`doc/verification.rst`).
 - The partition's spread ECO was run before its electrical report was put
-  in a catch (`runs/tile-spread-1.rst`), and the partition's views used by
-  the top's runs so far are those from before the spread ECO.
+  in a catch (`runs/tile-spread-1.rst`). The top's runs from `top-place-8`
+  on use the partition's views of its signed-off layout, each corner written
+  in a session of its own.
 
 ## Use
 
