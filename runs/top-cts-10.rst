@@ -40,6 +40,14 @@ first into the second:
    824.66 ^ g_column[0].u_region/mbist_start_out$_SDFF_PN0_/CLK
                                -227.96   slack (VIOLATED)
 
+The top's own registers on clk (13,509, clock gates left out) are clocked
+as follows at SS with placement parasitics, in 50 ps bins:
+
+.. code-block:: text
+
+   arrival (ps)   550   600   650   700   750   800   850
+   registers      756  4796  5278  1444   897   275    63
+
 The worst setup paths are the mirror image: the reset synchroniser of a
 merge pair, on a late leaf, into the enables of the merge node's clock gates,
 which the tree clocks early.
@@ -47,8 +55,16 @@ which the tree clocks early.
 What it leaves for the next tree
 --------------------------------
 
-* The tiles need a trunk of their own that reaches all eight clock pins at
-  the same delay, rather than taps on a tree built for the registers.
+* The tiles need their clock pins at the register mean less 362 ps, and the
+  far tiles cannot be clocked that early from the clock port at the centre
+  of the south edge. A check on this database hung each tile's pin buffer on
+  a trunk of its own from the port, a BUFx24 every 60 to 200 um along the
+  band's top edge: with RVT buffers tiles 0 and 7 saw their clock at 578 to
+  610 ps, with LVT buffers 100 um apart at 491 and 496 ps, against 435 and
+  514 ps on the built tree and a goal of 261 ps (register mean 623.8 ps in
+  that session). Balance needs the register tree about 200 ps later, with
+  the near tiles delayed to match, rather than earlier taps for the far
+  ones.
 * The register tree's leaves spread by 400 ps. Re-hanging gates on earlier
   taps corrected the gates' own lateness but left the ungated registers late,
   and the delay buffers at the root of the register tree add 130 ps to every

@@ -66,9 +66,12 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   ps; hung on taps of the macro tree, they are 42 to 319 ps off that goal.
   Registers on gated branches hung on earlier taps are clocked from about
   500 ps, registers on late leaves at 825 ps, and the worst hold and setup
-  paths run between the two (`runs/top-cts-10.rst`). The tiles need a trunk
-  of their own, and the register tree a tighter balance, before the top's
-  timing can close.
+  paths run between the two (`runs/top-cts-10.rst`). The far tiles cannot be
+  clocked earlier than about 435 ps at SS from the clock port at the centre
+  of the south edge (a trunk of LVT buffers of their own reached them at 491
+  ps), so the register tree has to run about 200 ps later, with the near
+  tiles delayed to match, and its leaves have to be balanced more tightly
+  before the top's timing can close.
 - Placed timing of the top misses the -50 ps aim by 44 ps (`top-place-9`):
   the matrix inputs into the trim SRAM's address, which now run from the
   north edge to the region's logic in the band and back up to the SRAM.
