@@ -64,7 +64,10 @@ What it leaves for the next tree
   514 ps on the built tree and a goal of 261 ps (register mean 623.8 ps in
   that session). Balance needs the register tree about 200 ps later, with
   the near tiles delayed to match, rather than earlier taps for the far
-  ones.
+  ones. Five more buffers at the root of the register tree, with tiles 2, 4
+  and 5 delayed to the new goal, moved only the registers below that root
+  (mean 623.8 to 679.9 ps) and took hold to -405.6 ps, so the later target
+  needs the tree built for it rather than patched.
 * The register tree's leaves spread by 400 ps. Re-hanging gates on earlier
   taps corrected the gates' own lateness but left the ungated registers late,
   and the delay buffers at the root of the register tree add 130 ps to every
