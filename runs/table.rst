@@ -320,7 +320,7 @@ without fill.
      - 124254 (53%)
    * - top-route-3
      - top
-     - global route of top-cts-10, then repair; the setup repair at global route was stopped after 300 of 4,408 endpoints and the stage restarted without it
+     - global route of top-cts-10, then repair; the setup repair at global route was stopped after 300 of 4,408 endpoints and the hold repair after 86 buffers in 7 minutes, and the stage restarted with the electrical repair alone
      - -407.2 (global route parasitics, before repair)
      - 
      - -292.9

@@ -28,18 +28,14 @@ foreach net [$block getNets] {
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file build/manor_tp/reports/congestion.rpt -verbose
 
-# electrical and hold repair with global route parasitics
-# setup is left to the ECO on extracted parasitics: after the tree 8,816 endpoints missed, most
-# of them by the tree's imbalance, and the repair had reached 300 of 4,408 after 6 minutes
-# (top-route-3)
+# electrical repair with global route parasitics
+# setup and hold are left to the repair on extracted parasitics: after the tree 8,816 endpoints
+# missed setup and 8,189 hold, most of them by the tree's imbalance, and neither repair had got
+# far in 6 minutes (top-route-3)
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-# the repair stops with RSZ-0060 at the buffer limit, which leaves the buffers it has placed
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose} message]} {
-  puts "hold repair stopped: $message"
-}
 global_route -start_incremental
 join_fences
 clear_fences

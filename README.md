@@ -22,8 +22,10 @@ to none after twelve (`top-place-9`, `runs/top-route-2.rst`). Placed WNS is
 -93.6 ps. Its clock tree (`top-cts-10`) leaves setup at -248.2 ps and hold at
 -241.1 ps, since the tiles' clock pins and the register tree's leaves are
 far from balanced (`runs/top-cts-10.rst`). Its route (`top-route-3`) is
-running, restarted without the setup repair at global route, which had
-reached 300 of 4,408 endpoints in 6 minutes. Its own logic is 70,983 cells against the 36,000 that the size
+running, restarted with the electrical repair alone at global route, since
+the setup and hold repairs there made little headway against the tree's
+imbalance (300 of 4,408 setup endpoints in 6 minutes, 86 hold buffers in
+7). Its own logic is 70,983 cells against the 36,000 that the size
 check allows. Open items are listed in `signoff/pending` and below. The
 partition's figures come from its sign-off run on the tree of commit
 7486d28; the top's from the runs named in the table (`runs/table.rst`) with
