@@ -327,3 +327,12 @@ without fill.
      - 0 after 15 passes
      - running
      - 
+   * - top-place-10
+     - top
+     - trial of detailed placement with the sram address logic in the channel, not adopted (``runs/top-place-10.rst``)
+     - -123.0
+     - -2,228
+     - -12.9
+     - not checked
+     - not run
+     - 123110 (53%)
