@@ -408,15 +408,17 @@ The tile blocks M1 to M6 over its whole outline and the trim SRAM blocks M1
 to M4, and M7 runs north to south, so no signal crosses a tile from east to
 west. Every horizontal bus of the top (the merge links, the configuration
 bus, the read-back and the counter chain) therefore runs in the band, and no
-net may have both ends north of it on either side of a tile. Each region's
-logic stands below its SRAM and in the channel beside it, in an exclusive
-fence, except the registers of the chains that run from column to column
-(configuration bus, counter, idle, MBIST start and trim data), which stand in
-the band. The channel east of each tile holds only the cells at the tile's
-configuration, counter, time base, reset and scan pins, also in an exclusive
-fence. The merge nodes sit in the band at the centroids of their inputs, and the queue
-SRAMs stand at the centre of the south edge with ``tp_queue`` between and
-above them.
+net may have both ends north of it on either side of a tile. Between two
+tiles, every net between the north (the SRAM's pins, the tile's west and
+east pins and the matrix ports) and the band crosses the band's top edge,
+where about 1,700 vertical tracks are free in the 36 um from one tile to
+the next. Each region's logic therefore stands in the band right below that
+gap, in a fence of its own at 40% density, so that only those nets (about
+550 a column) cross the edge. Only the buffers of the matrix ports stand in
+the north, and the repair may place buffers there. The merge nodes stand under the tiles beside
+the channels, each on the side of the node it feeds, the root west of the
+queue SRAMs, which stand at the centre of the south edge with ``tp_queue``
+between and above them.
 
 .. list-table::
    :header-rows: 1
