@@ -336,3 +336,12 @@ without fill.
      - not checked
      - not run
      - 123110 (53%)
+   * - top-place-11
+     - top
+     - trial of detailed placement with the matrix logic to the first registers and to the sram address in the channel, not adopted (``runs/top-place-10.rst``)
+     - -333.4
+     - -2,900
+     - -10.9
+     - not checked
+     - not run
+     - 123090 (53%)
