@@ -325,7 +325,7 @@ without fill.
      - 
      - -292.9
      - 0 after 15 passes
-     - running
+     - 42,319 after the first detailed pass; stopped in the second when the session ended
      - 
    * - top-place-10
      - top

@@ -21,11 +21,13 @@ channel, which took the overflow after two passes from 90,088 to 17,523 and
 to none after twelve (`top-place-9`, `runs/top-route-2.rst`). Placed WNS is
 -93.6 ps. Its clock tree (`top-cts-10`) leaves setup at -248.2 ps and hold at
 -241.1 ps, since the tiles' clock pins and the register tree's leaves are
-far from balanced (`runs/top-cts-10.rst`). Its route (`top-route-3`) is
-running, restarted with the electrical repair alone at global route, since
-the setup and hold repairs there made little headway against the tree's
-imbalance (300 of 4,408 setup endpoints in 6 minutes, 86 hold buffers in
-7). Its own logic is 70,983 cells against the 36,000 that the size
+far from balanced (`runs/top-cts-10.rst`). Its route (`top-route-3`) was
+restarted with the electrical repair alone at global route, since the setup
+and hold repairs there made little headway against the tree's imbalance
+(300 of 4,408 setup endpoints in 6 minutes, 86 hold buffers in 7). Its
+detailed routing left 42,319 violations after the first pass (37 minutes,
+mostly end-of-line and spacing on M2) and was in its second pass when the
+session's runs ended, so the top still has no routed database. Its own logic is 70,983 cells against the 36,000 that the size
 check allows. Open items are listed in `signoff/pending` and below. The
 partition's figures come from its sign-off run on the tree of commit
 7486d28; the top's from the runs named in the table (`runs/table.rst`) with
@@ -50,6 +52,7 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | top setup at SS | WNS >= 0 | -93.6 ps placed (ideal clocks), -248.2 ps after the clock tree | `top-place-9`, `top-cts-10` |
 | top hold at FF | >= 0 | -241.1 ps after the clock tree (worse of the two corners), hold repair held to 2% of the cells | `top-cts-10` |
 | top global route | no overflow | none after 12 passes on the placement, none after 15 passes after the clock tree | `top-place-9`, `top-route-3` |
+| top detailed route | no violation | 42,319 after the first of its passes, not finished | `top-route-3` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
@@ -76,7 +79,12 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   before the top's timing can close.
 - Placed timing of the top misses the -50 ps aim by 44 ps (`top-place-9`):
   the matrix inputs into the trim SRAM's address, which now run from the
-  north edge to the region's logic in the band and back up to the SRAM.
+  north edge to the region's logic in the band and back up to the SRAM. Two
+  trials that moved the matrix logic back into the channel did worse (-123.0
+  and -333.4 ps, `runs/top-place-10.rst`).
+- The top's detailed route did not finish in the session: after its first
+  pass (37 minutes at 8 threads) it had 42,319 violations, where the
+  partition's route had 24,314 and took 78 minutes in all.
 - The top has no routed layout yet, so its timing, IR, DRC, LVS and
   equivalence are not measured, and `make signoff` has not run through. The
   flat timing, skew and per-instance IR scripts have run only on their test
