@@ -27,12 +27,12 @@ and hold repairs there made little headway against the tree's imbalance
 (300 of 4,408 setup endpoints in 6 minutes, 86 hold buffers in 7). Its
 detailed routing left 42,319 violations after the first pass (37 minutes,
 mostly end-of-line and spacing on M2) and was in its second pass when the
-session's runs ended, so the top still has no routed database. Its own logic is 70,983 cells against the 36,000 that the size
-check allows. Open items are listed in `signoff/pending` and below. The
+session's runs ended, so the top still has no routed database. Its own
+logic is 70,983 cells against the 36,000 that the size check allows. Open items are listed in `signoff/pending` and below. The
 partition's figures come from its sign-off run on the tree of commit
 7486d28; the top's from the runs named in the table (`runs/table.rst`) with
-the scripts of commit b14561c
-(`top-route-3` with those of the commit that first records it).
+the scripts of commit b14561c (`top-route-3` with the route stage of commit
+b328d46).
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
