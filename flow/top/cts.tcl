@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 source flow/top/macros.tcl
 source flow/top/fences.tcl
 source flow/top/join.tcl
+source flow/top/balance.tcl
 read_db build/manor_tp/place.odb
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl
@@ -176,6 +177,53 @@ proc nearest_tap {taps x y target {within 1e9}} {
 # at -277 ps on the matrix inputs into its address pins. Its tap is therefore taken from any level
 # of the tree, aimed 200 ps ahead of the register mean, so that the pin sees about the mean.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+
+# trunks to the tiles
+# the far tiles need their pins at the register mean less the tile's insertion (362 ps), and taps
+# of the register tree reached them 42 to 319 ps late (top-cts-10). Each tile gets a trunk of its
+# own from a root buffer beside the clock port: LVT BUFx24 every 100 um, up from the port and then
+# along the band below the tiles, which reached the far tiles at about 490 ps; the register tree is
+# then balanced to the latest tile.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set port_net [[$block findBTerm clk] getNet]
+set root_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [ord::microns_to_dbu 5]
+set trunk_step [ord::microns_to_dbu 100]
+set trunk_root [odb::dbInst_create $block $trunk_master clock_trunk_root]
+$trunk_root setLocation $root_x $root_y
+$trunk_root setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clock_trunk_root]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm A] connect $port_net
+[$trunk_root findITerm Y] connect $trunk_net
+proc tile_trunk {name pin_x pin_y} {
+  global block trunk_master trunk_net root_x root_y trunk_step
+  set band_y [expr {$pin_y - [ord::microns_to_dbu 3]}]
+  set rise [expr {abs($band_y - $root_y)}]
+  set count [expr {int(($rise + abs($pin_x - $root_x)) / $trunk_step)}]
+  set previous $trunk_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$i * $trunk_step}]
+    if {$distance <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + $distance}]
+    } else {
+      set y $band_y
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($distance - $rise)}]
+    }
+    set buffer [odb::dbInst_create $block $trunk_master ${name}_$i]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_$i]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+  }
+  return $previous
+}
+
 set goals [dict create]
 set index 0
 foreach pair $macro_clocks {
@@ -184,11 +232,12 @@ foreach pair $macro_clocks {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] - pin_x pin_y
   if {[[$inst getMaster] getName] eq "manor_tile"} {
-    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - $insertion}]]
+    set tap_net [tile_trunk clock_trunk_$index $pin_x $pin_y]
+    set arrival 0.0
   } else {
     set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 200.0}]]
+    lassign $tap tap_net - - arrival
   }
-  lassign $tap tap_net - - arrival
   dict set goals $iterm [expr {[[$inst getMaster] getName] eq "manor_tile" ? $mean - $insertion : $mean}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
@@ -203,8 +252,8 @@ foreach pair $macro_clocks {
 }
 
 # taps corrected by the measured arrival
-# the wire from the tap and the buffer's own delay put the tiles' pins 35 to 200 ps behind their
-# goal. Each macro moves once, before the clock nets are buffered, to the tap that is as much
+# the wire from the tap and the buffer's own delay put the macros' pins 35 to 200 ps behind their
+# goal. Each sram moves once, before the clock nets are buffered, to the tap that is as much
 # earlier as its pin was late, among the taps no further than the first, since a tap further off
 # brings a longer wire: with any tap allowed, a second round took the root for the far tiles and
 # put them 420 ps late.
@@ -213,6 +262,10 @@ estimate_parasitics -placement
 set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm net
+  if {[[[$iterm getInst] getMaster] getName] eq "manor_tile"} {
+    incr index
+    continue
+  }
   set port [[lindex [$net getBTerms] 0] getName]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set buffer [$block findInst macro_clock_buffer_$index]
@@ -327,6 +380,49 @@ join_fences
 clear_fences
 legalize $displacement
 estimate_parasitics -placement
+
+# balance
+# the built tree's registers spread from 554 to 884 ps (top-cts-10), the gated and the free
+# branches apart, and hold repair ran out of buffers on the spread. Every early subtree is delayed
+# towards the latest tile or the 95th percentile of the registers, whichever is later, in three
+# rounds, each measured on the last.
+proc arrival_line {tag} {
+  set values [register_arrivals clk]
+  set count [llength $values]
+  set line "cts: $tag, $count registers on clk at"
+  foreach percent {0 10 50 90 95 100} {
+    append line [format " %.0f" [lindex $values [expr {min($count - 1, int($percent * $count / 100))}]]]
+  }
+  puts "$line ps (0, 10, 50, 90, 95 and 100 %)"
+  set line "cts: $tag, tiles at"
+  for {set c 0} {$c < 8} {incr c} {
+    append line [format " %.0f" [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise]]
+  }
+  puts "$line ps"
+}
+set balance_insertion $insertion
+set balance_count 0
+arrival_line "before balance"
+set values [register_arrivals clk]
+set target [lindex $values [expr {int(0.95 * [llength $values])}]]
+for {set c 0} {$c < 8} {incr c} {
+  set target [expr {max($target, [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion)}]
+}
+puts [format "cts: balance target %.1f ps" $target]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach round {1 2 3} {
+  set count [balance_clock clk $target 20.0 $pad_master clock_pad 10.0]
+  global_connect
+  estimate_parasitics -placement
+  arrival_line "balance round $round, $count buffers"
+}
+join_fences
+clear_fences
+legalize $displacement
+estimate_parasitics -placement
+read_sdc constraints/top/manor_tp.sdc
+estimate_parasitics -placement
+arrival_line "balanced"
 
 report_worst_slack -max
 report_tns

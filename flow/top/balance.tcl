@@ -1,0 +1,157 @@
+# clock tree balance by delay at the inputs of early subtrees
+# each node of a built tree (a buffer or a clock gate) whose latest sink is earlier than the target
+# gets a chain of small buffers at its input, worked from the root down, so that no sink is pushed
+# past the target; a tile counts at its pin's arrival plus its own insertion delay
+# callers set ::block, ::balance_insertion (ps) and ::balance_count
+proc clock_children {inst} {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    set out [$inst findITerm GCLK]
+  } else {
+    set out [$inst findITerm Y]
+  }
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return {}
+  }
+  set children {}
+  foreach term [[$out getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend children $term
+    }
+  }
+  return $children
+}
+
+proc clock_sink_kind {term} {
+  set inst [$term getInst]
+  set master [$inst getMaster]
+  set name [[$term getMTerm] getName]
+  if {[$master isBlock]} {
+    return [expr {$name in {clk rclk wclk} ? "macro" : ""}]
+  }
+  if {[string match ICG* [$master getName]]} {
+    return [expr {$name eq "CLK" ? "node" : ""}]
+  }
+  if {[$master isSequential]} {
+    return [expr {$name eq "CLK" ? "register" : ""}]
+  }
+  if {[string match BUF* [$master getName]] && $name eq "A"} {
+    return "node"
+  }
+  return ""
+}
+
+proc sink_arrival {term} {
+  global balance_insertion
+  set inst [$term getInst]
+  set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[[$inst getMaster] getName] eq "manor_tile"} {
+    set arrival [expr {$arrival + $balance_insertion}]
+  }
+  return $arrival
+}
+
+# latest sink below each node, by the input term's id
+proc subtree_latest {term} {
+  global latest_below
+  set kind [clock_sink_kind $term]
+  if {$kind eq "register" || $kind eq "macro"} {
+    return [sink_arrival $term]
+  }
+  if {$kind ne "node"} {
+    return ""
+  }
+  set latest ""
+  foreach child [clock_children [$term getInst]] {
+    set value [subtree_latest $child]
+    if {$value ne "" && ($latest eq "" || $value > $latest)} {
+      set latest $value
+    }
+  }
+  dict set latest_below [$term getId] $latest
+  return $latest
+}
+
+proc pad_chain {term count master tag} {
+  global block balance_count
+  set net [$term getNet]
+  lassign [[$term getInst] getLocation] x y
+  set previous $net
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${tag}_$balance_count
+    incr balance_count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out
+    set previous $out
+  }
+  $term disconnect
+  $term connect $previous
+}
+
+proc pad_subtree {term target added step master tag minimum} {
+  global latest_below padded
+  if {[clock_sink_kind $term] ne "node"} {
+    return
+  }
+  set latest [dict get $latest_below [$term getId]]
+  if {$latest eq ""} {
+    return
+  }
+  set early [expr {$target - $latest - $added}]
+  if {$early > $minimum} {
+    set count [expr {int($early / $step)}]
+    if {$count > 0} {
+      pad_chain $term $count $master $tag
+      set added [expr {$added + $count * $step}]
+      incr padded $count
+    }
+  }
+  foreach child [clock_children [$term getInst]] {
+    pad_subtree $child $target $added $step $master $tag $minimum
+  }
+}
+
+proc balance_clock {port target step master tag minimum} {
+  global block latest_below padded
+  set latest_below [dict create]
+  set padded 0
+  set roots {}
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$term isInputSignal]} {
+      lappend roots $term
+    }
+  }
+  foreach term $roots {
+    subtree_latest $term
+  }
+  foreach term $roots {
+    pad_subtree $term $target 0.0 $step $master $tag $minimum
+  }
+  return $padded
+}
+
+proc register_arrivals {port} {
+  global block
+  set values {}
+  set stack {}
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$term isInputSignal]} { lappend stack $term }
+  }
+  while {[llength $stack]} {
+    set term [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set kind [clock_sink_kind $term]
+    if {$kind eq "register"} {
+      lappend values [sink_arrival $term]
+    } elseif {$kind eq "node"} {
+      lappend stack {*}[clock_children [$term getInst]]
+    }
+  }
+  return [lsort -real $values]
+}
