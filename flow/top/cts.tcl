@@ -3,6 +3,7 @@ source flow/top/macros.tcl
 source flow/top/fences.tcl
 source flow/top/join.tcl
 source flow/top/balance.tcl
+source flow/top/test_mode.tcl
 read_db build/manor_tp/place.odb
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl
@@ -14,6 +15,9 @@ set_wire_rc -clock -layer M5
 file mkdir build/manor_tp/reports
 
 set block [ord::get_db_block]
+
+# repeaters for the test mode port, which no repair buffers
+buffer_test_mode 100
 
 # clock gates beside their registers
 # a gate inside a region's fence below its sram drove its registers in the band through 220 ps
