@@ -155,3 +155,22 @@ proc register_arrivals {port} {
   }
   return [lsort -real $values]
 }
+
+# every buffer and clock gate of a port's tree
+proc clock_tree_cells {port} {
+  global block
+  set cells {}
+  set stack {}
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$term isInputSignal]} { lappend stack $term }
+  }
+  while {[llength $stack]} {
+    set term [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[clock_sink_kind $term] eq "node"} {
+      lappend cells [[$term getInst] getName]
+      lappend stack {*}[clock_children [$term getInst]]
+    }
+  }
+  return $cells
+}

@@ -428,6 +428,13 @@ read_sdc constraints/top/manor_tp.sdc
 estimate_parasitics -placement
 arrival_line "balanced"
 
+# the tree is held during the repairs: in top-cts-11 and 12 the setup repair swapped buffers of the
+# tree to LVT (218 swaps, among them the delay buffers and chains ahead of some gated branches),
+# which moved those branches up to 250 ps ahead of their neighbours and made the worst hold paths
+set held [concat [clock_tree_cells clk] [clock_tree_cells hclk]]
+set_dont_touch [get_cells $held]
+puts "cts: [llength $held] buffers and gates of the trees held"
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
