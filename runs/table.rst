@@ -345,3 +345,39 @@ without fill.
      - not checked
      - not run
      - 123090 (53%)
+   * - top-cts-11
+     - top
+     - trial of the clock tree with trunks to the tiles and delay chains balancing the register tree, then setup and hold repair (hold buffers at 2%), not adopted (``runs/top-cts-11.rst``)
+     - -345.1 (clk)
+     - -416,875 (every group, with the flow mode's scan enable)
+     - -196.8
+     - 
+     - not run
+     - 124337 (53%)
+   * - top-cts-12
+     - top
+     - top-cts-11 with the test_mode repeaters built at the start of the tree stage, not adopted (``runs/top-cts-11.rst``)
+     - -270.6 (clk)
+     - -254,303 (every group, with the flow mode's scan enable)
+     - -192.3
+     - 
+     - not run
+     - 124338 (53%)
+   * - top-cts-13
+     - top
+     - top-cts-12 with every tree buffer and clock gate held through the repairs (``runs/top-cts-11.rst``); the tree for the next route
+     - -223.1 (clk)
+     - -130,135 (every group, with the flow mode's scan enable)
+     - -100.5
+     - 
+     - not run
+     - 124338 (53%)
+   * - top-route-4
+     - top
+     - global route of top-cts-10 and electrical repair (saved as its own stage), then detailed routing at 8 threads; still running at the time of this entry
+     - -429.0 (every group, global route parasitics, after the electrical repair)
+     - -1,015,103
+     - -292.9
+     - 0 after 15 passes
+     - 42,374 after the first pass, 260 after the sixteenth
+     - 124424 (53%)

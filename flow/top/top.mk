@@ -1,4 +1,4 @@
-.PHONY: top-views-changed top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-route top-finish top-gds \
+.PHONY: top-views-changed top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-groute top-route top-eco top-finish top-gds \
   top-views top-ir top-check tile-check check-floorplan-bad ci clean-top
 
 # manor_tp
@@ -23,7 +23,9 @@ top-scan: $(TOP)/scan.odb
 top-gpl: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP)/views/manor_tp_slow.lib $(TOP)/views/manor_tp_typical.lib $(TOP)/views/manor_tp_fast.lib \
@@ -91,11 +93,28 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 # detailed routing at a fixed thread count, so that it repeats exactly
 TOP_ROUTE_THREADS = 8
 
-$(TOP)/route.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/fences.tcl flow/top/join.tcl
+$(TOP)/groute.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/groute.tcl flow/top/fences.tcl flow/top/join.tcl
+	$(call stamp)
+
+$(TOP)/groute.odb: $(TOP)/groute.sha
+	$(call top_stage,flow/top/groute.tcl,groute,ROUTE_THREADS=$(TOP_ROUTE_THREADS))
+
+$(TOP)/route.sha: $(TOP)/groute.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl
 	$(call stamp)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call top_stage,flow/top/route.tcl,route,ROUTE_THREADS=$(TOP_ROUTE_THREADS))
+
+# setup and hold repair on the routed layout's extracted parasitics
+# not yet in the chain to the finish: on the global route of top-cts-10 it spent the cap of 10% in
+# hold buffers (11,693) and left hold at -250 ps with 25,252 nets to reroute, since the tree's
+# imbalance is what misses hold; it runs once the tree is balanced
+$(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/join.tcl
+	$(call stamp)
+
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	$(call top_stage,flow/top/eco.tcl,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_FROM=route ECO_TO=eco \
+	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFERS=10)
 
 $(TOP)/final.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
 	$(call stamp)
@@ -137,7 +156,7 @@ $(TOP)/views/manor_tp_shift.sdc: $(TOP)/views.sha
 # static drop under the power virus
 # the activity is sign-off's, from the bench's virus run on the final netlist, so the drop map follows
 # a sign-off run of the top; each tile draws the power of the tile's own sign-off run
-TOP_ACTIVITY ?= build/signoff_top_full/manor_tp/activity/activity.tcl
+TOP_ACTIVITY ?= build/signoff/manor_tp/activity/activity.tcl
 TILE_REPORT ?= build/signoff/manor_tile/report.json
 
 top-ir: $(TOP)/final.odb
