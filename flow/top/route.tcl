@@ -13,9 +13,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(ROUTE_THREADS)
 # the passes are bounded: in top-route-4 the first 17 took the violations from 42,374 to 260 in
 # under three hours, and the next ten worked one crowded spot, mostly on one thread at up to 22
-# minutes a pass, and went up and down between 173 and 1,549; what is left goes to the ECO stage's
+# minutes a pass, and went up and down between 173 and 1,549 (the eighteenth pass alone took 260 to
+# 1,549), so the route stops after the seventeenth pass; what is left goes to the ECO stage's
 # detailed route
-detailed_route -output_drc build/manor_tp/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 \
+detailed_route -output_drc build/manor_tp/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 17 \
   -verbose 1
 check_antennas
 
