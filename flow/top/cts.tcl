@@ -389,7 +389,8 @@ estimate_parasitics -placement
 # the built tree's registers spread from 554 to 884 ps (top-cts-10), the gated and the free
 # branches apart, and hold repair ran out of buffers on the spread. Every early subtree is delayed
 # towards the latest tile or the 95th percentile of the registers, whichever is later, in three
-# rounds, each measured on the last.
+# rounds, each measured on the last. A pad buffer is counted as 28 ps: counted as 20 ps, the padded
+# subtrees ended 20 to 45 ps past the target (top-cts-13).
 proc arrival_line {tag} {
   set values [register_arrivals clk]
   set count [llength $values]
@@ -415,7 +416,7 @@ for {set c 0} {$c < 8} {incr c} {
 puts [format "cts: balance target %.1f ps" $target]
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach round {1 2 3} {
-  set count [balance_clock clk $target 20.0 $pad_master clock_pad 10.0]
+  set count [balance_clock clk $target 28.0 $pad_master clock_pad 10.0]
   global_connect
   estimate_parasitics -placement
   arrival_line "balance round $round, $count buffers"

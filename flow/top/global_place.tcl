@@ -124,12 +124,22 @@ proc port_iterms {ports} {
 set band_top [lindex [box_of [lindex $tiles 0]] 1]
 set trim_bottom [lindex [box_of [lindex $trims 0]] 1]
 
-# output queue between the queue srams and over them
+# output queue over the queue srams, with the buffers of the cluster output and of the core reset,
+# whose pins lie under the srams
+# Both srams' pins (210 each, on M4 at 0.144 um) face the channel between them. With the queue, its
+# two mbist engines and the pins' tie cells placed in that 9.8 um channel, detailed routing stalled
+# there (top-route-4: 260 violations after 17 passes, all in the channel), so the channel holds no
+# cell and is left to the pins' wires; the queue stands over the srams at 40% density.
 lassign [box_of [lindex $queues 0]] queue_x1 queue_y1 channel_x1 queue_y2
 lassign [box_of [lindex $queues 1]] channel_x2 - queue_x2 -
-set queue_top [expr {$queue_y2 + 12.0}]
-fence queue [list [list $channel_x1 $queue_y1 $channel_x2 $queue_y2] [list $queue_x1 $queue_y2 $queue_x2 $queue_top]] \
-  [list "u_queue/*"]
+set queue_density 0.4
+set queue_bottom [expr {$queue_y2 + 1.0}]
+set queue_top [expr {$queue_bottom + [area_of [members_of [list "u_queue/*"]]] / $queue_density / ($queue_x2 - $queue_x1)}]
+set cluster_ports [list cl_valid cl_ready rst_n]
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend cluster_ports "cl_data\[$bit\]"
+}
+fence queue [list [list $queue_x1 $queue_bottom $queue_x2 $queue_top]] [list "u_queue/*"] $cluster_ports
 
 # merge nodes beside the centroids of their inputs, each as wide as its cells need at half density.
 # A centroid falls in the channel between two tiles, where every net of the column above comes down
@@ -257,6 +267,28 @@ for {set r 0} {$r < 8} {incr r} {
   }
 }
 puts "placement: [llength $polarity] nets of the mbist data polarity held"
+# With the queue over its srams, the same error stopped on the busy flag of column 0's engine, a net
+# of nine pins from the engine into the region, so every net from an engine of the band into its
+# region is held as well
+set engine_nets 0
+foreach net [$block getNets] {
+  set driver ""
+  set outside 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    set in_engine [string match {g_column\\\[?\\\].u_region/u_mbist/*} $inst_name]
+    if {[$iterm isOutputSignal] && $in_engine} {
+      set driver $inst_name
+    } elseif {!$in_engine} {
+      set outside 1
+    }
+  }
+  if {$driver ne "" && $outside} {
+    lappend polarity {*}[get_nets [$net getName]]
+    incr engine_nets
+  }
+}
+puts "placement: $engine_nets nets from the band's mbist engines into their regions held"
 set_dont_touch $polarity
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 unset_dont_touch $polarity
@@ -274,6 +306,13 @@ $region setRegionType EXCLUSIVE
 odb::dbBox_create $region {*}[lmap value \
   [list $core_x1 $trim_bottom [lindex [box_of [lindex $trims 0]] 0] $core_y2] {ord::microns_to_dbu $value}]
 odb::dbGroup_create $region west_north
+
+# the channel between the queue srams, for their pins' wires only; like the north's, the fence is
+# set after global placement, since the placer stops on a region with no cell to place (GPL-0304)
+set region [odb::dbRegion_create $block queue_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $channel_x1 $core_y1 $channel_x2 $queue_bottom] {ord::microns_to_dbu $value}]
+odb::dbGroup_create $region queue_channel
 
 # scan chains by location
 # chains 0 to 7 run through the tiles as the RTL wires them; the top's own flops form chain 8 on clk
@@ -325,8 +364,18 @@ foreach {clock index} {clk 8 hclk 9} {
 }
 
 # ties and electrical repair
+# the queue srams' tie cells (their write masks) join the queue's fence, out of the channel
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+set queue_group [$block findGroup queue]
+set queue_ties 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [string match "u_queue/*" [$inst getName]] && [$inst getGroup] eq "NULL"} {
+    $queue_group addInst $inst
+    incr queue_ties
+  }
+}
+puts "fence queue: $queue_ties tie cells joined"
 estimate_parasitics -placement
 repair_design
 
