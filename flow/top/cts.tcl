@@ -429,6 +429,75 @@ read_sdc constraints/top/manor_tp.sdc
 estimate_parasitics -placement
 arrival_line "balanced"
 
+# far leaf sinks
+# the tree's sink clustering hung flops of two channels, 124 um apart across a tile, on one leaf
+# (top-cts-14: 98 clock nets with a sink over 60 um from their driver), and the routed leaf wire
+# then cost 221 ps and made the worst hold miss (top-groute-14). Every register more than 40 um from
+# its leaf buffer moves to the leaf of the nearest like arrival within 40 um, among the tree's leaf
+# buffers that hang on the port through buffers alone; a gated leaf keeps its registers, and clock
+# gates, the srams' own buffers and the balance chains stay as they are, since a first try that let
+# them move took the tiles' pins 230 ps later.
+proc leaf_taps {} {
+  global block
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach sink [$net getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && [$sink isInputSignal]} {
+        set leaf 1
+      }
+    }
+    set port [buffered_root $inst]
+    if {!$leaf || $port eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend taps $port [list $net $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $inst]
+  }
+  return $taps
+}
+
+proc rehang_far_sinks {limit} {
+  set taps [leaf_taps]
+  set moved 0
+  set left 0
+  dict for {port leaves} $taps {
+    foreach tap $leaves {
+      lassign $tap net x y arrival driver
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {$inst eq $driver || ![$sink isInputSignal] || ![[$inst getMaster] isSequential] ||
+            [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] sink_x sink_y
+        if {[ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]] <= $limit} {
+          continue
+        }
+        set best [nearest_tap $leaves $sink_x $sink_y $arrival $limit]
+        if {$best eq "" || [lindex $best 0] eq $net} {
+          incr left
+          continue
+        }
+        $sink disconnect
+        $sink connect [lindex $best 0]
+        incr moved
+      }
+    }
+  }
+  puts "cts: $moved registers moved to a leaf within $limit um, $left left where no leaf was near"
+}
+rehang_far_sinks 40.0
+estimate_parasitics -placement
+arrival_line "rehung"
+
 # the tree is held during the repairs: in top-cts-11 and 12 the setup repair swapped buffers of the
 # tree to LVT (218 swaps, among them the delay buffers and chains ahead of some gated branches),
 # which moved those branches up to 250 ps ahead of their neighbours and made the worst hold paths
