@@ -2,6 +2,8 @@ source flow/common/setup.tcl
 source flow/top/macros.tcl
 source flow/top/fences.tcl
 source flow/top/join.tcl
+source flow/top/balance.tcl
+source flow/top/test_mode.tcl
 read_db build/manor_tp/place.odb
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl
@@ -13,6 +15,9 @@ set_wire_rc -clock -layer M5
 file mkdir build/manor_tp/reports
 
 set block [ord::get_db_block]
+
+# repeaters for the test mode port, which no repair buffers
+buffer_test_mode 100
 
 # clock gates beside their registers
 # a gate inside a region's fence below its sram drove its registers in the band through 220 ps
@@ -176,6 +181,53 @@ proc nearest_tap {taps x y target {within 1e9}} {
 # at -277 ps on the matrix inputs into its address pins. Its tap is therefore taken from any level
 # of the tree, aimed 200 ps ahead of the register mean, so that the pin sees about the mean.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+
+# trunks to the tiles
+# the far tiles need their pins at the register mean less the tile's insertion (362 ps), and taps
+# of the register tree reached them 42 to 319 ps late (top-cts-10). Each tile gets a trunk of its
+# own from a root buffer beside the clock port: LVT BUFx24 every 100 um, up from the port and then
+# along the band below the tiles, which reached the far tiles at about 490 ps; the register tree is
+# then balanced to the latest tile.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set port_net [[$block findBTerm clk] getNet]
+set root_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
+set root_y [ord::microns_to_dbu 5]
+set trunk_step [ord::microns_to_dbu 100]
+set trunk_root [odb::dbInst_create $block $trunk_master clock_trunk_root]
+$trunk_root setLocation $root_x $root_y
+$trunk_root setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block clock_trunk_root]
+$trunk_net setSigType CLOCK
+[$trunk_root findITerm A] connect $port_net
+[$trunk_root findITerm Y] connect $trunk_net
+proc tile_trunk {name pin_x pin_y} {
+  global block trunk_master trunk_net root_x root_y trunk_step
+  set band_y [expr {$pin_y - [ord::microns_to_dbu 3]}]
+  set rise [expr {abs($band_y - $root_y)}]
+  set count [expr {int(($rise + abs($pin_x - $root_x)) / $trunk_step)}]
+  set previous $trunk_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set distance [expr {$i * $trunk_step}]
+    if {$distance <= $rise} {
+      set x $root_x
+      set y [expr {$root_y + $distance}]
+    } else {
+      set y $band_y
+      set x [expr {$root_x + ($pin_x > $root_x ? 1 : -1) * ($distance - $rise)}]
+    }
+    set buffer [odb::dbInst_create $block $trunk_master ${name}_$i]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_$i]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+  }
+  return $previous
+}
+
 set goals [dict create]
 set index 0
 foreach pair $macro_clocks {
@@ -184,11 +236,12 @@ foreach pair $macro_clocks {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] - pin_x pin_y
   if {[[$inst getMaster] getName] eq "manor_tile"} {
-    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - $insertion}]]
+    set tap_net [tile_trunk clock_trunk_$index $pin_x $pin_y]
+    set arrival 0.0
   } else {
     set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 200.0}]]
+    lassign $tap tap_net - - arrival
   }
-  lassign $tap tap_net - - arrival
   dict set goals $iterm [expr {[[$inst getMaster] getName] eq "manor_tile" ? $mean - $insertion : $mean}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   $buffer setLocation $pin_x $pin_y
@@ -203,8 +256,8 @@ foreach pair $macro_clocks {
 }
 
 # taps corrected by the measured arrival
-# the wire from the tap and the buffer's own delay put the tiles' pins 35 to 200 ps behind their
-# goal. Each macro moves once, before the clock nets are buffered, to the tap that is as much
+# the wire from the tap and the buffer's own delay put the macros' pins 35 to 200 ps behind their
+# goal. Each sram moves once, before the clock nets are buffered, to the tap that is as much
 # earlier as its pin was late, among the taps no further than the first, since a tap further off
 # brings a longer wire: with any tap allowed, a second round took the root for the far tiles and
 # put them 420 ps late.
@@ -213,6 +266,10 @@ estimate_parasitics -placement
 set index 0
 foreach pair $macro_clocks {
   lassign $pair iterm net
+  if {[[[$iterm getInst] getMaster] getName] eq "manor_tile"} {
+    incr index
+    continue
+  }
   set port [[lindex [$net getBTerms] 0] getName]
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set buffer [$block findInst macro_clock_buffer_$index]
@@ -327,6 +384,126 @@ join_fences
 clear_fences
 legalize $displacement
 estimate_parasitics -placement
+
+# balance
+# the built tree's registers spread from 554 to 884 ps (top-cts-10), the gated and the free
+# branches apart, and hold repair ran out of buffers on the spread. Every early subtree is delayed
+# towards the latest tile or the 95th percentile of the registers, whichever is later, in three
+# rounds, each measured on the last. A pad buffer is counted as 28 ps: counted as 20 ps, the padded
+# subtrees ended 20 to 45 ps past the target (top-cts-13).
+proc arrival_line {tag} {
+  set values [register_arrivals clk]
+  set count [llength $values]
+  set line "cts: $tag, $count registers on clk at"
+  foreach percent {0 10 50 90 95 100} {
+    append line [format " %.0f" [lindex $values [expr {min($count - 1, int($percent * $count / 100))}]]]
+  }
+  puts "$line ps (0, 10, 50, 90, 95 and 100 %)"
+  set line "cts: $tag, tiles at"
+  for {set c 0} {$c < 8} {incr c} {
+    append line [format " %.0f" [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise]]
+  }
+  puts "$line ps"
+}
+set balance_insertion $insertion
+set balance_count 0
+arrival_line "before balance"
+set values [register_arrivals clk]
+set target [lindex $values [expr {int(0.95 * [llength $values])}]]
+for {set c 0} {$c < 8} {incr c} {
+  set target [expr {max($target, [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion)}]
+}
+puts [format "cts: balance target %.1f ps" $target]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach round {1 2 3} {
+  set count [balance_clock clk $target 28.0 $pad_master clock_pad 10.0]
+  global_connect
+  estimate_parasitics -placement
+  arrival_line "balance round $round, $count buffers"
+}
+join_fences
+clear_fences
+legalize $displacement
+estimate_parasitics -placement
+read_sdc constraints/top/manor_tp.sdc
+estimate_parasitics -placement
+arrival_line "balanced"
+
+# far leaf sinks
+# the tree's sink clustering hung flops of two channels, 124 um apart across a tile, on one leaf
+# (top-cts-14: 98 clock nets with a sink over 60 um from their driver), and the routed leaf wire
+# then cost 221 ps and made the worst hold miss (top-groute-14). Every register more than 40 um from
+# its leaf buffer moves to the leaf of the nearest like arrival within 40 um, among the tree's leaf
+# buffers that hang on the port through buffers alone; a gated leaf keeps its registers, and clock
+# gates, the srams' own buffers and the balance chains stay as they are, since a first try that let
+# them move took the tiles' pins 230 ps later.
+proc leaf_taps {} {
+  global block
+  set taps [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach sink [$net getITerms] {
+      if {[[[$sink getInst] getMaster] isSequential] && [$sink isInputSignal]} {
+        set leaf 1
+      }
+    }
+    set port [buffered_root $inst]
+    if {!$leaf || $port eq ""} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend taps $port [list $net $x $y [get_property [get_pins [$inst getName]/Y] arrival_max_rise] $inst]
+  }
+  return $taps
+}
+
+proc rehang_far_sinks {limit} {
+  set taps [leaf_taps]
+  set moved 0
+  set left 0
+  dict for {port leaves} $taps {
+    foreach tap $leaves {
+      lassign $tap net x y arrival driver
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        if {$inst eq $driver || ![$sink isInputSignal] || ![[$inst getMaster] isSequential] ||
+            [string match ICG* [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] sink_x sink_y
+        if {[ord::dbu_to_microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]] <= $limit} {
+          continue
+        }
+        set best [nearest_tap $leaves $sink_x $sink_y $arrival $limit]
+        if {$best eq "" || [lindex $best 0] eq $net} {
+          incr left
+          continue
+        }
+        $sink disconnect
+        $sink connect [lindex $best 0]
+        incr moved
+      }
+    }
+  }
+  puts "cts: $moved registers moved to a leaf within $limit um, $left left where no leaf was near"
+}
+rehang_far_sinks 40.0
+estimate_parasitics -placement
+arrival_line "rehung"
+
+# the tree is held during the repairs: in top-cts-11 and 12 the setup repair swapped buffers of the
+# tree to LVT (218 swaps, among them the delay buffers and chains ahead of some gated branches),
+# which moved those branches up to 250 ps ahead of their neighbours and made the worst hold paths
+set held [concat [clock_tree_cells clk] [clock_tree_cells hclk]]
+set_dont_touch [get_cells $held]
+puts "cts: [llength $held] buffers and gates of the trees held"
 
 report_worst_slack -max
 report_tns
