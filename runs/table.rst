@@ -390,3 +390,57 @@ without fill.
      - 83 after 50 passes, all at the queue SRAMs
      - not run
      - 
+   * - top-route-5
+     - top
+     - detailed routing of top-route-4's global route at 8 threads, bounded to 18 passes; fill then stopped the stage (DPL-0050, no LVT fillers) and the route was lost (``runs/top-route-5.rst``)
+     - not measured
+     - 
+     - 
+     - 0 (top-route-4's global route)
+     - 42,374 after the first pass, 260 after the seventeenth, 1,549 after the eighteenth; no database
+     - 
+   * - top-place-11
+     - top
+     - placement with the queue over its SRAMs and the channel between them free of cells (``runs/top-place-11.rst``)
+     - -130.5 (clk)
+     - -41,031 (every group)
+     - 
+     - 
+     - not run
+     - 123129 (53%)
+   * - top-place-12
+     - top
+     - top-place-11 with each trim SRAM's address and enable drivers moved beside its pins, trial branch ``trial-sram-inputs``, not adopted (``runs/top-place-11.rst``)
+     - -119.9 (clk)
+     - -45,167 (every group)
+     - 
+     - 
+     - not run
+     - 123128 (53%)
+   * - top-cts-14
+     - top
+     - trial tree of top-cts-13 on top-place-11, pad buffers counted as 28 ps (``runs/top-place-11.rst``)
+     - -235.7 (clk)
+     - -175,173 (every group, with the flow mode's scan enable)
+     - -79.4
+     - 
+     - not run
+     - 124341 (53%)
+   * - top-groute-14
+     - top
+     - global route and electrical repair of top-cts-14; timing read in the functional mode (``runs/top-place-11.rst``)
+     - -442.1 (every group, global route parasitics)
+     - -707,928
+     - -394.8
+     - 0 after 12 passes
+     - not run
+     - 124524 (53%)
+   * - top-cts-15
+     - top
+     - top-cts-14 with registers far from their leaf rehung (``runs/top-place-11.rst``); the tree of top-route-6
+     - -235.7 (clk)
+     - -175,232 (every group, with the flow mode's scan enable)
+     - -50.9
+     - 
+     - not run
+     - 124341 (53%)

@@ -126,7 +126,7 @@ global_route -end_incremental -congestion_report_file build/manor_tp/reports/con
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement
 global_connect
 write_db build/manor_tp/$to.odb

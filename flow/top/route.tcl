@@ -11,18 +11,22 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # detailed route from the global route's guides in the database
 set_thread_count $::env(ROUTE_THREADS)
-# the passes are bounded: in top-route-4 the first 17 took the violations from 42,374 to 260 in
-# under three hours, and the next ten worked one crowded spot, mostly on one thread at up to 22
-# minutes a pass, and went up and down between 173 and 1,549 (the eighteenth pass alone took 260 to
-# 1,549), so the route stops after the seventeenth pass; what is left goes to the ECO stage's
+# the passes are bounded: in top-route-4 and top-route-5 (on the placement of top-place-9) the
+# router went from 42,374 violations after the first pass to 1,077 after the fifth,
+# and its later passes worked one crowded spot at the queue srams, mostly on one thread. The count
+# runs from 0, so -droute_end_iter 3 stops after the fourth pass; what is left goes to the ECO stage's
 # detailed route
-detailed_route -output_drc build/manor_tp/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 17 \
+detailed_route -output_drc build/manor_tp/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 3 \
   -verbose 1
+# the routed database is saved before fill and extraction, so that a fault there does not lose the
+# route (top-route-5 lost 3 h 48 min of detailed routing to a fill error)
+write_db build/manor_tp/route_unfilled.odb
 check_antennas
 
 # fill
-# plain fillers only, since decaps added after routing can come too close to the wires
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# plain fillers only, since decaps added after routing can come too close to the wires, in both
+# flavours, since the LVT rows need their own (DPL-0050 in top-route-5)
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement
 global_connect
 write_db build/manor_tp/route.odb

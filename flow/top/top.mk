@@ -91,8 +91,9 @@ $(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(call top_stage,flow/top/cts.tcl,cts)
 
-# detailed routing at a fixed thread count, so that it repeats exactly
-TOP_ROUTE_THREADS = 8
+# detailed routing at a fixed thread count, so that it repeats exactly; the route runs alone, on 14
+# of the 15 cores
+TOP_ROUTE_THREADS = 14
 
 $(TOP)/groute.sha: $(TOP)/cts.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/groute.tcl flow/top/fences.tcl flow/top/join.tcl
 	$(call stamp)

@@ -15,29 +15,33 @@ partition, `manor_tile`, which clusters the hits of one region.
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
 and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`). The top's global route converges (no overflow
-after 15 passes) and its placed WNS is -93.6 ps (`top-place-9`). Its route
-(`top-route-4`, on the clock tree of `top-cts-10`) was stopped in detailed
-routing after 27 passes and 4 h 45 min: 42,374 violations after the first
-pass, 173 after the twenty-fifth, then 905 and 603 as the router changed its
-rip-up mode, all in one spot of about 20 by 20 um among the output queue's
-MBIST engines (`runs/top-route-4.rst`). The top has no routed database, GDS
-or sign-off run yet; the route stage now stops detailed routing after 20
-passes. The clock tree of
-`top-cts-10` misses hold by 241 ps: a trial tree with trunks of its own to
-the tiles, the register tree balanced by delay chains, and every tree cell
-held through the repairs (`top-cts-13`) halves that miss to -100.5 ps and
-takes TNS from -441 to -130 ns, and is the tree for the next route
-(`runs/top-cts-11.rst`). The `test_mode` port was found unbuffered, with
-11.1 ns of slew, which cost every reset synchroniser path about 230 ps in
-the flow's timing; the ECO stage now builds repeaters for it. The top's own
-logic is 70,983 cells against the 36,000 that the size check allows. Open items
-are listed in `signoff/pending` and below. The partition's figures come from
-its sign-off run on the tree of commit 7486d28; the top's from the runs
-named in the table (`runs/table.rst`): `top-place-9` and `top-cts-10` with
-the scripts of commit b14561c, `top-route-4` with the route stages of commit
-65740db (detailed routing since bounded to 20 passes), and the tree trials `top-cts-11` to `top-cts-13` with the branch
-`trial-cts-balance` (commits 8fa38f4, 2f05c7e and 0ffa8e9).
+(`runs/tile-spread-1.rst`). The top has no routed database, GDS or sign-off
+run yet. Its detailed route on the tree of `top-cts-10` reached 260
+violations after 17 passes twice (`top-route-4`, `top-route-5`), each time
+working its later passes on one spot, the channel between the two queue
+SRAMs whose pins face each other; `top-route-5` then lost its 3 h 48 min
+route to a fill error (no LVT fillers), since the stage saved its database
+only after fill (`runs/top-route-5.rst`). The route stage now saves the
+routed database before fill and fills both flavours. The placement now keeps
+that channel free of cells and stands the queue over its SRAMs
+(`top-place-11`), and its global route converges in 12 passes where the last
+one left an overflow of 83 after 50 (`runs/top-place-11.rst`). The clock
+tree gives each tile a trunk of its own, balances the register tree with
+delay chains (registers at 754 to 871 ps, the tiles' flops at 798 to 830 ps),
+holds every tree cell through the repairs, and rehangs registers that sat
+far from their leaf: hold after the tree -50.9 ps against -241.1 in
+`top-cts-10` (`top-cts-15`). Placed WNS is -130.5 ps on the new placement
+(`top-place-11`) against -93.6 ps on the last (`top-place-9`), both on the
+matrix inputs into the trim SRAMs. The top's own logic is 70,983 cells
+against the 36,000 that the size check allows. Open items are listed in
+`signoff/pending` and below. The partition's figures come from its sign-off
+run on the tree of commit 7486d28; the top's from the runs named in the
+table (`runs/table.rst`): `top-place-9` and `top-cts-10` with the scripts of
+commit b14561c, `top-route-4` with the route stages of commit 65740db,
+`top-route-5` with those of commit 37569e8, and `top-place-11`, `top-cts-14`,
+`top-cts-15` and their global routes with the branch `trial-cts-balance`
+(commits f61ea24 and a6600f8), merged into the main branch at commit
+2500628.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -54,10 +58,10 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -93.6 ps placed (ideal clocks), -248.2 ps after the clock tree, -223.1 ps with the trial tree | `top-place-9`, `top-cts-10`, `top-cts-13` |
-| top hold at FF | >= 0 | -241.1 ps after the clock tree (worse of the two corners), -100.5 ps with the trial tree, hold repair held to 2% of the cells | `top-cts-10`, `top-cts-13` |
-| top global route | no overflow | none after 12 passes on the placement, none after 15 passes after the clock tree | `top-place-9`, `top-route-3` |
-| top detailed route | no violation | 42,374 after the first pass, 173 after the twenty-fifth, 603 after the twenty-seventh; stopped, not converging | `top-route-4` |
+| top setup at SS | WNS >= 0 | -93.6 ps placed (ideal clocks) on the last placement, -130.5 ps on the current one; -235.7 ps on clk after the current tree; -442.1 ps on the global route's parasitics (`top-groute-14`) | `top-place-9`, `top-place-11`, `top-cts-15`, `top-groute-14` |
+| top hold at FF | >= 0 | -50.9 ps after the current tree, hold repair held to 2% of the cells (-241.1 ps with the tree of `top-cts-10`); -394.8 ps on the global route's parasitics before far leaf registers were rehung (`top-groute-14`) | `top-cts-15`, `top-cts-10`, `top-groute-14` |
+| top global route | no overflow | none after 12 passes on the current placement and tree (83 after 50 on the last placement with the balanced tree) | `top-groute-14`, `top-groute-13` |
+| top detailed route | no violation | 42,374 after the first pass, 260 after the seventeenth, 1,549 after the eighteenth, on the last placement; no routed database (fill error) | `top-route-5` |
 | top IR share | 2.1% | not measured | |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
@@ -71,42 +75,33 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 
 ## Open items
 
-- The top's clock tree is the main open item. In `top-cts-10` the registers
-  sit at 644 ps on average, the tiles' clock pins are 42 to 319 ps off the
-  282 ps they need, and registers range from about 500 to 825 ps, so hold
-  misses by 241 ps. The far tiles cannot be clocked earlier than about 435 ps
-  at SS from the clock port at the centre of the south edge. The trial tree
-  `top-cts-13` gives each tile a trunk of its own, delays every early subtree
-  of the register tree towards the latest tile or the registers' 95th
-  percentile (registers then at 796 to 942 ps, median 877, tiles' flops at
-  843 to 895 ps), and holds every tree cell through the repairs, since the
-  setup repair had swapped tree buffers to LVT and undone the balance. Hold
-  then misses by 100.5 ps (inside one region, hold buffers at their 2% cap)
-  and setup by 223.1 ps (the matrix inputs). It is not yet on the main
-  branch: the route of this session was already running on `top-cts-10`,
-  and its own global route ended with an overflow of 83 after 50 passes,
-  all of it in the spot at the queue SRAMs where `top-route-4` stalled, so
-  the placement has to make room there first (`runs/top-cts-11.rst`).
+- The top's route is the main open item. Detailed routing on the last
+  placement twice worked its later passes on the channel between the queue
+  SRAMs, whose 420 pins face each other across 9.8 um, and `top-route-5`
+  lost its route to a fill error after 3 h 48 min (`runs/top-route-5.rst`).
+  The current placement keeps that channel free of cells (`top-place-11`)
+  and its global route converges; its detailed route (`top-route-6`,
+  bounded to four passes) is the next run.
+- On the global route's parasitics, before far leaf registers were rehung,
+  setup missed by 442.1 ps (inside merge pair 2) and hold by 394.8 ps: the
+  tree's sink clustering had hung flops of two channels, 124 um apart across
+  a tile, on one leaf, whose routed wire cost 221 ps (`top-groute-14`). The
+  tree now rehangs such registers (44 in `top-cts-15`); gated leaves and
+  clock gates far from their drivers are not yet handled.
 - The top's ECO stage (`make top-eco`) is written but not in the chain to
-  the finish: a dry run on the global route's parasitics spent its cap of
-  10% in hold buffers (11,693) and left hold at -250 ps with 25,252 nets to
-  reroute, since the tree's imbalance is what misses hold. It repeats the
-  bookkeeping of the partition's ECO script, which stays unedited so that the
-  signed-off partition's stages are not rerun.
-- Placed timing of the top misses the -50 ps aim by 44 ps (`top-place-9`):
-  the matrix inputs into the trim SRAM's address, which now run from the
-  north edge to the region's logic in the band and back up to the SRAM. Two
-  trials that moved the matrix logic back into the channel did worse (-123.0
-  and -333.4 ps, `runs/top-place-10.rst`).
-- The top's detailed route (`top-route-4`) worked its later passes on one
-  spot of about 20 by 20 um among the output queue's MBIST engines (x 500 to
-  520 um, y 20 to 40 um), where all the remaining violations lay (mostly M2
-  end-of-line keep-out, shorts and spacing), mostly on one thread, 3.5 to 22
-  minutes a pass (`runs/top-route-4.rst`). The spot is the 9.7 um channel
-  between the two queue SRAMs, which takes the second SRAM's pins, and the
-  strip west of the first, where about 311 um2 of queue, merge-root and
-  MBIST cells stand in about 400 um2 of free area; it needs a lower density
-  at the next placement.
+  the finish: a dry run on the global route's parasitics of `top-cts-10`
+  spent its cap of 10% in hold buffers (11,693) and left hold at -250 ps
+  with 25,252 nets to reroute, since that tree's imbalance was what missed
+  hold. It repeats the bookkeeping of the partition's ECO script, which stays
+  unedited so that the signed-off partition's stages are not rerun.
+- Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
+  placement (`top-place-9`) and -130.5 ps on the current one
+  (`top-place-11`), on the matrix inputs into the trim SRAM's address, whose
+  last gate stands in the band and drives a wire of about 110 ps back up to
+  the SRAM. Two trials that moved the matrix logic back into the channel did
+  worse (-123.0 and -333.4 ps, `runs/top-place-10.rst`), and one that moved
+  only the address drivers beside the SRAM gave -118.8 ps on those paths and
+  -119.9 ps in merge pair 2 (`top-place-12`, `runs/top-place-11.rst`).
 - The top has no routed layout yet, so its timing, IR, DRC, LVS and
   equivalence are not measured, and `make signoff` has not run through. The
   flat timing, skew and per-instance IR scripts have run only on their test
