@@ -444,3 +444,12 @@ without fill.
      - 
      - not run
      - 124341 (53%)
+   * - top-groute-15
+     - top
+     - global route and electrical repair of top-cts-15; timing read in the functional mode (``runs/top-place-11.rst``); the input of top-route-6
+     - -504.5 (every group, global route parasitics)
+     - -637,805
+     - -243.2
+     - 0 after 11 passes
+     - not run
+     - 124528 (53%)

@@ -124,6 +124,27 @@ pair 1) against -79.4 ps in ``top-cts-14``, hold TNS -44.5 ns, clk WNS
 tree, 2,295 hold buffers (the cap), area 124,341 um2. Its global route, ``top-groute-15``,
 follows.
 
+top-groute-15
+-------------
+
+The global route of ``top-cts-15`` converges like ``top-groute-14`` (no
+overflow after 11 passes). Before the electrical repair, in the flow's
+mode, hold is -138.1 ps against -377.5 ps in ``top-groute-14``; the repair
+(892 buffers in 540 nets) and the legalisation after it take it to
+-243.2 ps. On the saved database in the functional mode:
+
+.. code-block:: text
+
+   setup WNS  -504.48 ps   u_merge/g_pair[2].u_node/a0_before_b1 (SS)
+   setup TNS  -637.8 ns
+   hold WNS   -243.18 ps   g_column[3].u_region/counter_out[15] SI (FF)
+   hold TNS   -118.9 ns
+
+The worst setup paths are inside merge pair 2, the matrix inputs of column
+0 and the enables of ``u_config``'s register clock gates; the worst hold
+paths are the scan links inside region 3 and merge pair 1. Area 124,528 um2.
+This is the database that ``top-route-6`` routes.
+
 Adoption
 --------
 
