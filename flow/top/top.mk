@@ -1,4 +1,4 @@
-.PHONY: top-views-changed top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-groute top-route top-eco top-finish top-gds \
+.PHONY: top-views-changed top-picture top-synth top-floorplan top-pdn top-scan top-gpl top-place top-cts top-groute top-route top-eco top-finish top-gds \
   top-views top-ir top-check tile-check check-floorplan-bad ci clean-top
 
 # manor_tp
@@ -165,6 +165,11 @@ TILE_REPORT ?= build/signoff/manor_tile/report.json
 top-ir: $(TOP)/final.odb
 	$(call top_stage,flow/top/ir.tcl,ir,VIEW_CORNER=typical SIGNOFF_MODE=func TOP_ACTIVITY=$(TOP_ACTIVITY) \
 	  TILE_REPORT=$(TILE_REPORT) QT_QPA_PLATFORM=offscreen)
+
+# picture of the global route for the run records, while the top has no routed layout
+top-picture: $(TOP)/groute.odb
+	$(call top_stage,flow/top/picture.tcl,picture,PICTURE_DB=$(TOP)/groute.odb PICTURE_PNG=runs/manor_tp_groute.png \
+	  QT_QPA_PLATFORM=offscreen)
 
 # floorplan and scan targets
 top-check: $(TOP)/place.odb

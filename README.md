@@ -11,6 +11,8 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed partition](runs/manor_tile.png)
 
+![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
+
 **Not signed off.** The partition is signed off: its full `signoff` run
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
