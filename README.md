@@ -122,6 +122,10 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   run (96.7% and 100%). The third, bit 21 of the tile's time register, needs
   a run longer than any in the bench. The top's draw left two, both shown
   out of reach of the ports (`doc/verification.rst`).
+- The tree stage's `flow/top/balance.tcl` walks the clock tree twice in
+  the same way (`register_arrivals` and `clock_tree_cells`, listed by
+  `duplicates`). It is left so while the top's route runs on that tree: any
+  edit to the script reruns the tree stage and every stage after it.
 - The partition's spread ECO was run before its electrical report was put
   in a catch (`runs/tile-spread-1.rst`). The top's runs from `top-place-8`
   on use the partition's views of its signed-off layout, each corner written
@@ -139,6 +143,7 @@ to a cache folder that `make build` creates.
 | `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement and the floorplan checks |
 | `make` | both levels to GDS with the hand-off views |
 | `make signoff` | rebuilds every level and runs `signoff run` on each, then the project's own checks |
+| `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
 | `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew) |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
 
