@@ -453,3 +453,12 @@ without fill.
      - 0 after 11 passes
      - not run
      - 124528 (53%)
+   * - top-route-6
+     - top
+     - detailed routing of top-groute-15 at 14 threads, stopped by hand after two passes for the session's end (``runs/top-route-6.rst``)
+     - not measured
+     - 
+     - 
+     - 0 (top-groute-15)
+     - 38,058 after the first pass, 7,396 after the second; no database
+     - 

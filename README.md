@@ -27,7 +27,10 @@ only after fill (`runs/top-route-5.rst`). The route stage now saves the
 routed database before fill and fills both flavours. The placement now keeps
 that channel free of cells and stands the queue over its SRAMs
 (`top-place-11`), and its global route converges in 12 passes where the last
-one left an overflow of 83 after 50 (`runs/top-place-11.rst`). The clock
+one left an overflow of 83 after 50 (`runs/top-place-11.rst`). Its detailed
+route (`top-route-6`) had 38,058 violations after the first pass and 7,396
+after the second (42,374 and 9,648 on the old placement) when it was stopped
+for the session's end, without a database (`runs/top-route-6.rst`). The clock
 tree gives each tile a trunk of its own, balances the register tree with
 delay chains (registers at 754 to 871 ps, the tiles' flops at 798 to 830 ps),
 holds every tree cell through the repairs, and rehangs registers that sat
@@ -40,7 +43,8 @@ against the 36,000 that the size check allows. Open items are listed in
 run on the tree of commit 7486d28; the top's from the runs named in the
 table (`runs/table.rst`): `top-place-9` and `top-cts-10` with the scripts of
 commit b14561c, `top-route-4` with the route stages of commit 65740db,
-`top-route-5` with those of commit 37569e8, and `top-place-11`, `top-cts-14`,
+`top-route-5` with those of commit 37569e8, `top-route-6` with those of
+commit 19b76e6, and `top-place-11`, `top-cts-14`,
 `top-cts-15` and their global routes with the branch `trial-cts-balance`
 (commits f61ea24 and a6600f8), merged into the main branch at commit
 2500628.
@@ -83,7 +87,8 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   lost its route to a fill error after 3 h 48 min (`runs/top-route-5.rst`).
   The current placement keeps that channel free of cells (`top-place-11`)
   and its global route converges; its detailed route (`top-route-6`,
-  bounded to four passes) is the next run.
+  bounded to four passes, about 1 h 45 min at 14 threads) was stopped after
+  two passes for the session's end and is the next run.
 - On the global route's parasitics, before far leaf registers were rehung,
   setup missed by 442.1 ps (inside merge pair 2) and hold by 394.8 ps: the
   tree's sink clustering had hung flops of two channels, 124 um apart across
