@@ -124,7 +124,10 @@ global_route -end_incremental -congestion_report_file build/manor_tp/reports/con
 
 # detailed route, then fill as in the route stage
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1
+# bounded like the route stage's passes (the count runs from 0); the database is saved before fill
+detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+write_db build/manor_tp/${to}_unfilled.odb
 check_antennas
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement

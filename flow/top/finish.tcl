@@ -1,6 +1,6 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
-read_db build/manor_tp/route.odb
+read_db build/manor_tp/$::env(FINISH_FROM).odb
 set ::clock_tree_built 1
 read_sdc constraints/top/manor_tp.sdc
 source $platform/setRC.tcl

@@ -111,19 +111,22 @@ $(TOP)/route.odb: $(TOP)/route.sha
 # not yet in the chain to the finish: on the global route of top-cts-10 it spent the cap of 10% in
 # hold buffers (11,693) and left hold at -250 ps with 25,252 nets to reroute, since the tree's
 # imbalance is what misses hold; it runs once the tree is balanced
+TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/fences.tcl flow/top/join.tcl \
   flow/top/test_mode.tcl
-	$(call stamp)
+	$(call stamp,$(TOP_ECO_ARGS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call top_stage,flow/top/eco.tcl,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_FROM=route ECO_TO=eco \
-	  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFERS=10)
+	  $(TOP_ECO_ARGS))
 
-$(TOP)/final.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
-	$(call stamp)
+# the finish reads the routed database of TOP_ROUTED: route, or eco once the ECO stage is in the chain
+TOP_ROUTED ?= route
+$(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
+	$(call stamp,$(TOP_ROUTED))
 
 $(TOP)/final.odb: $(TOP)/final.sha
-	$(call top_stage,flow/top/finish.tcl,finish,QT_QPA_PLATFORM=offscreen)
+	$(call top_stage,flow/top/finish.tcl,finish,FINISH_FROM=$(TOP_ROUTED) QT_QPA_PLATFORM=offscreen)
 
 # gds
 # klayout finds the lefs of its .lyt relative to the def's folder, so the .lyt is written for that
