@@ -455,10 +455,46 @@ without fill.
      - 124528 (53%)
    * - top-route-6
      - top
-     - detailed routing of top-groute-15 at 14 threads, stopped by hand after two passes for the session's end (``runs/top-route-6.rst``)
+     - detailed routing of top-groute-15 at 14 threads, stopped with a kill signal after two passes for the session's end (``runs/top-route-6.rst``)
      - not measured
      - 
      - 
      - 0 (top-groute-15)
      - 38,058 after the first pass, 7,396 after the second; no database
+     - 
+   * - top-route-7
+     - top
+     - detailed routing of top-groute-15 at 14 threads, four passes, fill; timing on the stage's own extraction in the flow's mode (``runs/top-route-7.rst``)
+     - -455.7 (scan enable into ``u_ahb``, a path both sign-off modes hold constant)
+     - -546,468
+     - -159.3
+     - 0 (top-groute-15)
+     - 299 after four passes
+     - 124528 (53%)
+   * - top-signoff-1
+     - top
+     - ``signoff run`` in full on the layout of top-route-7 (``runs/top-signoff-1.rst``)
+     - -433.4 (functional mode, SS)
+     - -494,600
+     - -159.3 (FF)
+     - 
+     - 278 router markers, 59 shorts; 37 DRC markers on 495 of 2,472 windows
+     - 
+   * - top-eco-1
+     - top
+     - repair on the extraction of top-route-7, stopped during hold repair (``runs/top-eco-1.rst``)
+     - -287.8 after setup repair (functional mode)
+     - 
+     - -160.6 after 11,852 buffers
+     - 
+     - not routed
+     - 
+   * - top-eco-2
+     - top
+     - clock balance (393 pads) and repair on the extraction of top-route-7, stopped in the incremental global route (``runs/top-eco-2.rst``)
+     - -215.0 after setup repair (functional mode)
+     - -58,942 (endpoints, in the repair's own count)
+     - -175.0 after 11,918 buffers (cap)
+     - 
+     - not routed
      - 

@@ -4,7 +4,7 @@ top-route-6: detailed route of top-groute-15 (stopped for the session's end)
 The route stage of commit 19b76e6 (``flow/top/route.tcl``: detailed routing
 bounded to four passes at 14 threads, the routed database saved before fill,
 fill in both flavours) on ``top-groute-15`` (placement ``top-place-11``,
-tree ``top-cts-15``, no overflow). It was stopped by hand after its second
+tree ``top-cts-15``, no overflow). It was stopped with a kill signal after its second
 pass, 1 h 12 min after it started, so that the session could end between
 runs; no database was written.
 

@@ -25,6 +25,24 @@ report_tns
 report_worst_slack -min
 report_tns -min
 
+# names
+# the pad buffers and their nets share a name (clock_pad_N), which Yosys refuses in the sign-off's
+# gate-level simulation of top-route-7 and the SPEF reader mistakes for a pin (STA-1652): a net that
+# bears an instance's name takes the suffix _net
+proc rename_shared_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  puts "eco: $renamed nets renamed"
+}
+rename_shared_nets
+
 # cells and pins before the repair
 remove_fillers
 set before_cells [dict create]
@@ -39,6 +57,43 @@ foreach net [$block getNets] {
   }
   dict set before_pins [$net getName] [lsort $pins]
 }
+
+# clock balance on the extracted parasitics
+# the routed trunks to the tiles came out faster than the tree stage's estimate, and the routed
+# leaves slower: on top-route-7's extraction at SS the tiles' flops sat at 649 to 760 ps (pin plus
+# the tile's 362.4 ps) against registers at 779, 858 and 913 ps (5, 50 and 95%), and a first ECO
+# try on it spent 11,866 hold buffers with the tiles' outputs into the regions still at -160.6 ps.
+# Each early subtree is padded, as in the tree stage, towards the later of the registers' 95th
+# percentile and the latest tile, in one round on the extraction; the pads are held like the tree
+source flow/top/balance.tcl
+set view [open $::env(TOP_TILE_VIEWS)/manor_tile_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+  error "the tile's slow view gives clk no max_clock_tree_path"
+}
+set balance_insertion $insertion
+set balance_count 0
+set values [register_arrivals clk]
+set count [llength $values]
+set line "eco: [llength $values] registers on clk at"
+foreach percent {0 5 50 95 100} {
+  append line [format " %.0f" [lindex $values [expr {min($count - 1, int($percent * $count / 100))}]]]
+}
+puts "$line ps (0, 5, 50, 95 and 100 %)"
+set target [lindex $values [expr {int(0.95 * $count)}]]
+set line "eco: tiles' flops at"
+for {set c 0} {$c < 8} {incr c} {
+  set tile [expr {[get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion}]
+  append line [format " %.0f" $tile]
+  set target [expr {max($target, $tile)}]
+}
+puts "$line ps"
+unset_dont_touch [get_cells [clock_tree_cells clk]]
+set pads [balance_clock clk $target 28.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_clock_pad 10.0]
+puts [format "eco: balance target %.1f ps, %d pad buffers" $target $pads]
+set_dont_touch [get_cells [clock_tree_cells clk]]
+rename_shared_nets
 
 # repeaters for the test mode port, which no repair buffers
 buffer_test_mode 100
@@ -82,6 +137,8 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# the repaired and legalized layout is saved before the routing, which top-eco-2 did not reach the end of
+write_db build/manor_tp/${to}_placed.odb
 
 # drop the wires of every net whose pins changed or moved
 set touched {}

@@ -113,7 +113,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 # imbalance is what misses hold; it runs once the tree is balanced
 TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/fences.tcl flow/top/join.tcl \
-  flow/top/test_mode.tcl
+  flow/top/test_mode.tcl flow/top/balance.tcl
 	$(call stamp,$(TOP_ECO_ARGS))
 
 $(TOP)/eco.odb: $(TOP)/eco.sha

@@ -11,43 +11,45 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed partition](runs/manor_tile.png)
 
+![routed top level, top-route-7, supply straps hidden (written by the finish stage of make top-gds)](runs/manor_tp.png)
+
 ![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
 
 **Not signed off.** The partition is signed off: its full `signoff` run
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
 and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`). The top has no routed database, GDS or sign-off
-run yet. Its detailed route on the tree of `top-cts-10` reached 260
-violations after 17 passes twice (`top-route-4`, `top-route-5`), each time
-working its later passes on one spot, the channel between the two queue
-SRAMs whose pins face each other; `top-route-5` then lost its 3 h 48 min
-route to a fill error (no LVT fillers), since the stage saved its database
-only after fill (`runs/top-route-5.rst`). The route stage now saves the
-routed database before fill and fills both flavours. The placement now keeps
-that channel free of cells and stands the queue over its SRAMs
-(`top-place-11`), and its global route converges in 12 passes where the last
-one left an overflow of 83 after 50 (`runs/top-place-11.rst`). Its detailed
-route (`top-route-6`) had 38,058 violations after the first pass and 7,396
-after the second (42,374 and 9,648 on the old placement) when it was stopped
-for the session's end, without a database (`runs/top-route-6.rst`). The clock
-tree gives each tile a trunk of its own, balances the register tree with
-delay chains (registers at 754 to 871 ps, the tiles' flops at 798 to 830 ps),
-holds every tree cell through the repairs, and rehangs registers that sat
-far from their leaf: hold after the tree -50.9 ps against -241.1 in
-`top-cts-10` (`top-cts-15`). Placed WNS is -130.5 ps on the new placement
-(`top-place-11`) against -93.6 ps on the last (`top-place-9`), both on the
-matrix inputs into the trim SRAMs. The top's own logic is 70,983 cells
-against the 36,000 that the size check allows. Open items are listed in
-`signoff/pending` and below. The partition's figures come from its sign-off
-run on the tree of commit 7486d28; the top's from the runs named in the
-table (`runs/table.rst`): `top-place-9` and `top-cts-10` with the scripts of
-commit b14561c, `top-route-4` with the route stages of commit 65740db,
-`top-route-5` with those of commit 37569e8, `top-route-6` with those of
-commit 19b76e6, and `top-place-11`, `top-cts-14`,
-`top-cts-15` and their global routes with the branch `trial-cts-balance`
-(commits f61ea24 and a6600f8), merged into the main branch at commit
-2500628.
+(`runs/tile-spread-1.rst`). The top is routed: `top-route-7` routed the
+placement that keeps the channel between the queue SRAMs free of cells in
+four passes (38,058, 7,396, 5,951 and 299 violations, 1 h 20 min), filled it,
+and `make top-gds top-views` wrote its GDS and views (`runs/top-route-7.rst`,
+picture below). Its first full sign-off run, `top-signoff-1`, gives SIGNOFF
+FAIL (`runs/top-signoff-1.rst`, verdict lines in
+`runs/manor_tp_signoff.txt`): setup -433.4 ps at SS and hold -159.3 ps at
+FF in the functional mode, 278 router markers and 31 LVS shorts at the trim
+SRAMs' pins (the route's 299 leftovers), port skew 69.8 ps, clock slew
+74.5 ps, 793 slew misses, and a shift-mode constraint fault on `rst_n`
+(-4.1 ns). Its final netlist could not be read, since the tree stage named
+its pad and trunk buffers after their own output nets, so equivalence, the
+netlist checks, gate-level simulation of the final netlist, power and IR did
+not run. The ECO stage now renames those nets, and balances the clock tree
+on the extraction before it repairs: the routed trunks came out faster than
+the tree stage's estimate, so the tiles' flops sat at 649 to 760 ps against
+the registers' 782 to 913 ps (`runs/top-eco-1.rst`); the balance cut the
+setup misses from 6,105 to 4,706 endpoints before repair, but the repair
+still needed more than its cap of hold buffers and its incremental route of
+27,194 nets did not finish in 85 min, so it was stopped without a database
+(`runs/top-eco-2.rst`). Placed WNS is -130.5 ps (`top-place-11`), against
+the -50 ps aim. The top's own logic is 70,983 cells against the 36,000 that
+the size check allows. Open items are listed in `signoff/pending` and below.
+The partition's figures come from its sign-off run on the tree of commit
+7486d28; the top's from the runs named in the table (`runs/table.rst`):
+`top-place-9` and `top-cts-10` with the scripts of commit b14561c,
+`top-place-11`, `top-cts-15` and `top-groute-15` with those of the branch
+`trial-cts-balance` (commits f61ea24 and a6600f8, merged at 2500628),
+`top-route-7` with the route stage of commit 19b76e6, `top-signoff-1` and
+`top-eco-1` with the stages of commit 3c6bd17, and `top-eco-2` with the ECO
+stage of the commit that adds its record.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -64,11 +66,12 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -93.6 ps placed (ideal clocks) on the last placement, -130.5 ps on the current one; -235.7 ps on clk after the current tree; -442.1 ps on the global route's parasitics (`top-groute-14`) | `top-place-9`, `top-place-11`, `top-cts-15`, `top-groute-14` |
-| top hold at FF | >= 0 | -50.9 ps after the current tree, hold repair held to 2% of the cells (-241.1 ps with the tree of `top-cts-10`); -394.8 ps on the global route's parasitics before far leaf registers were rehung (`top-groute-14`) | `top-cts-15`, `top-cts-10`, `top-groute-14` |
-| top global route | no overflow | none after 12 passes on the current placement and tree (83 after 50 on the last placement with the balanced tree) | `top-groute-14`, `top-groute-13` |
-| top detailed route | no violation | 42,374 after the first pass, 260 after the seventeenth, 1,549 after the eighteenth, on the last placement; no routed database (fill error) | `top-route-5` |
-| top IR share | 2.1% | not measured | |
+| top setup at SS | WNS >= 0 | -433.4 ps routed, functional mode (-247.2 at TT, -158.8 at FF); -4.11 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-1`, `top-place-11` |
+| top hold at FF | >= 0 | -159.3 ps routed (6,501 endpoints), inside `u_time` | `top-signoff-1` |
+| top global route | no overflow | none after 11 passes | `top-groute-15` |
+| top detailed route | no violation | 299 after four passes; in sign-off 278 router markers (59 shorts), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-1` |
+| top IR share | 2.1% | not measured: sign-off could not read the final netlist | `top-signoff-1` |
+| clock skew through the hierarchy | 100 ps | 442.1 ps at SS, 392.6 at TT, 349.0 at FF | `make check-skew` on `top-signoff-1` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
@@ -81,26 +84,44 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 
 ## Open items
 
-- The top's route is the main open item. Detailed routing on the last
-  placement twice worked its later passes on the channel between the queue
-  SRAMs, whose 420 pins face each other across 9.8 um, and `top-route-5`
-  lost its route to a fill error after 3 h 48 min (`runs/top-route-5.rst`).
-  The current placement keeps that channel free of cells (`top-place-11`)
-  and its global route converges; its detailed route (`top-route-6`,
-  bounded to four passes, about 1 h 45 min at 14 threads) was stopped after
-  two passes for the session's end and is the next run.
-- On the global route's parasitics, before far leaf registers were rehung,
-  setup missed by 442.1 ps (inside merge pair 2) and hold by 394.8 ps: the
-  tree's sink clustering had hung flops of two channels, 124 um apart across
-  a tile, on one leaf, whose routed wire cost 221 ps (`top-groute-14`). The
-  tree now rehangs such registers (44 in `top-cts-15`); gated leaves and
-  clock gates far from their drivers are not yet handled.
-- The top's ECO stage (`make top-eco`) is written but not in the chain to
-  the finish: a dry run on the global route's parasitics of `top-cts-10`
-  spent its cap of 10% in hold buffers (11,693) and left hold at -250 ps
-  with 25,252 nets to reroute, since that tree's imbalance was what missed
-  hold. It repeats the bookkeeping of the partition's ECO script, which stays
-  unedited so that the signed-off partition's stages are not rerun.
+- The top's first sign-off run (`top-signoff-1`) fails. Its final netlist
+  could not be read, because the tree stage named 1,237 pad and trunk
+  buffers after their own output nets; so equivalence, the netlist checks,
+  crossings, gate-level simulation of the final netlist, power and IR did not
+  run, and 1,125 nets lost their parasitics. The ECO stage renames those
+  nets; no routed database with the new names exists yet.
+- The route left 299 violations after its four passes, at the trim SRAMs'
+  pins of the regions and beside merge pair 2 (`top-route-7`); sign-off
+  finds them as 278 router markers, 31 LVS shorts and 37 DRC markers. The
+  ECO stage's detailed route is to take them on.
+- Clock tree on the routed layout: the trunks to the tiles came out faster
+  than the tree stage's estimate (all clock wire counted as M5) and the
+  leaves slower, so the tiles' flops sit 100 to 200 ps before the registers
+  that take their outputs, and one leaf of `u_time` costs 229 ps behind a
+  long repair-buffered wire. Skew through the hierarchy is 442.1 ps at SS.
+  The ECO stage balances the tree on the extraction (393 pads in
+  `top-eco-2`), which cut setup misses by a fifth before repair; the tree
+  stage itself needs the routed delays of its trunks.
+- The ECO on the routed layout has not finished: `top-eco-1` showed that
+  hold buffers cannot mend the tree's imbalance (-160.6 ps left after
+  11,852 buffers), and `top-eco-2`, with the balance, spent its cap of
+  11,918 hold buffers and then did not finish the incremental global route
+  of 27,194 nets in 85 minutes. It now saves the legalized layout before
+  routing (`eco_placed.odb`).
+- Shift mode: the SDC gives `rst_n` a 3 ns tester budget against `clk`,
+  and the 1 ns bound of the clk-to-hclk crossing then holds the same path
+  where `rst_n` reaches `u_core_reset_at_fabric` and `u_ahb`, so recovery
+  and setup miss by up to 4.1 ns. The fix is in the SDC, whose every edit
+  reruns the flow from synthesis.
+- Three scan ports (`scan_in[9]`, `scan_out[8]`, `scan_out[9]`) meet logic
+  without a buffer, and 793 pins exceed the slew limit at SS; the ECO
+  stage's slew repair mends the latter (870 in `top-eco-2`, not routed).
+- `make signoff` has not run through from a clean checkout. The project's
+  flat timing check, on `top-signoff-1`'s netlists and parasitics, read
+  setup -977.2 ps and hold -749.5 ps at SS (func FF: -459.6 and -505.4 ps)
+  with 37,453 nodes of the top's SPEF unread for the names above, so those
+  are not figures of the design; the per-instance IR check could not run
+  without the top's IR.
 - Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
   placement (`top-place-9`) and -130.5 ps on the current one
   (`top-place-11`), on the matrix inputs into the trim SRAM's address, whose
@@ -109,10 +130,6 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   worse (-123.0 and -333.4 ps, `runs/top-place-10.rst`), and one that moved
   only the address drivers beside the SRAM gave -118.8 ps on those paths and
   -119.9 ps in merge pair 2 (`top-place-12`, `runs/top-place-11.rst`).
-- The top has no routed layout yet, so its timing, IR, DRC, LVS and
-  equivalence are not measured, and `make signoff` has not run through. The
-  flat timing, skew and per-instance IR scripts have run only on their test
-  cases.
 - The top's own logic is 70,983 cells against 36,000. The merge tree holds
   about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
   need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
@@ -127,10 +144,14 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   run (96.7% and 100%). The third, bit 21 of the tile's time register, needs
   a run longer than any in the bench. The top's draw left two, both shown
   out of reach of the ports (`doc/verification.rst`).
+- The top's ECO stage repeats the bookkeeping of the partition's ECO
+  script (cells and pins before the repair, the nets to reroute; listed by
+  `duplicates`), which stays unedited so that the signed-off partition's
+  stages are not rerun.
 - The tree stage's `flow/top/balance.tcl` walks the clock tree twice in
   the same way (`register_arrivals` and `clock_tree_cells`, listed by
-  `duplicates`). It is left so while the top's route runs on that tree: any
-  edit to the script reruns the tree stage and every stage after it.
+  `duplicates`). It is left so, since any edit to the script reruns the tree
+  stage and every stage after it; the ECO stage now sources it too.
 - The partition's spread ECO was run before its electrical report was put
   in a catch (`runs/tile-spread-1.rst`). The top's runs from `top-place-8`
   on use the partition's views of its signed-off layout, each corner written
@@ -148,6 +169,7 @@ to a cache folder that `make build` creates.
 | `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement and the floorplan checks |
 | `make` | both levels to GDS with the hand-off views |
 | `make signoff` | rebuilds every level and runs `signoff run` on each, then the project's own checks |
+| `make top-eco` | the ECO stage on the routed top (clock balance, repairs, incremental route); `make top-gds TOP_ROUTED=eco` then finishes from its database |
 | `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
 | `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew) |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
