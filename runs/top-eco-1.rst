@@ -31,3 +31,33 @@ buffer that drives a long wire. A tile output therefore launches 100 to
 data paths cannot mend a miss of that size without breaking setup, so the
 ECO stage now balances the tree on the extraction before it repairs
 (``top-eco-2``).
+
+Calibration, read afterwards on ``route.odb`` (an OpenROAD session outside
+the flow, SS, functional mode, register arrivals on ``clk`` at 0, 5, 50, 95
+and 100%, then the tiles' pin arrivals of columns 0 to 7, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - registers
+     - tiles' pins
+   * - extraction (``route.spef``)
+     - 765 782 860 914 1007
+     - 292 322 372 397 394 368 324 286
+   * - placement estimate, clock wires as M5 (the tree stage's)
+     - 757 792 809 836 893
+     - 447 441 456 436 459 478 462 442
+   * - placement estimate, clock wires as M6
+     - 711 738 767 798 850
+     - 408 411 437 429 450 458 432 403
+   * - placement estimate, clock wires as M7
+     - 674 700 735 763 805
+     - 384 390 418 413 431 436 408 379
+
+No one wire layer reproduces the extraction: the routed register leaves are
+slower than the M5 estimate (median 860 against 809 ps) and the routed
+trunks to the outer tiles far faster (286 against 442 ps in column 7), while
+the estimate had balanced all eight trunks to within 42 ps. A tree balanced
+on placement estimates therefore needs a second balance on the extraction,
+which the ECO stage now does.

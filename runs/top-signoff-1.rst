@@ -53,6 +53,8 @@ The project's own checks on this run's netlists and parasitics:
 - ``make check-skew``: clk spreads 442.1 ps at SS, 392.6 ps at TT and
   349.0 ps at FF, against 100 ps (the tiles' flops from 565.1 ps, the leaf of
   ``u_time`` at 1,007.2 ps, at SS); hclk 19.2 to 21.1 ps.
-- ``make check-flat-timing``: func SS setup -977.2 ps, hold -749.5 ps, with
-  37,453 nodes of the top's SPEF unread (the names above), so these are not
-  figures of the design.
+- ``make check-flat-timing``: func SS setup -977.2 ps, hold -749.5 ps;
+  func FF -459.6 and -505.4 ps; shift SS -3,265.6 and -802.6 ps; shift FF
+  -2,770.1 and -513.7 ps; with 37,453 nodes of the top's SPEF unread (the
+  names above), so these are not figures of the design.
+- ``make check-ir-instances`` was not run: there is no IR result of the top.

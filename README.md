@@ -118,8 +118,8 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   stage's slew repair mends the latter (870 in `top-eco-2`, not routed).
 - `make signoff` has not run through from a clean checkout. The project's
   flat timing check, on `top-signoff-1`'s netlists and parasitics, read
-  setup -977.2 ps and hold -749.5 ps at SS (func FF: -459.6 and -505.4 ps)
-  with 37,453 nodes of the top's SPEF unread for the names above, so those
+  setup -977.2 ps and hold -749.5 ps at SS in the functional mode
+  (-3,265.6 and -802.6 ps in shift mode) with 37,453 nodes of the top's SPEF unread for the names above, so those
   are not figures of the design; the per-instance IR check could not run
   without the top's IR.
 - Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
