@@ -43,153 +43,255 @@ proc rename_shared_nets {} {
 }
 rename_shared_nets
 
-# cells and pins before the repair
-remove_fillers
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set before_pins [dict create]
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  dict set before_pins [$net getName] [lsort $pins]
-}
-
-# clock balance on the extracted parasitics
-# the routed trunks to the tiles came out faster than the tree stage's estimate, and the routed
-# leaves slower: on top-route-7's extraction at SS the tiles' flops sat at 649 to 760 ps (pin plus
-# the tile's 362.4 ps) against registers at 779, 858 and 913 ps (5, 50 and 95%), and a first ECO
-# try on it spent 11,866 hold buffers with the tiles' outputs into the regions still at -160.6 ps.
-# Each early subtree is padded, as in the tree stage, towards the later of the registers' 95th
-# percentile and the latest tile, in one round on the extraction; the pads are held like the tree
-source flow/top/balance.tcl
-set view [open $::env(TOP_TILE_VIEWS)/manor_tile_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-  error "the tile's slow view gives clk no max_clock_tree_path"
-}
-set balance_insertion $insertion
-set balance_count 0
-set values [register_arrivals clk]
-set count [llength $values]
-set line "eco: [llength $values] registers on clk at"
-foreach percent {0 5 50 95 100} {
-  append line [format " %.0f" [lindex $values [expr {min($count - 1, int($percent * $count / 100))}]]]
-}
-puts "$line ps (0, 5, 50, 95 and 100 %)"
-set target [lindex $values [expr {int(0.95 * $count)}]]
-set line "eco: tiles' flops at"
-for {set c 0} {$c < 8} {incr c} {
-  set tile [expr {[get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion}]
-  append line [format " %.0f" $tile]
-  set target [expr {max($target, $tile)}]
-}
-puts "$line ps"
-unset_dont_touch [get_cells [clock_tree_cells clk]]
-set pads [balance_clock clk $target 28.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_clock_pad 10.0]
-puts [format "eco: balance target %.1f ps, %d pad buffers" $target $pads]
-set_dont_touch [get_cells [clock_tree_cells clk]]
-rename_shared_nets
-
-# repeaters for the test mode port, which no repair buffers
-buffer_test_mode 100
-
-# repair on extracted parasitics
-# hold buffers are held to a share of the cells, since the legaliser has to find room for them in
-# the band; the repair stops with RSZ-0060 at that share and keeps the buffers it has placed
-global_route -start_incremental
-repair_design -slew_margin 10
-# setup is repaired in the functional mode, since the flow's own mode times the scan enable into the
-# fabric registers, a path that both sign-off modes hold constant and that kept the repair on one
-# endpoint; the repair works on the worst 5% of the failing endpoints, and a bounded number of
-# passes, which at the top's 6,600 failing endpoints would otherwise take hours
-set ::env(SIGNOFF_MODE) func
-read_sdc constraints/top/manor_tp.sdc
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 5 -max_passes 50 -skip_last_gasp -verbose
-# hold in the flow's mode, with the scan enable free, so that shift paths are repaired too
-unset ::env(SIGNOFF_MODE)
-unset_case_analysis [get_ports scan_en]
-read_sdc constraints/top/manor_tp.sdc
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFERS) -verbose} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-
-# legalize the new and resized cells only
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    continue
-  }
-  lassign [dict get $before_cells $name] master location status
-  if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-join_fences
-legalize {60 100}
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-# the repaired and legalized layout is saved before the routing, which top-eco-2 did not reach the end of
-write_db build/manor_tp/${to}_placed.odb
-
-# drop the wires of every net whose pins changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name]} {
-    lassign [dict get $before_cells $name] master location status
-    if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+# buffers at the scan ports
+# the chains are stitched after buffer_ports, so the chain ends at the top's own registers reach
+# their ports without a buffer (scan_in[9], scan_out[8] and scan_out[9] in top-signoff-1); each such
+# port gets a buffer at its pin, which the legaliser moves into the rows
+proc buffer_scan_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name]} {
       continue
     }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # a port already on a buffer, or on a tile's pin, is left alone
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match fake* $master_name] && $master_name ne "manor_tile"} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block $master ${base}_port_buffer]
+    set new_net [odb::dbNet_create $block ${base}_port_net]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    } else {
+      $bterm disconnect
+      $bterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+    }
+    $net setSigType SIGNAL
+    puts "eco: buffer at port $name"
+    incr added
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  puts "eco: $added scan ports buffered"
+  return $added
+}
+
+# a run with no edit writes the renamed layout as it is, with its wires and fill: the detailed
+# route of a run with the three port buffers alone (top-eco-3) worked over the whole layout and stopped
+# ten minutes into its first pass on a pin of an untouched net without an access point (DRT-1231)
+if {!($::env(ECO_BALANCE) || $::env(ECO_REPAIR) || $::env(ECO_PORT_BUFFERS))} {
+  puts "eco: no edit, the layout is written as routed"
+  write_db build/manor_tp/$to.odb
+} else {
+  # cells and pins before the repair
+  remove_fillers
+  set before_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set before_pins [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set before_pins [$net getName] [lsort $pins]
+  }
+
+  # clock balance on the extracted parasitics
+  # the routed trunks to the tiles came out faster than the tree stage's estimate, and the routed
+  # leaves slower: on top-route-7's extraction at SS the tiles' flops sat at 649 to 760 ps (pin plus
+  # the tile's 362.4 ps) against registers at 779, 858 and 913 ps (5, 50 and 95%), and a first ECO
+  # try on it spent 11,866 hold buffers with the tiles' outputs into the regions still at -160.6 ps.
+  # Each early subtree is padded, as in the tree stage, towards the later of the registers' 95th
+  # percentile and the latest tile, in one round on the extraction; the pads are held like the tree
+  source flow/top/balance.tcl
+  if {$::env(ECO_BALANCE)} {
+    set view [open $::env(TOP_TILE_VIEWS)/manor_tile_slow.lib]
+    set text [read $view]
+    close $view
+    if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+      error "the tile's slow view gives clk no max_clock_tree_path"
+    }
+    set balance_insertion $insertion
+    set balance_count 0
+    set values [register_arrivals clk]
+    set count [llength $values]
+    set line "eco: [llength $values] registers on clk at"
+    foreach percent {0 5 50 95 100} {
+      append line [format " %.0f" [lindex $values [expr {min($count - 1, int($percent * $count / 100))}]]]
+    }
+    puts "$line ps (0, 5, 50, 95 and 100 %)"
+    set target [lindex $values [expr {int(0.95 * $count)}]]
+    set line "eco: tiles' flops at"
+    for {set c 0} {$c < 8} {incr c} {
+      set tile [expr {[get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion}]
+      append line [format " %.0f" $tile]
+      set target [expr {max($target, $tile)}]
+    }
+    puts "$line ps"
+    unset_dont_touch [get_cells [clock_tree_cells clk]]
+    set pads [balance_clock clk $target 28.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] eco_clock_pad 10.0]
+    puts [format "eco: balance target %.1f ps, %d pad buffers" $target $pads]
+    set_dont_touch [get_cells [clock_tree_cells clk]]
+  }
+  rename_shared_nets
+
+  # repeaters for the test mode port, which no repair buffers
+  buffer_test_mode 100
+
+  # repair on extracted parasitics
+  # hold buffers are held to a share of the cells, since the legaliser has to find room for them in
+  # the band; the repair stops with RSZ-0060 at that share and keeps the buffers it has placed
+  # ECO_REROUTE_ALL routes every signal net again from a new global route instead of the touched nets
+  # alone: the incremental global route of top-eco-2's 27,194 touched nets ran 85 minutes on one
+  # thread without ending, while the route stage's global route of every net took about 16 minutes
+  if {!$::env(ECO_REROUTE_ALL)} {
+    global_route -start_incremental
+  }
+  # the scan ports that no repair buffers
+  if {$::env(ECO_PORT_BUFFERS)} {
+    buffer_scan_ports
+  }
+  if {$::env(ECO_REPAIR)} {
+    repair_design -slew_margin 10
+    # setup is repaired in the functional mode, since the flow's own mode times the scan enable into the
+    # fabric registers, a path that both sign-off modes hold constant and that kept the repair on one
+    # endpoint; the repair works on the worst 5% of the failing endpoints, and a bounded number of
+    # passes, which at the top's 6,600 failing endpoints would otherwise take hours
+    set ::env(SIGNOFF_MODE) func
+    read_sdc constraints/top/manor_tp.sdc
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 5 -max_passes 50 -skip_last_gasp -verbose
+    # hold in the flow's mode, with the scan enable free, so that shift paths are repaired too
+    unset ::env(SIGNOFF_MODE)
+    unset_case_analysis [get_ports scan_en]
+    read_sdc constraints/top/manor_tp.sdc
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_HOLD_BUFFERS) -verbose} message]} {
+      puts "eco: hold repair stopped: $message"
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set name [$net getName]
-  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $pins]} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file build/manor_tp/reports/congestion_$to.rpt
 
-# detailed route, then fill as in the route stage
-set_thread_count $::env(ROUTE_THREADS)
-# bounded like the route stage's passes (the count runs from 0); the database is saved before fill
-detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
-write_db build/manor_tp/${to}_unfilled.odb
-check_antennas
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-check_placement
-global_connect
-write_db build/manor_tp/$to.odb
+  # legalize the new and resized cells only
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+      continue
+    }
+    lassign [dict get $before_cells $name] master location status
+    if {[[$inst getMaster] getName] eq $master && $status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  join_fences
+  legalize {60 100}
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  # the repaired and legalized layout is saved before the routing, which top-eco-2 did not reach the end of
+  write_db build/manor_tp/${to}_placed.odb
+
+  if {$::env(ECO_REROUTE_ALL)} {
+    # every signal net's wires are dropped and routed again with the route stage's settings
+    set dropped 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr dropped
+      }
+    }
+    puts "eco: the wires of $dropped nets dropped"
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -congestion_iterations 50 -congestion_report_file build/manor_tp/reports/congestion_$to.rpt -verbose
+  } else {
+    # drop the wires of every net whose pins changed or moved
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before_cells $name]} {
+        lassign [dict get $before_cells $name] master location status
+        if {[[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+          continue
+        }
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      set name [$net getName]
+      if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $pins]} {
+        dict set touched $name $net
+      }
+    }
+    puts "eco: [dict size $touched] nets rerouted"
+    dict for {name net} $touched {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_report_file build/manor_tp/reports/congestion_$to.rpt
+  }
+
+  # detailed route, then fill as in the route stage
+  set_thread_count $::env(ROUTE_THREADS)
+  # bounded like the route stage's passes (the count runs from 0); the database is saved before fill
+  detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+  write_db build/manor_tp/${to}_unfilled.odb
+  check_antennas
+  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+  check_placement
+  global_connect
+  write_db build/manor_tp/$to.odb
+}
 
 # timing on extracted parasitics
 define_process_corner -ext_model_index 0 X

@@ -107,11 +107,16 @@ $(TOP)/route.sha: $(TOP)/groute.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call top_stage,flow/top/route.tcl,route,ROUTE_THREADS=$(TOP_ROUTE_THREADS))
 
-# setup and hold repair on the routed layout's extracted parasitics
-# not yet in the chain to the finish: on the global route of top-cts-10 it spent the cap of 10% in
-# hold buffers (11,693) and left hold at -250 ps with 25,252 nets to reroute, since the tree's
-# imbalance is what misses hold; it runs once the tree is balanced
-TOP_ECO_ARGS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7
+# the ECO stage on the routed layout's extracted parasitics: names, and with ECO_PORT_BUFFERS,
+# ECO_BALANCE and ECO_REPAIR the scan port buffers, the clock balance and the setup and hold repair,
+# routed again incrementally or, with ECO_REROUTE_ALL, from a new global route of every net
+# The chain to the finish runs it with the names alone, which needs no routing: with the balance and
+# repair on top-route-7 (top-eco-2) the incremental global route of 27,194 nets had not ended after
+# 85 minutes, and with the three port buffers alone (top-eco-3) the detailed route stopped on a pin
+# of an untouched net without an access point (DRT-1231); the repair is run apart
+# (ECO_TO=eco_repair) until it routes in a session
+TOP_ECO_ARGS = ECO_BALANCE=0 ECO_REPAIR=0 ECO_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+  ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/fences.tcl flow/top/join.tcl \
   flow/top/test_mode.tcl flow/top/balance.tcl
 	$(call stamp,$(TOP_ECO_ARGS))
@@ -120,8 +125,8 @@ $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call top_stage,flow/top/eco.tcl,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_FROM=route ECO_TO=eco \
 	  $(TOP_ECO_ARGS))
 
-# the finish reads the routed database of TOP_ROUTED: route, or eco once the ECO stage is in the chain
-TOP_ROUTED ?= route
+# the finish reads the routed database of TOP_ROUTED: eco, the ECO stage's, by default
+TOP_ROUTED ?= eco
 $(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
 	$(call stamp,$(TOP_ROUTED))
 
