@@ -498,3 +498,30 @@ without fill.
      - 
      - not routed
      - 
+   * - top-eco-3
+     - top
+     - scan port buffers alone on the extraction of top-route-7; the detailed route worked over the whole layout and stopped on DRT-1231 at a pin of an untouched net (``runs/top-eco-3.rst``)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top-eco-4
+     - top
+     - clock balance, repair (hold cap 4%) and a new global route of every net on the extraction of top-route-7, stopped in the global route's 24th extra iteration (``runs/top-eco-4.rst``)
+     - -215.0 after setup repair (functional mode)
+     - -58,942 (endpoints, in the repair's own count)
+     - -175.0 after 4,768 buffers (cap)
+     - overflow left after 24 extra iterations
+     - not routed
+     - 
+   * - top-eco-5
+     - top
+     - names only, the chain's ECO run on top-route-7, with the finish and views from it (``runs/top-eco-5.rst``)
+     - -457.4 (flow mode, both corners)
+     - -509,388
+     - -232.6 (flow mode, both corners)
+     - 
+     - as top-route-7
+     - 124,528
