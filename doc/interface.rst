@@ -118,6 +118,12 @@ crosses the clock domains with one request and acknowledge handshake and
 holds ``hreadyout`` low until the answer returns. While the core is in reset,
 an access to a *core* register ends with ERROR.
 
+The interconnect decodes the window into ``hsel``. The slave reads
+``haddr[11:0]``, ``htrans[1]``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+and ``hsel``, and leaves ``haddr[31:12]``, ``hburst``, ``hprot`` and
+``htrans[0]`` unread: each beat of a burst is answered as a single transfer,
+and no protection attribute changes an answer.
+
 .. list-table::
    :header-rows: 1
 

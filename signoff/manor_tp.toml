@@ -62,20 +62,25 @@ reason = "test_mode bypasses every reset_sync, so the tester drives both resets 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "fabric_rst_n"]
-reason = "the register request and the fabric reset enter the core through u_config's sync_2ff"
+from = ["u_ahb.request"]
+reason = "the register request enters the core through u_config's sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["acknowledge", "idle", "mbist_busy"]
+from = ["u_config.acknowledge", "u_mbist.busy", "u_config.idle_cycles"]
 reason = "the acknowledge and the status bits enter the fabric through u_ahb's sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from = ["request_address", "request_write", "request_data"]
+from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
 reason = "held by the fabric while its request is high, and read in the core only after the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["answer_data", "answer_error"]
+from = ["u_config.answer_data", "u_config.answer_error"]
 reason = "set before the acknowledge rises and held until the next request, and read in the fabric only after the synchronised acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "htrans[0]"]
+reason = "AHB-Lite slave of a 4 KB window (Interface, section Registers): the interconnect decodes the window into hsel, so haddr[31:12] are not read; bursts are taken as single transfers and no protection is checked, so hburst and hprot are not read; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"

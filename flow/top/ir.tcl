@@ -13,7 +13,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # activity of the power virus
-# the activity comes from the bench's virus run on the final netlist, as sign-off writes it
+# the activity comes from the bench's virus run on the final netlist, as sign-off writes it; its file
+# fills an array in sign-off's namespace, which has to exist first
+namespace eval ::so {}
 source $::env(TOP_ACTIVITY)
 file copy -force $::env(TOP_ACTIVITY) build/manor_tp/ir/virus_activity.tcl
 
