@@ -525,3 +525,12 @@ without fill.
      - 
      - as top-route-7
      - 124,528
+   * - top-signoff-2
+     - top
+     - ``signoff run`` in full on the layout of top-route-7 with the names of top-eco-5, ended by the kernel's out-of-memory kill in its routing check (``runs/top-signoff-2.rst``)
+     - -451.8 (functional mode, SS)
+     - -461,900
+     - -163.2 (FF)
+     - 
+     - routing not judged; 31 LVS shorts; 37 DRC markers on 495 of 2,472 windows
+     - 

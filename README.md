@@ -19,37 +19,41 @@ partition, `manor_tile`, which clusters the hits of one region.
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
 and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`). The top is routed: `top-route-7` routed the
-placement that keeps the channel between the queue SRAMs free of cells in
-four passes (38,058, 7,396, 5,951 and 299 violations, 1 h 20 min), filled it,
-and `make top-gds top-views` wrote its GDS and views (`runs/top-route-7.rst`,
-picture below). Its first full sign-off run, `top-signoff-1`, gives SIGNOFF
-FAIL (`runs/top-signoff-1.rst`, verdict lines in
-`runs/manor_tp_signoff.txt`): setup -433.4 ps at SS and hold -159.3 ps at
-FF in the functional mode, 278 router markers and 31 LVS shorts at the trim
-SRAMs' pins (the route's 299 leftovers), port skew 69.8 ps, clock slew
-74.5 ps, 793 slew misses, and a shift-mode constraint fault on `rst_n`
-(-4.1 ns). Its final netlist could not be read, since the tree stage named
-its pad and trunk buffers after their own output nets, so equivalence, the
-netlist checks, gate-level simulation of the final netlist, power and IR did
-not run. The ECO stage now renames those nets, and balances the clock tree
-on the extraction before it repairs: the routed trunks came out faster than
-the tree stage's estimate, so the tiles' flops sat at 649 to 760 ps against
-the registers' 782 to 913 ps (`runs/top-eco-1.rst`); the balance cut the
-setup misses from 6,105 to 4,706 endpoints before repair, but the repair
-still needed more than its cap of hold buffers and its incremental route of
-27,194 nets did not finish in 85 min, so it was stopped without a database
-(`runs/top-eco-2.rst`). Placed WNS is -130.5 ps (`top-place-11`), against
-the -50 ps aim. The top's own logic is 70,983 cells against the 36,000 that
-the size check allows. Open items are listed in `signoff/pending` and below.
-The partition's figures come from its sign-off run on the tree of commit
-7486d28; the top's from the runs named in the table (`runs/table.rst`):
-`top-place-9` and `top-cts-10` with the scripts of commit b14561c,
-`top-place-11`, `top-cts-15` and `top-groute-15` with those of the branch
-`trial-cts-balance` (commits f61ea24 and a6600f8, merged at 2500628),
-`top-route-7` with the route stage of commit 19b76e6, `top-signoff-1` and
-`top-eco-1` with the stages of commit 3c6bd17, and `top-eco-2` with the ECO
-stage of the commit that adds its record.
+(`runs/tile-spread-1.rst`). The top is routed (`top-route-7`: four passes,
+299 violations left) and `make top-gds top-views` writes its GDS and views
+from the ECO stage's database, which now only renames the 1,237 clock nets
+that bore their buffer's name (`top-eco-5`). With the names mended the
+final netlist is read: in the top's second full sign-off run,
+`top-signoff-2`, rtl, equiv, gate-level simulation of the final netlist,
+power and parasitics pass, and structure, crossings and IR ran for the
+first time. That run was ended by the kernel's out-of-memory kill inside its
+routing check (beside the IR stage), so it has no verdict; its lines are in
+`runs/manor_tp_signoff.txt` and its record in `runs/top-signoff-2.rst`. It
+finds setup -451.8 ps at SS and hold -232.6 ps at SS (-163.2 at FF) in the
+functional mode, port skew 206.0 ps, clock slew 74.5 ps, 793 slew misses,
+IR drop 2.40% on VDD at a queue SRAM against 2.1%, the router's 299
+leftovers as 31 LVS shorts and 37 DRC markers, the shift-mode reset
+constraint fault (-4.1 ns), and one crossing fault in the RTL: the idle
+status bit reaches its synchroniser through a decode of a four-bit counter,
+which can glitch. Once the pad chains of the tree had their parasitics,
+hold got worse: BUFx2 pad buffers that stand 21 to 25 um from the buffers
+they drive make the registers behind them late (`runs/top-eco-5.rst`); the
+hold misses are the tree stage's to mend. ECOs on the routed layout did not
+get through: three port buffers alone sent the detailed route over the whole
+layout, and it stopped on a pin of an untouched net (`top-eco-3`); the
+repair with a new global route of every net had not cleared its overflow
+after 24 extra iterations (`top-eco-4`). Placed WNS is -130.5 ps
+(`top-place-11`), against the -50 ps aim. The top's own logic is 70,983
+cells against the 36,000 that the size check allows. Open items are listed
+in `signoff/pending` and below. The partition's figures come from its
+sign-off run on the tree of commit 7486d28; the top's from the runs named in
+the table (`runs/table.rst`): `top-place-9` and `top-cts-10` with the
+scripts of commit b14561c, `top-place-11`, `top-cts-15` and `top-groute-15`
+with those of the branch `trial-cts-balance` (commits f61ea24 and a6600f8,
+merged at 2500628), `top-route-7` with the route stage of commit 19b76e6,
+`top-signoff-1` and `top-eco-1` with the stages of commit 3c6bd17,
+`top-eco-2` with the ECO stage of commit 9870ed9, `top-eco-3` to
+`top-eco-5` and `top-signoff-2` with the stages of commit 56e749b.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -66,12 +70,13 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -433.4 ps routed, functional mode (-247.2 at TT, -158.8 at FF); -4.11 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-1`, `top-place-11` |
-| top hold at FF | >= 0 | -159.3 ps routed (6,501 endpoints), inside `u_time` | `top-signoff-1` |
+| top setup at SS | WNS >= 0 | -451.8 ps routed, functional mode (-235.9 at TT, -150.4 at FF); -4.13 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-2`, `top-place-11` |
+| top hold at FF | >= 0 | -163.2 ps routed (3,932 endpoints; -232.6 ps at SS), inside column 3's region | `top-signoff-2` |
 | top global route | no overflow | none after 11 passes | `top-groute-15` |
-| top detailed route | no violation | 299 after four passes; in sign-off 278 router markers (59 shorts), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-1` |
-| top IR share | 2.1% | not measured: sign-off could not read the final netlist | `top-signoff-1` |
-| clock skew through the hierarchy | 100 ps | 442.1 ps at SS, 392.6 at TT, 349.0 at FF | `make check-skew` on `top-signoff-1` |
+| top detailed route | no violation | 299 after four passes; in sign-off 278 router markers (59 shorts, `top-signoff-1`), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-1`, `top-signoff-2` |
+| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within (2.36% and 1.28% in the flow's own solver) | `top-signoff-2`, `make top-ir` |
+| IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
+| clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF | `make check-skew` on `top-signoff-2` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
@@ -84,30 +89,38 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 
 ## Open items
 
-- The top's first sign-off run (`top-signoff-1`) fails. Its final netlist
-  could not be read, because the tree stage named 1,237 pad and trunk
-  buffers after their own output nets; so equivalence, the netlist checks,
-  crossings, gate-level simulation of the final netlist, power and IR did not
-  run, and 1,125 nets lost their parasitics. The ECO stage renames those
-  nets; no routed database with the new names exists yet.
+- The top has no finished full sign-off run with the names mended:
+  `top-signoff-2` was ended by the kernel's out-of-memory kill inside its
+  routing check (its own process held 20 GB beside the IR stage's 13 GB),
+  so it left no verdict and no row in `runs/signoff.csv`.
+- Crossings: the idle status bit enters `u_ahb`'s synchroniser as a decode
+  of `u_config`'s four-bit idle counter (`idle_cycles == 15`), not from a
+  register, so the count from 7 to 8 can glitch into the first stage and
+  show the core idle for a cycle. The fix, a register on the decode in
+  `tp_config`, is an RTL change after the freeze and reruns the flow from
+  synthesis. `bus_trim_write` samples the address decode every cycle and is
+  read only with `bus_trim_valid`; sign-off takes such data as the scheme
+  other, with a reason.
 - The route left 299 violations after its four passes, at the trim SRAMs'
   pins of the regions and beside merge pair 2 (`top-route-7`); sign-off
-  finds them as 278 router markers, 31 LVS shorts and 37 DRC markers. The
-  ECO stage's detailed route is to take them on.
-- Clock tree on the routed layout: the trunks to the tiles came out faster
-  than the tree stage's estimate (all clock wire counted as M5) and the
-  leaves slower, so the tiles' flops sit 100 to 200 ps before the registers
-  that take their outputs, and one leaf of `u_time` costs 229 ps behind a
-  long repair-buffered wire. Skew through the hierarchy is 442.1 ps at SS.
-  The ECO stage balances the tree on the extraction (393 pads in
-  `top-eco-2`), which cut setup misses by a fifth before repair; the tree
-  stage itself needs the routed delays of its trunks.
-- The ECO on the routed layout has not finished: `top-eco-1` showed that
-  hold buffers cannot mend the tree's imbalance (-160.6 ps left after
-  11,852 buffers), and `top-eco-2`, with the balance, spent its cap of
-  11,918 hold buffers and then did not finish the incremental global route
-  of 27,194 nets in 85 minutes. It now saves the legalized layout before
-  routing (`eco_placed.odb`).
+  finds them as 278 router markers (`top-signoff-1`), 31 LVS shorts and 37
+  DRC markers. An ECO detailed route on this layout works over all of it and
+  stopped on DRT-1231 at a pin of an untouched net (`top-eco-3`).
+- Clock tree on the routed layout: skew through the hierarchy is 362.9 ps
+  at SS. The tree stage's balance pads are BUFx2 chains that the legaliser
+  put 21 to 25 um from the buffers they drive, and one leaf of `u_time` is
+  driven over 120 um from a clock repeater placed at its driver; both show
+  only once routed and extracted, and cost hold (-232.6 ps at SS) and port
+  skew (206.0 ps). Hold buffers after routing do not mend it (`top-eco-1`,
+  `top-eco-2`, `top-eco-4`), so the next tree run drives each chain's last
+  stage from its load and places the repeaters along their wires.
+- The ECO on the routed layout with repair has not finished: the
+  incremental global route of 27,194 nets did not end in 85 minutes
+  (`top-eco-2`), and a new global route of every net had not cleared its
+  overflow after 24 extra iterations (`top-eco-4`). The chain's ECO run
+  renames nets and edits no cell.
+- IR: the top's VDD drop is 2.40% at the queue SRAM `u_queue/u_sram_a`, by
+  the die's lower edge, against 2.1%.
 - Shift mode: the SDC gives `rst_n` a 3 ns tester budget against `clk`,
   and the 1 ns bound of the clk-to-hclk crossing then holds the same path
   where `rst_n` reaches `u_core_reset_at_fabric` and `u_ahb`, so recovery
@@ -117,11 +130,9 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   without a buffer, and 793 pins exceed the slew limit at SS; the ECO
   stage's slew repair mends the latter (870 in `top-eco-2`, not routed).
 - `make signoff` has not run through from a clean checkout. The project's
-  flat timing check, on `top-signoff-1`'s netlists and parasitics, read
-  setup -977.2 ps and hold -749.5 ps at SS in the functional mode
-  (-3,265.6 and -802.6 ps in shift mode) with 37,453 nodes of the top's SPEF unread for the names above, so those
-  are not figures of the design; the per-instance IR check could not run
-  without the top's IR.
+  flat timing check last ran on `top-signoff-1`'s netlists and parasitics,
+  with 37,453 nodes of the top's SPEF unread for the names above, so its
+  figures (setup -977.2 ps, hold -749.5 ps at SS) are not the design's.
 - Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
   placement (`top-place-9`) and -130.5 ps on the current one
   (`top-place-11`), on the matrix inputs into the trim SRAM's address, whose
@@ -169,7 +180,8 @@ to a cache folder that `make build` creates.
 | `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement and the floorplan checks |
 | `make` | both levels to GDS with the hand-off views |
 | `make signoff` | rebuilds every level and runs `signoff run` on each, then the project's own checks |
-| `make top-eco` | the ECO stage on the routed top (clock balance, repairs, incremental route); `make top-gds TOP_ROUTED=eco` then finishes from its database |
+| `make top-eco` | the ECO stage on the routed top: net names, and with its switches the clock balance, repairs, scan port buffers and routing; `make top-gds` finishes from its database |
+| `make top-ir` | the flow's own static drop of the top under the bench's virus activity, after a sign-off run (`runs/manor_tp_ir.png`) |
 | `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
 | `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew) |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
