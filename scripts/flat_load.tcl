@@ -48,5 +48,9 @@ foreach block $blocks {
 }
 
 set ::env(SIGNOFF_MODE) $mode
+# the clocks are propagated before the port budgets are set: the SDC sets them against the mean
+# clock arrival only once the tree counts as built, and without this the flat check of top-signoff-2
+# timed the matrix inputs against the ideal edge (hold -888.0 ps at SS into column 3's region)
+set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

@@ -98,7 +98,9 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   register, so the count from 7 to 8 can glitch into the first stage and
   show the core idle for a cycle. The fix, a register on the decode in
   `tp_config`, is an RTL change after the freeze and reruns the flow from
-  synthesis. `bus_trim_write` samples the address decode every cycle and is
+  synthesis; it waits on the branch `fix-idle-register` (commit d062798),
+  proved cycle-equal to the frozen `tp_config` by
+  `scripts/prove_rtl_change.sh` there, with the bench's 16 runs passing. `bus_trim_write` samples the address decode every cycle and is
   read only with `bus_trim_valid`; sign-off takes such data as the scheme
   other, with a reason.
 - The route left 299 violations after its four passes, at the trim SRAMs'
@@ -129,10 +131,15 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 - Three scan ports (`scan_in[9]`, `scan_out[8]`, `scan_out[9]`) meet logic
   without a buffer, and 793 pins exceed the slew limit at SS; the ECO
   stage's slew repair mends the latter (870 in `top-eco-2`, not routed).
-- `make signoff` has not run through from a clean checkout. The project's
-  flat timing check last ran on `top-signoff-1`'s netlists and parasitics,
-  with 37,453 nodes of the top's SPEF unread for the names above, so its
-  figures (setup -977.2 ps, hold -749.5 ps at SS) are not the design's.
+- `make signoff` has not run through from a clean checkout.
+- Flat timing across the hierarchy (`make check-flat-timing`, both
+  netlists with each copy's SPEF, on `top-signoff-3`'s outputs): setup
+  -460.9 ps and hold -232.6 ps at SS in the functional mode, -143.9 and
+  -163.1 ps at FF; shift mode -4,118.7 and -142.5 ps at SS. Until this
+  session the check read the SDC with ideal clocks, so the matrix inputs
+  were timed against the ideal edge (hold -888.0 ps); it now propagates the
+  clocks first, as sign-off does, and agrees with sign-off's abstract
+  timing within 9.1 ps.
 - Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
   placement (`top-place-9`) and -130.5 ps on the current one
   (`top-place-11`), on the matrix inputs into the trim SRAM's address, whose
