@@ -13,3 +13,18 @@ manor_tile,setup_slack_ns,0.007432
 manor_tile,synth_cells,45121
 manor_tile,timed_endpoints,31276
 manor_tile,wire_length_um,333323
+manor_tp,bench_clusters_per_cycle,2
+manor_tp,bench_hits_per_cycle,8
+manor_tp,cell_area_um2,13454.3
+manor_tp,core_area_um2,233711
+manor_tp,die_area_um2,240468
+manor_tp,excepted_endpoints,1470
+manor_tp,exceptions,12
+manor_tp,hold_slack_ns,-0.232581
+manor_tp,max_delays_ns,3
+manor_tp,period_ns,1
+manor_tp,power_mw,129.463
+manor_tp,setup_slack_ns,-4.12648
+manor_tp,synth_cells,77717
+manor_tp,timed_endpoints,59872
+manor_tp,wire_length_um,1.96881e+06

@@ -534,3 +534,12 @@ without fill.
      - 
      - routing not judged; 31 LVS shorts; 37 DRC markers on 495 of 2,472 windows
      - 
+   * - top-signoff-3
+     - top
+     - ``signoff run`` in full on the layout of top-route-7 with the names of top-eco-5, SIGNOFF FAIL on the record row alone (``runs/top-signoff-3.rst``)
+     - -451.8 (functional mode, SS)
+     - -461,900
+     - -163.2 (FF)
+     - 
+     - 337 router markers, 69 shorts; 31 LVS shorts; 37 DRC markers on 495 of 2,472 windows
+     - 13,454 (sign-off's cell area, macros and partitions aside)

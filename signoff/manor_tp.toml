@@ -71,6 +71,12 @@ from = ["u_config.acknowledge", "u_mbist.busy", "u_config.idle_cycles"]
 reason = "the acknowledge and the status bits enter the fabric through u_ahb's sync_2ff"
 
 [[crossing]]
+scheme = "other"
+from = ["u_ahb.request_address"]
+to = ["u_config.bus_trim_write"]
+reason = "bus_trim_write samples the address decode every cycle without an enable, and the strip reads it only together with bus_trim_valid, which is set from the synchronised request, so a value caught while the address changes is never used"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data"]
 reason = "held by the fabric while its request is high, and read in the core only after the synchronised request"

@@ -23,16 +23,19 @@ and a third that spread the clock leaf buffers over the supply rails
 299 violations left) and `make top-gds top-views` writes its GDS and views
 from the ECO stage's database, which now only renames the 1,237 clock nets
 that bore their buffer's name (`top-eco-5`). With the names mended the
-final netlist is read: in the top's second full sign-off run,
-`top-signoff-2`, rtl, equiv, gate-level simulation of the final netlist,
-power and parasitics pass, and structure, crossings and IR ran for the
-first time. That run was ended by the kernel's out-of-memory kill inside its
-routing check (beside the IR stage), so it has no verdict; its lines are in
-`runs/manor_tp_signoff.txt` and its record in `runs/top-signoff-2.rst`. It
+final netlist is read. In the top's third full sign-off run,
+`top-signoff-3` (SIGNOFF FAIL on its open items' row for the record
+alone, every other miss being listed; lines in
+`runs/manor_tp_signoff.txt`, figures in
+`runs/signoff.csv`, record in `runs/top-signoff-3.rst`), rtl, equiv,
+gate-level simulation of the final netlist, power, parasitics and structure
+pass; crossings and IR first ran in the second run, `top-signoff-2`,
+which the kernel's out-of-memory kill ended. It
 finds setup -451.8 ps at SS and hold -232.6 ps at SS (-163.2 at FF) in the
 functional mode, port skew 206.0 ps, clock slew 74.5 ps, 793 slew misses,
 IR drop 2.40% on VDD at a queue SRAM against 2.1%, the router's 299
-leftovers as 31 LVS shorts and 37 DRC markers, the shift-mode reset
+leftovers as 337 router markers (69 shorts), 31 LVS shorts and 37 DRC
+markers, the shift-mode reset
 constraint fault (-4.1 ns), and one crossing fault in the RTL: the idle
 status bit reaches its synchroniser through a decode of a four-bit counter,
 which can glitch. Once the pad chains of the tree had their parasitics,
@@ -53,7 +56,8 @@ with those of the branch `trial-cts-balance` (commits f61ea24 and a6600f8,
 merged at 2500628), `top-route-7` with the route stage of commit 19b76e6,
 `top-signoff-1` and `top-eco-1` with the stages of commit 3c6bd17,
 `top-eco-2` with the ECO stage of commit 9870ed9, `top-eco-3` to
-`top-eco-5` and `top-signoff-2` with the stages of commit 56e749b.
+`top-eco-5`, `top-signoff-2` and `top-signoff-3` with the stages of commit
+56e749b.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -70,11 +74,11 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -451.8 ps routed, functional mode (-235.9 at TT, -150.4 at FF); -4.13 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-2`, `top-place-11` |
-| top hold at FF | >= 0 | -163.2 ps routed (3,932 endpoints; -232.6 ps at SS), inside column 3's region | `top-signoff-2` |
+| top setup at SS | WNS >= 0 | -451.8 ps routed, functional mode (-235.9 at TT, -150.4 at FF); -4.13 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-3`, `top-place-11` |
+| top hold at FF | >= 0 | -163.2 ps routed (3,932 endpoints; -232.6 ps at SS), inside column 3's region | `top-signoff-3` |
 | top global route | no overflow | none after 11 passes | `top-groute-15` |
-| top detailed route | no violation | 299 after four passes; in sign-off 278 router markers (59 shorts, `top-signoff-1`), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-1`, `top-signoff-2` |
-| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within (2.36% and 1.28% in the flow's own solver) | `top-signoff-2`, `make top-ir` |
+| top detailed route | no violation | 299 after four passes; in sign-off 337 router markers (69 shorts), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-3` |
+| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within (2.36% and 1.28% in the flow's own solver) | `top-signoff-3`, `make top-ir` |
 | IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
 | clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF | `make check-skew` on `top-signoff-2` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
@@ -89,10 +93,6 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 
 ## Open items
 
-- The top has no finished full sign-off run with the names mended:
-  `top-signoff-2` was ended by the kernel's out-of-memory kill inside its
-  routing check (its own process held 20 GB beside the IR stage's 13 GB),
-  so it left no verdict and no row in `runs/signoff.csv`.
 - Crossings: the idle status bit enters `u_ahb`'s synchroniser as a decode
   of `u_config`'s four-bit idle counter (`idle_cycles == 15`), not from a
   register, so the count from 7 to 8 can glitch into the first stage and
@@ -105,8 +105,8 @@ and C9), both called for by placed timing of the top (`top-place-6`).
   other, with a reason.
 - The route left 299 violations after its four passes, at the trim SRAMs'
   pins of the regions and beside merge pair 2 (`top-route-7`); sign-off
-  finds them as 278 router markers (`top-signoff-1`), 31 LVS shorts and 37
-  DRC markers. An ECO detailed route on this layout works over all of it and
+  finds them as 337 router markers (69 shorts, `top-signoff-3`), 31 LVS
+  shorts and 37 DRC markers. An ECO detailed route on this layout works over all of it and
   stopped on DRT-1231 at a pin of an untouched net (`top-eco-3`).
 - Clock tree on the routed layout: skew through the hierarchy is 362.9 ps
   at SS. The tree stage's balance pads are BUFx2 chains that the legaliser
