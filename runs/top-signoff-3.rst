@@ -2,7 +2,8 @@ top-signoff-3: the third full sign-off run of the top
 =====================================================
 
 ``signoff run signoff/manor_tp.toml -j 12 --record --out
-build/signoff/manor_tp``, alone on the machine but for small checks, on the
+build/signoff/manor_tp``, beside only the project's flat timing check, its self-test, a bench run
+and an RTL proof, on the
 same layout as ``top-signoff-2`` (``top-route-7`` with the names of
 ``top-eco-5``; stages of commit 56e749b), with the configuration and open
 items of commit 254c9d2. It took 2 h 14 min. Verdict: SIGNOFF FAIL, on the open items' row for the
