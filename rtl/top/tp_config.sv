@@ -314,16 +314,19 @@ module tp_config (
   end
 
   // idle, held for fifteen cycles to cover the different lags of its sources
+  // idle is a register, high in the same cycles as idle_cycles == 15, since it crosses into the
+  // fabric's synchroniser, where a decode of the counter could glitch at the count from 7 to 8
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_cycles <= '0;
+      idle        <= 1'b0;
     end else if (chain_idle && merge_empty && queue_empty) begin
       idle_cycles <= idle_cycles + 4'(idle_cycles != 4'd15);
+      idle        <= idle_cycles >= 4'd14;
     end else begin
       idle_cycles <= '0;
+      idle        <= 1'b0;
     end
   end
-
-  assign idle = idle_cycles == 4'd15;
 
 endmodule

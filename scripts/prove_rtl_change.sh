@@ -1,0 +1,24 @@
+#!/bin/sh
+# sequential equivalence of one RTL module against its text at an earlier commit, for a change
+# after the RTL freeze that is meant to keep every output cycle for cycle (a register in place of a
+# decode, say): Yosys reads both versions with the wrappers and the cell stubs, and proves them
+# equal by induction. Fails on any unproven point, and on any tool error.
+# usage: scripts/prove_rtl_change.sh REVISION MODULE FILE
+set -eu
+revision=$1
+module=$2
+file=$3
+work=${PROVE_DIR:-build/checks/prove_$module}
+mkdir -p "$work"
+libs="rtl/lib/sync_2ff.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv scripts/xprop_stubs.sv"
+git show "$revision:$file" | sed "s/^module $module\b/module ${module}_gold/" > "$work/gold.sv"
+sed "s/^module $module\b/module ${module}_gate/" "$file" > "$work/gate.sv"
+for side in gold gate; do
+  yosys -q -l "$work/$side.log" -p "read_slang $libs $work/$side.sv --top ${module}_$side; proc; flatten; opt_clean; \
+    write_rtlil $work/$side.il"
+done
+yosys -q -l "$work/equiv.log" -p "read_rtlil $work/gold.il; read_rtlil $work/gate.il; async2sync; \
+  equiv_make ${module}_gold ${module}_gate equiv; hierarchy -top equiv; equiv_simple -seq 20; equiv_induct -seq 20; \
+  equiv_status -assert"
+grep "Equivalence successfully proven" "$work/equiv.log" > /dev/null
+echo "PASS prove_rtl_change: $module equal to its text at $revision"
