@@ -131,11 +131,13 @@ if {$mode eq "shift"} {
 
 # clk and hclk crossing
 # request and acknowledge pass through sync_2ff, and the data beside them is held until the acknowledge; the bound of
-# one core period keeps the held data ahead of its request at the far side
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# one core period keeps the held data ahead of its request at the far side. The bound starts at the registers:
+# in shift mode the tester drives rst_n to both clocks' registers through the bypasses, and a bound from the
+# clock would also take that port's 3 ns tester budget into 1 ns, so the port keeps the shift period instead
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 # the crossing has no hold relation because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound for the way back from the fabric side
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 # no hold relation on the way back either
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
