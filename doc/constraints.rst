@@ -152,9 +152,15 @@ In ``shift`` every port of the top is held to 3000 ps in and out against the
 Exceptions of the top
 ---------------------
 
-``clk`` and ``hclk`` are asynchronous. Every path between them is bounded by
-``set_max_delay -ignore_clock_latency`` at 1000 ps, one core period, and has
-no hold check. The request and acknowledge of the register handshake pass
+``clk`` and ``hclk`` are asynchronous. Every path from a register of one to
+the other is bounded by ``set_max_delay -ignore_clock_latency`` at 1000 ps,
+one core period, and no path between them has a hold check. The bound starts
+at the registers, not at the clock: in ``shift`` the tester drives ``rst_n``
+to registers of both clocks through the synchronisers' bypasses, and a bound
+from the clock also held that pin's 3000 ps tester budget to 1000 ps (setup
+-4.13 ns and recovery -3.52 ns at SS in ``top-signoff-3``), a fault of the
+constraint, not of the design; with the bound at the registers the pin keeps
+the shift period. The request and acknowledge of the register handshake pass
 through ``sync_2ff``, and the address and data beside them are held until the
 acknowledge, so the bound keeps the held data ahead of its request at the
 far side. In ``func`` the asynchronous resets are bounded the same way from

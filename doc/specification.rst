@@ -16,7 +16,13 @@ power) are in :doc:`integration`.
 The RTL is frozen at the state of commit 969aca9, the last change being the
 register stage of the configuration bus and the trim read-back chain in every
 column (design review C8 and C9). Later changes to the frozen design are made
-as ECOs on its databases.
+as ECOs on its databases, with one exception: the sign-off crossing check of
+``top-signoff-2`` found the idle status bit leaving ``tp_config`` as a decode
+of its four-bit idle counter into the fabric's synchroniser, where the count
+from 7 to 8 can glitch. That bit is now a register, high in the same cycles
+as the decode; ``scripts/prove_rtl_change.sh`` proves the changed
+``tp_config`` cycle-equal to the frozen one, and the change reruns the flow
+of the top from synthesis.
 
 Levels and units
 ----------------

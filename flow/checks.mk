@@ -1,5 +1,5 @@
 .PHONY: checks check-xprop check-slvt check-scan check-scan-tile check-scan-top check-clock-slew check-skew \
-  check-flat-timing check-ir-instances check-selftest
+  check-flat-timing check-ir-instances check-selftest check-rtl-change
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -7,7 +7,12 @@ VERILATOR ?= verilator
 CHECKS ?= build/checks
 CHECK_THREADS := 2
 SIGNOFF_OUT ?= build/signoff
-checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances
+checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances \
+  check-rtl-change
+
+# the RTL changes after the freeze (commit 969aca9), each proved cycle-equal to the frozen text
+check-rtl-change:
+	PROVE_DIR=$(CHECKS)/prove_tp_config scripts/prove_rtl_change.sh 969aca9 tp_config rtl/top/tp_config.sv
 
 # four-state reset
 # icarus can't elaborate the rtl's packed arrays indexed by two loop variables, so yosys
@@ -140,6 +145,8 @@ CASE_FLAT = FLAT_TOP_NETLIST=tests/cases/flat/manor_tp.v FLAT_BLOCK_NETLIST=test
 
 check-selftest: $(CHECKS)/scan_cells.v
 	@mkdir -p $(CHECKS)
+	! PROVE_DIR=$(CHECKS)/selftest_prove scripts/prove_rtl_change.sh 969aca9 tp_config rtl/top/tp_config.sv \
+	  tests/cases/tp_config_idle_early.sv
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
 	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
 	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v

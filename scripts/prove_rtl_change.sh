@@ -3,16 +3,18 @@
 # after the RTL freeze that is meant to keep every output cycle for cycle (a register in place of a
 # decode, say): Yosys reads both versions with the wrappers and the cell stubs, and proves them
 # equal by induction. Fails on any unproven point, and on any tool error.
-# usage: scripts/prove_rtl_change.sh REVISION MODULE FILE
+# usage: scripts/prove_rtl_change.sh REVISION MODULE FILE [CHANGED]
+# CHANGED is the text to prove, FILE by default; the self-test gives it a wrong copy
 set -eu
 revision=$1
 module=$2
 file=$3
+changed=${4:-$3}
 work=${PROVE_DIR:-build/checks/prove_$module}
 mkdir -p "$work"
 libs="rtl/lib/sync_2ff.sv rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv scripts/xprop_stubs.sv"
 git show "$revision:$file" | sed "s/^module $module\b/module ${module}_gold/" > "$work/gold.sv"
-sed "s/^module $module\b/module ${module}_gate/" "$file" > "$work/gate.sv"
+sed "s/^module $module\b/module ${module}_gate/" "$changed" > "$work/gate.sv"
 for side in gold gate; do
   yosys -q -l "$work/$side.log" -p "read_slang $libs $work/$side.sv --top ${module}_$side; proc; flatten; opt_clean; \
     write_rtlil $work/$side.il"

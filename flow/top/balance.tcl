@@ -73,6 +73,20 @@ proc subtree_latest {term} {
   return $latest
 }
 
+# where a net's driver stands: its cell, or the port's pin
+proc net_driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
 proc pad_chain {term count master tag} {
   global block balance_count
   set net [$term getNet]
@@ -173,4 +187,48 @@ proc clock_tree_cells {port} {
     }
   }
   return $cells
+}
+
+# clock repeaters along their wires
+# repair_clock_nets placed a repeater at its driver, which then drove a leaf 120 um away
+# (u_time's leaf in top-signoff-3); each repeater moves to the middle between its driver and the
+# centre of its loads, in rounds, so that a string of them spreads along its wire
+proc spread_clock_repeaters {pattern rounds} {
+  global block
+  set moved 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [net_driver_location $input]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal]} {
+          lassign [[$sink getInst] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+      if {$driver eq "" || $count == 0} {
+        continue
+      }
+      lassign $driver driver_x driver_y
+      set x [expr {int(($driver_x + $sum_x / $count) / 2)}]
+      set y [expr {int(($driver_y + $sum_y / $count) / 2)}]
+      if {$round == 0} {
+        incr moved
+      }
+      $inst setLocation $x $y
+    }
+  }
+  return $moved
 }

@@ -95,6 +95,7 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -buf_list BUFx24_ASAP7_75t_R -root_buf BUFx24_ASAP7_75t_R \
   -distance_between_buffers 80 -macro_clustering_size 4 -macro_clustering_max_diameter 50 -repair_clock_nets \
   -balance_levels
+puts "cts: [spread_clock_repeaters wire* 3] clock repeaters spread along their wires"
 set displacement {60 100}
 join_fences
 clear_fences
@@ -299,6 +300,7 @@ foreach pair $macro_clocks {
 global_connect
 estimate_parasitics -placement
 repair_clock_nets
+puts "cts: [spread_clock_repeaters wire* 3] clock repeaters spread along their wires"
 join_fences
 clear_fences
 legalize $displacement
@@ -380,6 +382,7 @@ foreach inst [$block getInsts] {
 puts "cts: $rehung clock gates hung ahead"
 estimate_parasitics -placement
 repair_clock_nets
+puts "cts: [spread_clock_repeaters wire* 3] clock repeaters spread along their wires"
 join_fences
 clear_fences
 legalize $displacement
@@ -504,6 +507,12 @@ arrival_line "rehung"
 set held [concat [clock_tree_cells clk] [clock_tree_cells hclk]]
 set_dont_touch [get_cells $held]
 puts "cts: [llength $held] buffers and gates of the trees held"
+# and kept where the balance measured them: on top-route-7, 406 of the tree's 3,014 buffers had been
+# moved by the later legalisations, 22 of them pads by 19 to 27 um, whose routed wires made the
+# registers behind them late (top-signoff-3); a firm cell stays where it is in every later legalisation
+foreach name $held {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 report_worst_slack -max
 report_tns

@@ -283,8 +283,40 @@ if {!($::env(ECO_BALANCE) || $::env(ECO_REPAIR) || $::env(ECO_PORT_BUFFERS))} {
   # detailed route, then fill as in the route stage
   set_thread_count $::env(ROUTE_THREADS)
   # bounded like the route stage's passes (the count runs from 0); the database is saved before fill
-  detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1
+  # a pin of an untouched net without an access point stops the router (DRT-1231, top-eco-3); that
+  # net's wires are dropped too and the route starts again, a bounded number of times
+  set retries 0
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc build/manor_tp/reports/${to}_drc.rpt -drc_report_iter_step 1 \
+      -droute_end_iter $::env(ECO_DROUTE_END_ITER) -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $retries >= $::env(ECO_ROUTE_RETRIES)} {
+      error "eco: detailed route stopped after $retries retries: $message"
+    }
+    set dropped 0
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose instance is not in the layout"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+      puts "eco: $pin has no access point, the wires of [$net getName] dropped"
+    }
+    if {$dropped == 0} {
+      error "eco: DRT-1231 without a pin whose wires could be dropped"
+    }
+    incr retries
+  }
   write_db build/manor_tp/${to}_unfilled.odb
   check_antennas
   filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

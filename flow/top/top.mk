@@ -116,7 +116,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 # of an untouched net without an access point (DRT-1231); the repair is run apart
 # (ECO_TO=eco_repair) until it routes in a session
 TOP_ECO_ARGS = ECO_BALANCE=0 ECO_REPAIR=0 ECO_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
-  ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7
+  ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7 ECO_ROUTE_RETRIES=8
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/fences.tcl flow/top/join.tcl \
   flow/top/test_mode.tcl flow/top/balance.tcl
 	$(call stamp,$(TOP_ECO_ARGS))
