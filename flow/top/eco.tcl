@@ -299,9 +299,12 @@ if {!($::env(ECO_BALANCE) || $::env(ECO_REPAIR) || $::env(ECO_PORT_BUFFERS))} {
     }
     set dropped 0
     foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-      set pin [string map {\\ {}} $pin]
+      # the router prints the name as the layout holds it, with its brackets escaped (top-eco-6)
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} {
         error "eco: DRT-1231 names $pin, whose instance is not in the layout"
       }
