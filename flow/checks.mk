@@ -145,8 +145,10 @@ CASE_FLAT = FLAT_TOP_NETLIST=tests/cases/flat/manor_tp.v FLAT_BLOCK_NETLIST=test
 
 check-selftest: $(CHECKS)/scan_cells.v
 	@mkdir -p $(CHECKS)
+	sed "s/idle_cycles >= 4'd14;/idle_cycles >= 4'd13;/" rtl/top/tp_config.sv > $(CHECKS)/tp_config_idle_early.sv
+	grep -q "idle_cycles >= 4'd13;" $(CHECKS)/tp_config_idle_early.sv
 	! PROVE_DIR=$(CHECKS)/selftest_prove scripts/prove_rtl_change.sh 969aca9 tp_config rtl/top/tp_config.sv \
-	  tests/cases/tp_config_idle_early.sv
+	  $(CHECKS)/tp_config_idle_early.sv
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
 	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
 	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v

@@ -543,3 +543,84 @@ without fill.
      - 
      - 337 router markers, 69 shorts; 31 LVS shorts; 37 DRC markers on 495 of 2,472 windows
      - 13,454 (sign-off's cell area, macros and partitions aside)
+   * - top-cts-16
+     - top
+     - trial tree on top-place-11 with BUFx4 pads spread along their nets, stopped after the balance overshot its target (``runs/top-cts-16.rst``)
+     - not measured
+     - 
+     - 
+     - 
+     - not run
+     - 
+   * - top-cts-17
+     - top
+     - trial tree on top-place-11, the built tree firm and the clock repeaters spread, with the SDC of 5e3a18b (``runs/top-cts-16.rst``)
+     - -210.5 (every group, flow mode)
+     - -90,024
+     - -57.2
+     - 
+     - not run
+     - 124341 (53%)
+   * - top-eco-6
+     - top
+     - three scan port buffers on top-route-7 with a retry on DRT-1231, stopped by DRT-1231 in the first pass (``runs/top-eco-6.rst``)
+     - not measured
+     - 
+     - 
+     - 
+     - not routed
+     - 
+   * - top-synth-2
+     - top
+     - synthesis with the idle register
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77,944 cells
+   * - top-place-13
+     - top
+     - detailed placement, SDC of 5e3a18b (``runs/top-route-8.rst``)
+     - -107.7 (every group)
+     - -34,064
+     - -3.2
+     - 
+     - not run
+     - 123165 (53%)
+   * - top-cts-18
+     - top
+     - tree of top-cts-17 on top-place-13 (``runs/top-route-8.rst``)
+     - -208.2 (every group, flow mode)
+     - -65,035
+     - -74.3
+     - 
+     - not run
+     - 124399 (53%)
+   * - top-groute-16
+     - top
+     - global route and electrical repair of top-cts-18 (``runs/top-route-8.rst``)
+     - -602.3 (every group, global route parasitics)
+     - -630,768
+     - -289.8
+     - 0 after 18 extra passes
+     - not run
+     - 124624 (53%)
+   * - top-route-8
+     - top
+     - detailed routing of top-groute-16 at 14 threads, four passes, fill (``runs/top-route-8.rst``)
+     - -683.1 (flow mode; the pad nets' parasitics misread before the names)
+     - -860,626
+     - -309.9
+     - 0 (top-groute-16)
+     - 392 after four passes
+     - 124624 (53%)
+   * - top-eco-7
+     - top
+     - names only on top-route-8, with the finish and views from it (``runs/top-route-8.rst``)
+     - -573.1 (flow mode, both corners)
+     - -816,058
+     - -292.2 (flow mode, both corners)
+     - 
+     - as top-route-8
+     - 124624 (53%)
