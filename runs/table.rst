@@ -624,3 +624,12 @@ without fill.
      - 
      - as top-route-8
      - 124624 (53%)
+   * - top-signoff-4
+     - top
+     - ``signoff run`` in full on the layout of top-route-8 with the names of top-eco-7, still in its routing check when this row was written (``runs/top-signoff-4.rst``)
+     - -573.1 (functional mode, SS)
+     - -813,600
+     - -292.2 (FF)
+     - 
+     - 43 LVS shorts; 64 DRC markers on 495 of 2,472 windows; routing not yet reported
+     - 

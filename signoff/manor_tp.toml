@@ -67,7 +67,7 @@ reason = "the register request enters the core through u_config's sync_2ff"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.acknowledge", "u_mbist.busy", "u_config.idle_cycles"]
+from = ["u_config.acknowledge", "u_mbist.busy", "u_config.idle"]
 reason = "the acknowledge and the status bits enter the fabric through u_ahb's sync_2ff"
 
 [[crossing]]

@@ -1,0 +1,72 @@
+top-signoff-4: the full sign-off run of the layout of top-route-8
+=================================================================
+
+``signoff run signoff/manor_tp.toml -j 12 --record --out
+build/signoff/manor_tp`` on the layout of ``top-route-8`` with the names of
+``top-eco-7`` (the chain rerun from synthesis, stages of commit fcca77f),
+beside the views stage for its first 8 minutes and a crossings-only run. It
+took over 2 h 18 min, and was still in its routing check when this record landed. Verdict: not yet reached; 18 checks had passed, drc, lvs, electrical, slack, clocks and ir were open, and routing, size and crossings had not reported. The verdict lines are in
+``runs/manor_tp_signoff.txt`` and its figures in ``runs/signoff.csv``.
+
+Against ``top-signoff-3`` (layout of ``top-route-7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-3
+     - top-signoff-4
+   * - setup at SS, functional mode
+     - -451.8 ps (5,521 endpoints)
+     - -573.1 ps (6,434 endpoints, -813.6 ns)
+   * - setup at FF
+     - -150.4 ps
+     - -146.0 ps
+   * - hold at SS / FF
+     - -232.6 / -163.2 ps
+     - -284.8 / -292.2 ps
+   * - shift mode
+     - setup -4.13 ns, recovery -3.52 ns, removal -54.4 ps
+     - setup met, removal -114.6 ps (rst_n into u_core_reset's first stage)
+   * - port skew at SS
+     - 206.0 ps
+     - 221.7 ps
+   * - clock slew at TT
+     - 74.5 ps
+     - 280.1 ps
+   * - slew misses at SS
+     - 793
+     - 607
+   * - unbuffered scan ports
+     - 3
+     - 2
+   * - IR, VDD
+     - 2.40%
+     - 2.40%
+   * - LVS shorts
+     - 31
+     - 43
+   * - DRC markers on 495 windows
+     - 37 in 7 rules
+     - 64 in 5 rules
+   * - router markers
+     - 337 (69 shorts)
+     - not yet reported
+   * - crossings
+     - 6 of 8 items
+     - not yet reported (the crossings-only run: 9 of 10, the tenth the stale open row)
+
+The shift-mode setup and recovery misses are gone with the crossing bound
+from the registers. Setup and hold got worse, for the causes in
+``runs/top-route-8.rst``: the reset wire from ``u_time`` into tile 5
+(543 ps in one wire, 980.9 ps of slew at ``wire29592/A``), and the register
+``u_time/column_time[138]`` 126 um from its clock leaf, which makes both the
+worst hold path and the worst clock slew.
+
+Crossings: this run read the configuration's entry for the idle bit under
+the old name of its source (``u_config.idle_cycles``), so it found
+``u_config.idle`` unlisted. With the entry naming ``u_config.idle``, a
+crossings-only run on the same layout (``signoff run signoff/manor_tp.toml
+-j 2 --only crossings --out build/so_crossings4``) passed 9 of 10 items; the
+tenth was the open items' row for crossings, which nothing failed under any
+more, and which is now removed.

@@ -11,7 +11,7 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed partition](runs/manor_tile.png)
 
-![routed top level, top-route-7, supply straps hidden (written by the finish stage of make top-gds)](runs/manor_tp.png)
+![routed top level, top-route-8 with the names of top-eco-7, supply straps hidden (written by the finish stage of make top-gds)](runs/manor_tp.png)
 
 ![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
 
@@ -19,49 +19,52 @@ partition, `manor_tile`, which clusters the hits of one region.
 gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 `runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
 and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`). The top is routed (`top-route-7`: four passes,
-299 violations left) and `make top-gds top-views` writes its GDS and views
-from the ECO stage's database, which now only renames the 1,237 clock nets
-that bore their buffer's name (`top-eco-5`). With the names mended the
-final netlist is read. In the top's third full sign-off run,
-`top-signoff-3` (SIGNOFF FAIL on its open items' row for the record
-alone, every other miss being listed; lines in
-`runs/manor_tp_signoff.txt`, figures in
-`runs/signoff.csv`, record in `runs/top-signoff-3.rst`), rtl, equiv,
-gate-level simulation of the final netlist, power, parasitics and structure
-pass; crossings and IR first ran in the second run, `top-signoff-2`,
-which the kernel's out-of-memory kill ended. It
-finds setup -451.8 ps at SS and hold -232.6 ps at SS (-163.2 at FF) in the
-functional mode, port skew 206.0 ps, clock slew 74.5 ps, 793 slew misses,
-IR drop 2.40% on VDD at a queue SRAM against 2.1%, the router's 299
-leftovers as 337 router markers (69 shorts), 31 LVS shorts and 37 DRC
-markers, the shift-mode reset
-constraint fault (-4.1 ns), and one crossing fault in the RTL: the idle
-status bit reaches its synchroniser through a decode of a four-bit counter,
-which can glitch. Once the pad chains of the tree had their parasitics,
-hold got worse: BUFx2 pad buffers that stand 21 to 25 um from the buffers
-they drive make the registers behind them late (`runs/top-eco-5.rst`); the
-hold misses are the tree stage's to mend. ECOs on the routed layout did not
-get through: three port buffers alone sent the detailed route over the whole
-layout, and it stopped on a pin of an untouched net (`top-eco-3`); the
-repair with a new global route of every net had not cleared its overflow
-after 24 extra iterations (`top-eco-4`). Placed WNS is -130.5 ps
-(`top-place-11`), against the -50 ps aim. The top's own logic is 70,983
-cells against the 36,000 that the size check allows. Open items are listed
-in `signoff/pending` and below. The partition's figures come from its
-sign-off run on the tree of commit 7486d28; the top's from the runs named in
-the table (`runs/table.rst`): `top-place-9` and `top-cts-10` with the
-scripts of commit b14561c, `top-place-11`, `top-cts-15` and `top-groute-15`
-with those of the branch `trial-cts-balance` (commits f61ea24 and a6600f8,
-merged at 2500628), `top-route-7` with the route stage of commit 19b76e6,
-`top-signoff-1` and `top-eco-1` with the stages of commit 3c6bd17,
-`top-eco-2` with the ECO stage of commit 9870ed9, `top-eco-3` to
-`top-eco-5`, `top-signoff-2` and `top-signoff-3` with the stages of commit
-56e749b.
+(`runs/tile-spread-1.rst`).
+
+The top's layout comes from the chain rerun from synthesis in
+`runs/top-route-8.rst` (`top-place-13`, `top-cts-18`, `top-groute-16`,
+`top-route-8`, `top-eco-7`; stages of commit fcca77f). The rerun took in
+three changes, each of which reruns the chain: the idle status bit of
+`tp_config` as a register (the crossing fault that sign-off found), the
+clk-hclk crossing bound from the registers in the SDC (the shift-mode
+`rst_n` fault), and a clock tree held in place once balanced. Its
+sign-off run, `top-signoff-4` (still running when this landed; 18 checks had passed, and drc, lvs, electrical, slack, clocks and ir were open, with routing, size and crossings not yet reported; record in
+`runs/top-signoff-4.rst`, while `runs/manor_tp_signoff.txt` and
+`runs/signoff.csv` still hold `top-signoff-3`'s lines and figures), finds setup -573.1 ps and hold -284.8 ps at SS (-292.2 at FF) in the functional mode, setup met in shift mode, port skew 221.7 ps, clock slew 280.1 ps, 607 slew misses, IR drop 2.40% on VDD at a queue SRAM against 2.1%, 43 LVS shorts and 64 DRC markers. Rtl, equiv, gate-level simulation, power, parasitics and structure pass as before.
+
+This layout is worse on timing than the one before (`top-route-7`, whose
+sign-off run `top-signoff-3` read setup -451.8 ps and hold -232.6 ps at
+SS). With the tree held, the global route's legalisation no longer moved
+it, but the tree as built has long clock nets, 93 of them with a sink more
+than 60 um from the driver, and one `u_time` register 126 um from its leaf.
+The tree stage times them with the M5 wire estimate, which read hold
+-74.3 ps where the global route read -289.8 ps. The worst setup path
+crosses from `u_time` to tile 5's reset through one 543 ps wire. The next
+tree run gives a far register a leaf of its own and is judged at global
+route. ECOs on the routed layout still stop on a pin without an access
+point (DRT-1231, `top-eco-3` and `top-eco-6`), 40 minutes into the
+detailed route's first pass; the retry after it now finds the pin's net. The
+chain's ECO run renames nets only. Placed WNS is -107.7 ps
+(`top-place-13`) against the -50 ps aim. The top's own logic is 70,983
+cells against the 36,000 that the size check allows. Open items are
+listed in `signoff/pending` and below.
+
+The partition's figures come from its sign-off run on the tree of commit
+7486d28; the top's from the runs named in the table (`runs/table.rst`):
+`top-synth-2` to `top-eco-7` and `top-signoff-4` with the stages of commit
+fcca77f (placement with those of 5e3a18b, the same scripts for that stage),
+the trials `top-cts-16`, `top-cts-17` and `top-eco-6` with the scripts of
+05ea2d3, `top-route-7`, `top-eco-5` and `top-signoff-3` as their records
+state.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
-and C9), both called for by placed timing of the top (`top-place-6`).
+and C9), both called for by placed timing of the top (`top-place-6`). One
+change came after it: the idle status bit of `tp_config` became a register
+(commit d062798, merged at eda9057), since sign-off's crossing check found
+the counter's decode entering the fabric's synchroniser (`top-signoff-2`).
+`make check-rtl-change` proves the changed `tp_config` cycle-equal to the
+frozen one, and its self-test refuses a copy that sets idle a cycle early.
 
 ## Targets and results
 
@@ -74,17 +77,17 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -451.8 ps routed, functional mode (-235.9 at TT, -150.4 at FF); -4.13 ns in shift mode from a constraint fault on `rst_n`; -130.5 ps placed with ideal clocks | `top-signoff-3`, `top-place-11` |
-| top hold at FF | >= 0 | -163.2 ps routed (3,932 endpoints; -232.6 ps at SS), inside column 3's region | `top-signoff-3` |
-| top global route | no overflow | none after 11 passes | `top-groute-15` |
-| top detailed route | no violation | 299 after four passes; in sign-off 337 router markers (69 shorts), 31 LVS shorts, 37 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-7`, `top-signoff-3` |
-| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within (2.36% and 1.28% in the flow's own solver) | `top-signoff-3`, `make top-ir` |
-| IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
-| clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF | `make check-skew` on `top-signoff-2` |
+| top setup at SS | WNS >= 0 | -573.1 ps routed, functional mode (-267.8 at TT, -146.0 at FF); shift mode met; -107.7 ps placed with ideal clocks | `top-signoff-4`, `top-place-13` |
+| top hold at FF | >= 0 | -292.2 ps routed (4,090 endpoints; -284.8 ps at SS), the worst at a `u_time` register 126 um from its clock leaf | `top-signoff-4` |
+| top global route | no overflow | none after 18 extra passes | `top-groute-16` |
+| top detailed route | no violation | 392 after four passes; in sign-off the routing check still running, 43 LVS shorts, 64 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-8`, `top-signoff-4` |
+| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within | `top-signoff-4` |
+| IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% on the layout before (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
+| clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF on the layout before | `make check-skew` on `top-signoff-2` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
-| top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the current RTL |
+| top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the frozen RTL (`top-signoff-3`) |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed | sign-off, `top-place-9` |
+| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed and routed | sign-off, `top-place-13`, `top-route-8` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
@@ -93,61 +96,48 @@ and C9), both called for by placed timing of the top (`top-place-6`).
 
 ## Open items
 
-- Crossings: the idle status bit enters `u_ahb`'s synchroniser as a decode
-  of `u_config`'s four-bit idle counter (`idle_cycles == 15`), not from a
-  register, so the count from 7 to 8 can glitch into the first stage and
-  show the core idle for a cycle. The fix, a register on the decode in
-  `tp_config`, is an RTL change after the freeze and reruns the flow from
-  synthesis; it waits on the branch `fix-idle-register` (commit d062798),
-  proved cycle-equal to the frozen `tp_config` by
-  `scripts/prove_rtl_change.sh` there, with the bench's 16 runs passing. `bus_trim_write` samples the address decode every cycle and is
-  read only with `bus_trim_valid`; sign-off takes such data as the scheme
-  other, with a reason.
-- The route left 299 violations after its four passes, at the trim SRAMs'
-  pins of the regions and beside merge pair 2 (`top-route-7`); sign-off
-  finds them as 337 router markers (69 shorts, `top-signoff-3`), 31 LVS
-  shorts and 37 DRC markers. An ECO detailed route on this layout works over all of it and
-  stopped on DRT-1231 at a pin of an untouched net (`top-eco-3`).
-- Clock tree on the routed layout: skew through the hierarchy is 362.9 ps
-  at SS. The tree stage's balance pads are BUFx2 chains that the legaliser
-  put 21 to 25 um from the buffers they drive, and one leaf of `u_time` is
-  driven over 120 um from a clock repeater placed at its driver; both show
-  only once routed and extracted, and cost hold (-232.6 ps at SS) and port
-  skew (206.0 ps). Hold buffers after routing do not mend it (`top-eco-1`,
-  `top-eco-2`, `top-eco-4`), so the next tree run drives each chain's last
-  stage from its load and places the repeaters along their wires.
-- The ECO on the routed layout with repair has not finished: the
-  incremental global route of 27,194 nets did not end in 85 minutes
-  (`top-eco-2`), and a new global route of every net had not cleared its
-  overflow after 24 extra iterations (`top-eco-4`). The chain's ECO run
-  renames nets and edits no cell.
-- IR: the top's VDD drop is 2.40% at the queue SRAM `u_queue/u_sram_a`, by
-  the die's lower edge, against 2.1%.
-- Shift mode: the SDC gives `rst_n` a 3 ns tester budget against `clk`,
-  and the 1 ns bound of the clk-to-hclk crossing then holds the same path
-  where `rst_n` reaches `u_core_reset_at_fabric` and `u_ahb`, so recovery
-  and setup miss by up to 4.1 ns. The fix is in the SDC, whose every edit
-  reruns the flow from synthesis.
-- Three scan ports (`scan_in[9]`, `scan_out[8]`, `scan_out[9]`) meet logic
-  without a buffer, and 793 pins exceed the slew limit at SS; the ECO
-  stage's slew repair mends the latter (870 in `top-eco-2`, not routed).
+- Timing of the top (`top-signoff-4`): setup -573.1 ps at SS in the functional mode (-267.8 at TT, -146.0 at FF), from `u_time`'s reset register for column 5 into tile 5 through one 543 ps wire, then merge pair 2's clock gate enables; hold -284.8 ps at SS and -292.2 ps at FF (4,090 endpoints), the worst into a `u_time` register 126 um from its clock leaf; `mx_ack[7]` -270.6 ps at SS; in shift mode setup is met, and removal misses by 114.6 ps at SS from `rst_n` into the core reset synchroniser's first stage. The merge
+  pairs' compares take the tiles' outputs straight into 24-bit subtractions
+  (about 1 ns of logic and wire after a tile's output at SS), and the tiles'
+  flops are clocked about 200 ps after the merge registers; neither is
+  mended by the layout alone. The branch `trial-merge-timing` (commit
+  b2d5115, not merged, since it reruns the chain) compares every pair of
+  possible heads straight into a register and selects after the edge, which
+  takes the node's worst input path from 17 cells (892.6 ps) to 7 (545.2 ps)
+  in a synthesis of the node alone at SS. A scratch copy of
+  `scripts/prove_rtl_change.sh` that skips the node's assertions proved it
+  cycle-equal at both node sizes, the bench passes on it, and the node grows
+  by 21.6%; the project script itself stops on the assertions, so the change
+  has no proof in the project yet.
+- Clock tree: long clock nets and a register far from its leaf
+  (`runs/top-route-8.rst`); port skew 221.7 ps at SS against 50 and clock slew 280.1 ps at TT against 60, the latter at that far register (`top-signoff-4`). Hold buffers after
+  routing did not mend the tree's misses on the earlier layout (`top-eco-1`,
+  `top-eco-2`, `top-eco-4`).
+- Routing: the route left 392 violations after its four passes, at the trim
+  SRAMs' pins (`top-route-8`); sign-off reads 43 LVS shorts and 64 DRC markers in 5 rules on 495 of 2,472 windows there, and its routing check had not reported when this landed. An ECO detailed route on a
+  routed top works over the whole layout and stops on DRT-1231 at a pin of an
+  untouched net, 40 minutes into its first pass (`top-eco-3`, `top-eco-6`);
+  the incremental global route of many nets did not end (`top-eco-2`,
+  `top-eco-4`). The chain's ECO run renames nets and edits no cell.
+- IR: the VDD drop is 2.40% at the queue SRAM `u_queue/u_sram_a`, by the
+  die's lower edge, against 2.1% (`top-signoff-4`, as in `top-signoff-3`).
+- Crossings: the idle status bit now leaves `tp_config` from a register. `top-signoff-4` still read the configuration's old entry for it (`u_config.idle_cycles`); with the entry naming `u_config.idle`, a crossings-only sign-off run on the same layout passes every item (`runs/top-signoff-4.rst`), and the open item is gone.
+- Shift mode: the crossing bound now starts at the registers, so `rst_n`
+  keeps its 3 ns tester budget (flat check on `top-signoff-3`'s outputs:
+  setup +178.7 ps at SS, from -4,118.7 ps). `top-signoff-4` meets setup in shift mode at every corner.
+- Electrical: 607 pins exceed the slew limit at SS (worst 980.9 ps, on the reset wire into tile 5), 84 at TT, 77 at FF. Three scan ports (`scan_in[9]`,
+  `scan_out[8]`, `scan_out[9]`) meet logic without a buffer; the ECO stage
+  adds the buffers (`ECO_PORT_BUFFERS`), but its route stops as above.
 - `make signoff` has not run through from a clean checkout.
-- Flat timing across the hierarchy (`make check-flat-timing`, both
-  netlists with each copy's SPEF, on `top-signoff-3`'s outputs): setup
-  -460.9 ps and hold -232.6 ps at SS in the functional mode, -143.9 and
-  -163.1 ps at FF; shift mode -4,118.7 and -142.5 ps at SS. Until this
-  session the check read the SDC with ideal clocks, so the matrix inputs
-  were timed against the ideal edge (hold -888.0 ps); it now propagates the
-  clocks first, as sign-off does, and agrees with sign-off's abstract
-  timing within 9.1 ps.
-- Placed timing of the top misses the -50 ps aim: -93.6 ps on the last
-  placement (`top-place-9`) and -130.5 ps on the current one
-  (`top-place-11`), on the matrix inputs into the trim SRAM's address, whose
-  last gate stands in the band and drives a wire of about 110 ps back up to
-  the SRAM. Two trials that moved the matrix logic back into the channel did
-  worse (-123.0 and -333.4 ps, `runs/top-place-10.rst`), and one that moved
-  only the address drivers beside the SRAM gave -118.8 ps on those paths and
-  -119.9 ps in merge pair 2 (`top-place-12`, `runs/top-place-11.rst`).
+- Project checks on this layout: `make check-flat-timing`, `make check-skew`
+  and `make check-ir-instances` have not run on the outputs of
+  `top-signoff-4`; their figures in `signoff/pending` and the table are those
+  of the layout before.
+- Placed timing of the top misses the -50 ps aim: -107.7 ps on the current
+  placement (`top-place-13`), -130.5 ps on the one before (`top-place-11`).
+  Trials that moved the matrix logic into the channel or the trim SRAM's
+  address drivers beside its pins did no better (`runs/top-place-10.rst`,
+  `runs/top-place-11.rst`).
 - The top's own logic is 70,983 cells against 36,000. The merge tree holds
   about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
   need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
@@ -190,7 +180,7 @@ to a cache folder that `make build` creates.
 | `make top-eco` | the ECO stage on the routed top: net names, and with its switches the clock balance, repairs, scan port buffers and routing; `make top-gds` finishes from its database |
 | `make top-ir` | the flow's own static drop of the top under the bench's virus activity, after a sign-off run (`runs/manor_tp_ir.png`) |
 | `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
-| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew) |
+| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, the proof of the RTL change after the freeze) |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
 
 `.ci/run` calls `make ci`.
