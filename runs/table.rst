@@ -626,10 +626,10 @@ without fill.
      - 124624 (53%)
    * - top-signoff-4
      - top
-     - ``signoff run`` in full on the layout of top-route-8 with the names of top-eco-7, still in its routing check when this row was written (``runs/top-signoff-4.rst``)
+     - ``signoff run`` in full on the layout of top-route-8 with the names of top-eco-7, SIGNOFF FAIL on levels (the partition's report predates the idle register) with nine checks open (``runs/top-signoff-4.rst``)
      - -573.1 (functional mode, SS)
      - -813,600
      - -292.2 (FF)
      - 
-     - 43 LVS shorts; 64 DRC markers on 495 of 2,472 windows; routing not yet reported
-     - 
+     - 343 router markers, 96 shorts; 43 LVS shorts; 64 DRC markers on 495 of 2,472 windows
+     - 13,550 (sign-off's cell area, macros and partitions aside)

@@ -4,8 +4,8 @@ top-signoff-4: the full sign-off run of the layout of top-route-8
 ``signoff run signoff/manor_tp.toml -j 12 --record --out
 build/signoff/manor_tp`` on the layout of ``top-route-8`` with the names of
 ``top-eco-7`` (the chain rerun from synthesis, stages of commit fcca77f),
-beside the views stage for its first 8 minutes and a crossings-only run. It
-took over 2 h 18 min, and was still in its routing check when this record landed. Verdict: not yet reached; 18 checks had passed, drc, lvs, electrical, slack, clocks and ir were open, and routing, size and crossings had not reported. The verdict lines are in
+beside the views stage for its first 8 minutes, a crossings-only run and, at its end, the flat timing check. It
+took 2 h 35 min. Verdict: SIGNOFF FAIL, 19 checks passed, levels failed, and size, crossings, routing, ir, drc, lvs, slack, clocks and electrical open. Levels failed because the partition's passing report is older than the change to ``tp_config``, which is among the partition's sign-off inputs (its bench runs inside the top's); the partition's sign-off is run again on its unchanged layout. The verdict lines are in
 ``runs/manor_tp_signoff.txt`` and its figures in ``runs/signoff.csv``.
 
 Against ``top-signoff-3`` (layout of ``top-route-7``):
@@ -51,10 +51,10 @@ Against ``top-signoff-3`` (layout of ``top-route-7``):
      - 64 in 5 rules
    * - router markers
      - 337 (69 shorts)
-     - not yet reported
+     - 343 in 18 rules (96 shorts)
    * - crossings
      - 6 of 8 items
-     - not yet reported (the crossings-only run: 9 of 10, the tenth the stale open row)
+     - 7 of 9 items (the crossings-only run with the entry renamed: 9 of 10, the tenth the stale open row)
 
 The shift-mode setup and recovery misses are gone with the crossing bound
 from the registers. Setup and hold got worse, for the causes in
@@ -70,3 +70,14 @@ crossings-only run on the same layout (``signoff run signoff/manor_tp.toml
 -j 2 --only crossings --out build/so_crossings4``) passed 9 of 10 items; the
 tenth was the open items' row for crossings, which nothing failed under any
 more, and which is now removed.
+
+Figures: power 129.75 mW on the bench's virus workload (129.46 in
+``top-signoff-3``), 77,926 cells in the synthesized netlist, 71,146 logic
+cells of the top's own, wire length 1.98 m, 59,876 timed endpoints.
+
+Project check on this run's outputs: ``make check-flat-timing`` read setup
+-599.1 ps and hold -284.8 ps at SS in the functional mode (sign-off: -573.1
+and -284.8). Its other three runs were stopped when the partition's sign-off
+run started, since that run empties the folder of the partition's netlist
+and parasitics that they read; they, the skew check and the per-instance IR
+check have not run on this layout.

@@ -28,9 +28,12 @@ three changes, each of which reruns the chain: the idle status bit of
 `tp_config` as a register (the crossing fault that sign-off found), the
 clk-hclk crossing bound from the registers in the SDC (the shift-mode
 `rst_n` fault), and a clock tree held in place once balanced. Its
-sign-off run, `top-signoff-4` (still running when this landed; 18 checks had passed, and drc, lvs, electrical, slack, clocks and ir were open, with routing, size and crossings not yet reported; record in
-`runs/top-signoff-4.rst`, while `runs/manor_tp_signoff.txt` and
-`runs/signoff.csv` still hold `top-signoff-3`'s lines and figures), finds setup -573.1 ps and hold -284.8 ps at SS (-292.2 at FF) in the functional mode, setup met in shift mode, port skew 221.7 ps, clock slew 280.1 ps, 607 slew misses, IR drop 2.40% on VDD at a queue SRAM against 2.1%, 43 LVS shorts and 64 DRC markers. Rtl, equiv, gate-level simulation, power, parasitics and structure pass as before.
+sign-off run, `top-signoff-4` (SIGNOFF FAIL, 2 h 35 min: 19 checks
+pass; levels fails, since the partition's passing report predates the
+change to `tp_config`, one of its inputs (its bench runs inside the
+top's), and the partition's run is being repeated; size, crossings, routing, ir, drc, lvs, slack, clocks and
+electrical are open; lines in `runs/manor_tp_signoff.txt`, figures in
+`runs/signoff.csv`, record in `runs/top-signoff-4.rst`), finds setup -573.1 ps and hold -284.8 ps at SS (-292.2 at FF) in the functional mode, setup met in shift mode, port skew 221.7 ps, clock slew 280.1 ps, 607 slew misses, IR drop 2.40% on VDD at a queue SRAM against 2.1%, 343 router markers (96 shorts), 43 LVS shorts and 64 DRC markers. Rtl, equiv, gate-level simulation, power, parasitics and structure pass as before.
 
 This layout is worse on timing than the one before (`top-route-7`, whose
 sign-off run `top-signoff-3` read setup -451.8 ps and hold -232.6 ps at
@@ -45,7 +48,7 @@ route. ECOs on the routed layout still stop on a pin without an access
 point (DRT-1231, `top-eco-3` and `top-eco-6`), 40 minutes into the
 detailed route's first pass; the retry after it now finds the pin's net. The
 chain's ECO run renames nets only. Placed WNS is -107.7 ps
-(`top-place-13`) against the -50 ps aim. The top's own logic is 70,983
+(`top-place-13`) against the -50 ps aim. The top's own logic is 71,146
 cells against the 36,000 that the size check allows. Open items are
 listed in `signoff/pending` and below.
 
@@ -80,12 +83,12 @@ frozen one, and its self-test refuses a copy that sets idle a cycle early.
 | top setup at SS | WNS >= 0 | -573.1 ps routed, functional mode (-267.8 at TT, -146.0 at FF); shift mode met; -107.7 ps placed with ideal clocks | `top-signoff-4`, `top-place-13` |
 | top hold at FF | >= 0 | -292.2 ps routed (4,090 endpoints; -284.8 ps at SS), the worst at a `u_time` register 126 um from its clock leaf | `top-signoff-4` |
 | top global route | no overflow | none after 18 extra passes | `top-groute-16` |
-| top detailed route | no violation | 392 after four passes; in sign-off the routing check still running, 43 LVS shorts, 64 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-8`, `top-signoff-4` |
+| top detailed route | no violation | 392 after four passes; in sign-off 343 router markers (96 shorts), 43 LVS shorts, 64 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-8`, `top-signoff-4` |
 | top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within | `top-signoff-4` |
 | IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% on the layout before (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
 | clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF on the layout before | `make check-skew` on `top-signoff-2` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
-| top cells of its own | about 12,000 (36,000 at most) | 70,983 logic cells | size check of the frozen RTL (`top-signoff-3`) |
+| top cells of its own | about 12,000 (36,000 at most) | 71,146 logic cells (70,983 before the idle register) | size check, `top-signoff-4` |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
 | utilization | 58% tile, 52% top | 64% tile routed, 53% top placed and routed | sign-off, `top-place-13`, `top-route-8` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
@@ -114,7 +117,7 @@ frozen one, and its self-test refuses a copy that sets idle a cycle early.
   routing did not mend the tree's misses on the earlier layout (`top-eco-1`,
   `top-eco-2`, `top-eco-4`).
 - Routing: the route left 392 violations after its four passes, at the trim
-  SRAMs' pins (`top-route-8`); sign-off reads 43 LVS shorts and 64 DRC markers in 5 rules on 495 of 2,472 windows there, and its routing check had not reported when this landed. An ECO detailed route on a
+  SRAMs' pins (`top-route-8`); sign-off reads them as 343 router markers in 18 rules (96 shorts), 43 LVS shorts and 64 DRC markers in 5 rules on 495 of 2,472 windows (`top-signoff-4`). An ECO detailed route on a
   routed top works over the whole layout and stops on DRT-1231 at a pin of an
   untouched net, 40 minutes into its first pass (`top-eco-3`, `top-eco-6`);
   the incremental global route of many nets did not end (`top-eco-2`,
@@ -129,16 +132,18 @@ frozen one, and its self-test refuses a copy that sets idle a cycle early.
   `scan_out[8]`, `scan_out[9]`) meet logic without a buffer; the ECO stage
   adds the buffers (`ECO_PORT_BUFFERS`), but its route stops as above.
 - `make signoff` has not run through from a clean checkout.
-- Project checks on this layout: `make check-flat-timing`, `make check-skew`
-  and `make check-ir-instances` have not run on the outputs of
-  `top-signoff-4`; their figures in `signoff/pending` and the table are those
-  of the layout before.
+- Project checks on this layout: `make check-flat-timing` read setup
+  -599.1 ps and hold -284.8 ps at SS in the functional mode on the outputs
+  of `top-signoff-4`; its other three runs were stopped when the partition's
+  sign-off run emptied the folder they read. Those, `make check-skew` and
+  `make check-ir-instances` have not run on this layout, and their figures in
+  `signoff/pending` and the table are those of the layout before.
 - Placed timing of the top misses the -50 ps aim: -107.7 ps on the current
   placement (`top-place-13`), -130.5 ps on the one before (`top-place-11`).
   Trials that moved the matrix logic into the channel or the trim SRAM's
   address drivers beside its pins did no better (`runs/top-place-10.rst`,
   `runs/top-place-11.rst`).
-- The top's own logic is 70,983 cells against 36,000. The merge tree holds
+- The top's own logic is 71,146 cells against 36,000 (`top-signoff-4`). The merge tree holds
   about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
   need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
   the plan gives the whole merge. The register stages of design review C8
