@@ -5,7 +5,7 @@ top-signoff-4: the full sign-off run of the layout of top-route-8
 build/signoff/manor_tp`` on the layout of ``top-route-8`` with the names of
 ``top-eco-7`` (the chain rerun from synthesis, stages of commit fcca77f),
 beside the views stage for its first 8 minutes, a crossings-only run and, at its end, the flat timing check. It
-took 2 h 35 min. Verdict: SIGNOFF FAIL, 19 checks passed, levels failed, and size, crossings, routing, ir, drc, lvs, slack, clocks and electrical open. Levels failed because the partition's passing report is older than the change to ``tp_config``, which is among the partition's sign-off inputs (its bench runs inside the top's); the partition's sign-off is run again on its unchanged layout. The verdict lines are in
+took 2 h 35 min. Verdict: SIGNOFF FAIL, 19 checks passed, levels failed, and size, crossings, routing, ir, drc, lvs, slack, clocks and electrical open. Levels failed because the partition's passing report is older than the change to ``tp_config``, which is among the partition's sign-off inputs (its bench runs inside the top's); the partition's sign-off, run again on its unchanged layout (``signoff run signoff/manor_tile.toml -j 12 --record``, 19 min), gives SIGNOFF PASS with 26 checks passed (``runs/manor_tile_signoff.txt``). The verdict lines are in
 ``runs/manor_tp_signoff.txt`` and its figures in ``runs/signoff.csv``.
 
 Against ``top-signoff-3`` (layout of ``top-route-7``):
@@ -75,9 +75,14 @@ Figures: power 129.75 mW on the bench's virus workload (129.46 in
 ``top-signoff-3``), 77,926 cells in the synthesized netlist, 71,146 logic
 cells of the top's own, wire length 1.98 m, 59,876 timed endpoints.
 
-Project check on this run's outputs: ``make check-flat-timing`` read setup
+Project checks on this run's outputs: ``make check-flat-timing`` read setup
 -599.1 ps and hold -284.8 ps at SS in the functional mode (sign-off: -573.1
-and -284.8). Its other three runs were stopped when the partition's sign-off
-run started, since that run empties the folder of the partition's netlist
-and parasitics that they read; they, the skew check and the per-instance IR
-check have not run on this layout.
+and -284.8), -165.4 and -292.2 ps at FF, and in shift mode +161.2 and
+-131.5 ps at SS, +550.4 and -164.8 ps at FF. Its first attempt was stopped
+after one run, when the partition's sign-off run emptied the folder of the
+partition's netlist and parasitics; it was run again after that run ended.
+The shift-mode hold at SS reads 153.3 ps better than sign-off's, which is
+not yet traced. ``make check-skew``: clk 368.7 ps at SS, 369.9 at TT, 355.8
+at FF (the latest register ``u_time/column_time[138]`` at 1,084.0 ps at SS),
+hclk 25.5 to 28.1 ps. ``make check-ir-instances``: VDD 0.349%, VSS 0.343%,
+both within 2.4%.

@@ -31,7 +31,8 @@ clk-hclk crossing bound from the registers in the SDC (the shift-mode
 sign-off run, `top-signoff-4` (SIGNOFF FAIL, 2 h 35 min: 19 checks
 pass; levels fails, since the partition's passing report predates the
 change to `tp_config`, one of its inputs (its bench runs inside the
-top's), and the partition's run is being repeated; size, crossings, routing, ir, drc, lvs, slack, clocks and
+top's); the partition's run, repeated on its unchanged layout, gives
+SIGNOFF PASS again; size, crossings, routing, ir, drc, lvs, slack, clocks and
 electrical are open; lines in `runs/manor_tp_signoff.txt`, figures in
 `runs/signoff.csv`, record in `runs/top-signoff-4.rst`), finds setup -573.1 ps and hold -284.8 ps at SS (-292.2 at FF) in the functional mode, setup met in shift mode, port skew 221.7 ps, clock slew 280.1 ps, 607 slew misses, IR drop 2.40% on VDD at a queue SRAM against 2.1%, 343 router markers (96 shorts), 43 LVS shorts and 64 DRC markers. Rtl, equiv, gate-level simulation, power, parasitics and structure pass as before.
 
@@ -85,8 +86,8 @@ frozen one, and its self-test refuses a copy that sets idle a cycle early.
 | top global route | no overflow | none after 18 extra passes | `top-groute-16` |
 | top detailed route | no violation | 392 after four passes; in sign-off 343 router markers (96 shorts), 43 LVS shorts, 64 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-8`, `top-signoff-4` |
 | top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within | `top-signoff-4` |
-| IR per partition copy | 2.4% | VDD 0.349%, VSS 0.342% on the layout before (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-2` |
-| clock skew through the hierarchy | 100 ps | 362.9 ps at SS, 288.1 at TT, 272.3 at FF on the layout before | `make check-skew` on `top-signoff-2` |
+| IR per partition copy | 2.4% | VDD 0.349%, VSS 0.343% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-4` |
+| clock skew through the hierarchy | 100 ps | 368.7 ps at SS, 369.9 at TT, 355.8 at FF (hclk 25.5 to 28.1 ps) | `make check-skew` on `top-signoff-4` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
 | top cells of its own | about 12,000 (36,000 at most) | 71,146 logic cells (70,983 before the idle register) | size check, `top-signoff-4` |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
@@ -132,12 +133,12 @@ frozen one, and its self-test refuses a copy that sets idle a cycle early.
   `scan_out[8]`, `scan_out[9]`) meet logic without a buffer; the ECO stage
   adds the buffers (`ECO_PORT_BUFFERS`), but its route stops as above.
 - `make signoff` has not run through from a clean checkout.
-- Project checks on this layout: `make check-flat-timing` read setup
-  -599.1 ps and hold -284.8 ps at SS in the functional mode on the outputs
-  of `top-signoff-4`; its other three runs were stopped when the partition's
-  sign-off run emptied the folder they read. Those, `make check-skew` and
-  `make check-ir-instances` have not run on this layout, and their figures in
-  `signoff/pending` and the table are those of the layout before.
+- Project checks on this layout (outputs of `top-signoff-4`): flat timing
+  reads setup -599.1 ps and hold -284.8 ps at SS in the functional mode,
+  -165.4 and -292.2 ps at FF, and in shift mode setup +161.2 ps and hold
+  -131.5 ps at SS; the shift-mode hold differs from sign-off's -284.8 ps by
+  153.3 ps, which is not yet traced. Skew through the hierarchy is 368.7 ps
+  at SS; per-instance IR passes (VDD 0.349%).
 - Placed timing of the top misses the -50 ps aim: -107.7 ps on the current
   placement (`top-place-13`), -130.5 ps on the one before (`top-place-11`).
   Trials that moved the matrix logic into the channel or the trim SRAM's
