@@ -175,7 +175,9 @@ proc nearest_tap {taps x y target {within 1e9}} {
 # input load. An sram fed so from a leaf still saw its clock 340 ps after the reference register at
 # SS (170 ps of buffer and wire behind a leaf already 60 ps above the mean), and hold repair stopped
 # at -277 ps on the matrix inputs into its address pins. Its tap is therefore taken from any level
-# of the tree, aimed 200 ps ahead of the register mean, so that the pin sees about the mean.
+# of the tree. That buffer then stood far from its pin (see place_beside_pin), and the aim was 200 ps
+# ahead of the register mean; beside the pin, the buffer and its short wire take about 60 ps, so the
+# aim is 60 ps ahead, and the correction below takes out what is left.
 set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
 
 # trunks to the tiles
@@ -224,6 +226,37 @@ proc tile_trunk {name pin_x pin_y} {
   return $previous
 }
 
+# a macro's clock buffer stands outside the macro, beside the edge nearest its clock pin, and joins
+# the fence that holds that spot. Set on the pin itself it lay inside the macro, where
+# the fence clearing put it on a random row of the band: the trim srams' buffers stood 140 to 172 um
+# below their pins (top-groute-25), and the wire, which does not speed up with the cells, clocked
+# the srams about 65 ps late at the fast corner, the worst hold misses of the layout (-94 ps at the
+# address and write data pins), with 362 ps of slew at the pin
+proc place_beside_pin {buffer iterm} {
+  global block
+  set macro [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set master [$buffer getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set gap [ord::microns_to_dbu 0.5]
+  set edges [list \
+    [list [expr {$pin_x - [$macro xMin]}] [expr {[$macro xMin] - $gap - $width}] [expr {$pin_y - $height / 2}]] \
+    [list [expr {[$macro xMax] - $pin_x}] [expr {[$macro xMax] + $gap}] [expr {$pin_y - $height / 2}]] \
+    [list [expr {$pin_y - [$macro yMin]}] [expr {$pin_x - $width / 2}] [expr {[$macro yMin] - $gap - $height}]] \
+    [list [expr {[$macro yMax] - $pin_y}] [expr {$pin_x - $width / 2}] [expr {[$macro yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # the buffer joins the fence it stands in: in a first try with the buffers in no group, the
+  # legalisation after them failed on one cell and then moved a cell 99 um
+  foreach region [$block getRegions] {
+    if {[inside $x $y [$region getBoundaries]] && [$buffer getGroup] eq "NULL"} {
+      [lindex [$region getGroups] 0] addInst $buffer
+    }
+  }
+}
+
 set goals [dict create]
 set index 0
 foreach pair $macro_clocks {
@@ -235,13 +268,12 @@ foreach pair $macro_clocks {
     set tap_net [tile_trunk clock_trunk_$index $pin_x $pin_y]
     set arrival 0.0
   } else {
-    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 200.0}]]
+    set tap [nearest_tap [dict get $taps $port] $pin_x $pin_y [expr {$mean - 60.0}]]
     lassign $tap tap_net - - arrival
   }
   dict set goals $iterm [expr {[[$inst getMaster] getName] eq "manor_tile" ? $mean - $insertion : $mean}]
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
+  place_beside_pin $buffer $iterm
   set pin_net [odb::dbNet_create $block macro_clock_$index]
   $pin_net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
@@ -427,6 +459,23 @@ proc rehang_far_sinks {limit} {
 rehang_far_sinks 40.0
 estimate_parasitics -placement
 arrival_line "cts: rehung"
+
+# the top's own scan chains stitched again in the order of the tree (see scan_order.tcl), before
+# the repairs, so that the hold repair sees only the links between clock groups
+source flow/common/scan.tcl
+source flow/top/scan_order.tcl
+set tile_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "manor_tile"} {
+    set tile_bottom [[$inst getBBox] yMin]
+  }
+}
+set band_middle [expr {([[$block getCoreArea] yMin] + $tile_bottom) / 2}]
+foreach index {8 9} {
+  restitch_by_tree $index $band_middle
+}
+puts "cts: [remove_dangling_buffers] buffers left without loads removed"
+estimate_parasitics -placement
 
 # the tree is held during the repairs: in top-cts-11 and 12 the setup repair swapped buffers of the
 # tree to LVT (218 swaps, among them the delay buffers and chains ahead of some gated branches),
