@@ -3,6 +3,7 @@ source flow/top/macros.tcl
 source flow/top/fences.tcl
 source flow/top/join.tcl
 source flow/top/balance.tcl
+source flow/top/supplies.tcl
 set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "build/manor_tp/groute.odb"}]
 set to [expr {[info exists ::env(HOLD_TO)] ? $::env(HOLD_TO) : "build/manor_tp/hold.odb"}]
 read_db $from
@@ -271,6 +272,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 check_placement -verbose
+puts "hold: [connect_supplies] supply pins connected that global_connect had left open"
 
 report_design_area
 set ::env(SIGNOFF_MODE) func

@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/top/macros.tcl
+source flow/top/supplies.tcl
 read_db build/manor_tp/hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/top/manor_tp.sdc
@@ -31,6 +32,7 @@ check_antennas
 filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 check_placement
 global_connect
+puts "route: [connect_supplies] supply pins connected that global_connect had left open"
 write_db build/manor_tp/route.odb
 
 # timing on extracted parasitics

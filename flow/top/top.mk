@@ -105,13 +105,13 @@ $(TOP)/groute.odb: $(TOP)/groute.sha
 
 # hold repair in batches on the global route, apart from the global-route stage
 $(TOP)/hold.sha: $(TOP)/groute.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/hold.tcl flow/top/fences.tcl flow/top/join.tcl \
-  flow/top/balance.tcl
+  flow/top/balance.tcl flow/top/supplies.tcl
 	$(call stamp,$(top_tile_views))
 
 $(TOP)/hold.odb: $(TOP)/hold.sha
 	$(call top_stage,flow/top/hold.tcl,hold)
 
-$(TOP)/route.sha: $(TOP)/hold.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl
+$(TOP)/route.sha: $(TOP)/hold.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/route.tcl flow/top/supplies.tcl
 	$(call stamp)
 
 $(TOP)/route.odb: $(TOP)/route.sha
