@@ -813,3 +813,30 @@ without fill.
      - 
      - 11 router violations after seven passes
      - 126579 (53%)
+   * - top-cts-25
+     - top
+     - tree stage of bba247b: SRAM clock buffers beside their pins, scan chains 8 and 9 stitched again by clock group, on the placement of the M8 chain, 8 threads (``runs/top-cts-25.rst``)
+     - -202.7 (every group, flow mode)
+     - -86,065
+     - -44.4 (stopped at the 2% hold buffer limit; TNS -1.2 ns)
+     - 
+     - not run
+     - 126239 (53%)
+   * - top-groute-26
+     - top
+     - global-route stage of bba247b on top-cts-25, 8 threads, two balance rounds, slew repair, setup repair bounded at 200 iterations (``runs/top-groute-26.rst``)
+     - -360.1 (functional mode, global route parasitics)
+     - -332,391
+     - -152.9 (before the hold stage; TNS -32.1 ns)
+     - 0 after 12 extra passes
+     - not run
+     - 126678 (53%)
+   * - top-hold-3
+     - top
+     - hold stage of 4e11f42 on top-groute-26, 8 threads, one batch of 4,154 delay cells on 3,163 pins (``runs/top-hold-3.rst``)
+     - -338.1 (functional mode, global route parasitics)
+     - -314,397
+     - -128.0 (TNS -21.4 ns)
+     - 0 after 11 extra passes
+     - not run
+     - 126990 (54%)
