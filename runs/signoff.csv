@@ -15,16 +15,16 @@ manor_tile,timed_endpoints,31276
 manor_tile,wire_length_um,333323
 manor_tp,bench_clusters_per_cycle,2
 manor_tp,bench_hits_per_cycle,8
-manor_tp,cell_area_um2,13550
-manor_tp,core_area_um2,233711
-manor_tp,die_area_um2,240468
+manor_tp,cell_area_um2,15496.7
+manor_tp,core_area_um2,237002
+manor_tp,die_area_um2,243777
 manor_tp,excepted_endpoints,1425
 manor_tp,exceptions,12
-manor_tp,hold_slack_ns,-0.292199
+manor_tp,hold_slack_ns,-0.119843
 manor_tp,max_delays_ns,3
 manor_tp,period_ns,1
-manor_tp,power_mw,129.748
-manor_tp,setup_slack_ns,-0.57308
-manor_tp,synth_cells,77926
-manor_tp,timed_endpoints,59876
-manor_tp,wire_length_um,1.98388e+06
+manor_tp,power_mw,133.993
+manor_tp,setup_slack_ns,-0.256433
+manor_tp,synth_cells,95079
+manor_tp,timed_endpoints,61584
+manor_tp,wire_length_um,2.06611e+06

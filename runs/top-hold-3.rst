@@ -56,3 +56,13 @@ The new global route moved the clock: the registers read 1012, 1073 and
 the global-route stage, and each global route of the whole layout routes the
 clock nets again, so a batch judged on one route is partly undone by the
 next.
+
+A second batch on the saved database (``HOLD_FROM`` the stage's output, 6
+threads, outside the chain) began with a fresh global route of that
+database, which read setup -348.6 ps and hold -183.0 ps, TNS -39.1 ns (flow
+mode), against -365.4 ps, -128.0 ps and -21.1 ns from the stage's own route
+of the same netlist at 8 threads: the clock's routes, and with them the
+registers' arrivals, differ from one global route to the next by enough to
+undo most of a batch. Its batch then stopped at its first new cell, whose
+name the first batch had taken (``dbInst_create`` gives NULL); the batch now
+skips the names in use.

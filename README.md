@@ -11,7 +11,7 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed partition](runs/manor_tile.png)
 
-![routed top level, top-route-8 with the names of top-eco-7, supply straps hidden (written by the finish stage of make top-gds)](runs/manor_tp.png)
+![routed top level, top-route-9 with the names of top-eco-8, supply straps hidden (written by the finish stage of make top-gds, branch nohold-route)](runs/manor_tp.png)
 
 ![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
 
@@ -21,63 +21,49 @@ gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
 and a third that spread the clock leaf buffers over the supply rails
 (`runs/tile-spread-1.rst`).
 
-The top's layout comes from the chain rerun from synthesis in
-`runs/top-route-8.rst` (`top-place-13`, `top-cts-18`, `top-groute-16`,
-`top-route-8`, `top-eco-7`; stages of commit fcca77f). The rerun took in
-three changes, each of which reruns the chain: the idle status bit of
-`tp_config` as a register (the crossing fault that sign-off found), the
-clk-hclk crossing bound from the registers in the SDC (the shift-mode
-`rst_n` fault), and a clock tree held in place once balanced. Its
-sign-off run, `top-signoff-4` (SIGNOFF FAIL, 2 h 35 min: 19 checks
-pass; levels fails, since the partition's passing report predates the
-change to `tp_config`, one of its inputs (its bench runs inside the
-top's); the partition's run, repeated on its unchanged layout, gives
-SIGNOFF PASS again; size, crossings, routing, ir, drc, lvs, slack, clocks and
-electrical are open; lines in `runs/manor_tp_signoff.txt`, figures in
-`runs/signoff.csv`, record in `runs/top-signoff-4.rst`), finds setup -573.1 ps and hold -284.8 ps at SS (-292.2 at FF) in the functional mode, setup met in shift mode, port skew 221.7 ps, clock slew 280.1 ps, 607 slew misses, IR drop 2.40% on VDD at a queue SRAM against 2.1%, 343 router markers (96 shorts), 43 LVS shorts and 64 DRC markers. Rtl, equiv, gate-level simulation, power, parasitics and structure pass as before.
+The top's latest full sign-off run, `top-signoff-5` (SIGNOFF FAIL, 2 h
+48 min at 6 cores; `runs/top-signoff-5.rst`, lines in
+`runs/manor_tp_signoff.txt`, figures in `runs/signoff.csv`), read the layout
+of `top-route-9`: the merge node netlist, the 2.0 um M8 straps and the
+clock gates on the register tree (`top-place-14`, `top-cts-23`,
+`top-groute-25`, then the hold stage without its batch, `top-hold-2`, and
+the detailed route; branch `nohold-route`, commit c24aff1, whose stages are
+main's of 29aa5a0 with the batch left out). It ran from a work tree outside
+the project folder, so its lock check had nothing to compare. 19 checks
+pass; against `top-signoff-4` (layout of `top-route-8`) setup at SS is
+-256.4 ps for -573.1 ps, hold at FF -119.8 ps for -292.2 ps, port skew now
+passes, clock slew is 124.5 ps for 280.1 ps, the router's markers are 11
+for 343, DRC 2 markers for 64, and LVS is clean; 1,065 pins miss the slew
+limit at SS, and the grid and drop checks stopped on 2,484 supply pins that
+the global-route stage's pads had left on no net (connected by the hold and
+route stages from commit 4e11f42 on).
 
-That layout is worse on timing than the one before (`top-route-7`, whose
-sign-off run `top-signoff-3` read setup -451.8 ps and hold -232.6 ps at
-SS). Its tree stage times the clock with the M5 wire estimate, under which
-the registers read 39 ps earlier at the median and up to 318 ps earlier
-than under the global route (hold -74.3 ps after the tree, -289.8 ps at
-global route); the worst setup path crosses from `u_time` to tile 5's reset
-through one 543 ps wire.
-
-The chain now under way takes in the merge node restructure (the second RTL
-change after the freeze, below), the 2.0 um M8 straps, and a new clock
-structure. Up to `top-groute-23` the tree builder's clock gates hung on a
-tree of their own from the port, so that a gated register and the free one
-beside it shared no buffer; balanced at the slow corner, the cell-heavy
-gated subtrees arrived about 160 ps before the wire-heavy register tree at
-the fast corner, and hold at the global route failed on 4,972 endpoints,
-three quarters of them scan inputs in the merge tree
-(`runs/top-groute-23.rst`). The tree stage now hangs every gate on the
-register tree near it and removes the gates' tree, and the balance pads
-registers that share a net with a later subtree (`runs/top-cts-23.rst`):
-after the stage's own repair hold reads -51.6 ps against -112.0 ps
-(`top-cts-23` against `top-cts-22`, placement parasitics). A variant with
-the SRAMs on the register tree as well (`top-cts-24`) read better there but
-worse at the global route, -177.2 ps at the fast corner after the balance
-against -98.2 ps, and its slew repair stopped on a legalisation failure
-(`runs/top-groute-24.rst`); the chain goes on from `top-cts-23`. Hold is now
-repaired in a stage of its own, by chains of buffers before every failing
-endpoint in batches bounded by setup slack, each followed by a new global
-route, since the resizer's hold repair on the global route worked 17
-endpoints a minute (`top-groute-22`). That chain has no detailed route or
-sign-off run yet. A trial that repeated every clock net over 60 um
-(`top-cts-19`, `top-cts-20`) made the global route detour the trunks to
-tiles 5 to 7 by about 500 ps; it was taken out again, and its cause is
-open.
+The chain now under way (`top-cts-25`, `top-groute-26`, `top-hold-3`, then
+`top-route-10`; stages of commits bba247b and 4e11f42) takes in three fixes
+found by reading `top-groute-25`'s paths. The trim SRAMs' clock buffers had
+been set on their pins, inside the macros, and the fence clearing threw them
+140 to 172 um away, which clocked the SRAMs late at the fast corner (the
+worst hold misses, -94 ps); they now stand 1.2 to 5.4 um from their pins.
+The top's scan chains, stitched by location before the tree, are stitched
+again after it by clock group, which took the scan inputs failing hold at
+the fast corner from 3,641 to 510 on the same database. The hold stage's
+batch now uses the kit's hold cells (HB1 to HB4) on the hold path's own
+branch, each cell joining the fence it stands in: 4,154 cells for 3,355
+endpoints where `top-hold-1` placed 15,818 buffers, legalisation within
+8.9 um, HPWL unchanged. At its global route the chain reads hold -128.0 ps
+(TNS -21.4 ns) against -94.7 ps (-63.1 ns) in `top-groute-25`, but setup
+-338.1 ps (TNS -314.4 ns) against -245.0 ps (-123.0 ns): the worst paths run
+from `u_time`'s reset registers into clock gate enables, whose clock pins
+stand 104 to 253 ps ahead of their registers (`runs/top-groute-26.rst`).
+Every global route of the whole layout also routes the clock again, and a
+fresh route of the hold stage's saved database read hold -183.0 ps, so a
+batch judged on one route is partly undone by the next
+(`runs/top-hold-3.rst`).
 
 ECOs on the routed layout still stop on a pin without an access point
-(DRT-1231, `top-eco-3` and `top-eco-6`); the scan port buffers are now placed
-before the global route instead. Placed WNS is -117.3 ps (`top-place-14`,
--107.7 ps in `top-place-13`) against the -50 ps aim, bound by the matrix
-inputs into the trim SRAMs. The top's own logic is 71,146 cells in
-`top-signoff-4` against the 36,000 that the size check allows; the new
-netlist has 95,097 cells in all at synthesis against 77,944. Open items are
-listed in `signoff/pending` and below.
+(DRT-1231, `top-eco-3` and `top-eco-6`). Placed WNS is -117.3 ps
+(`top-place-14`) against the -50 ps aim, bound by the matrix inputs into the
+trim SRAMs. Open items are listed in `signoff/pending` and below.
 
 The partition's figures come from its sign-off run on the tree of commit
 7486d28; the top's from the runs named in the table (`runs/table.rst`):
@@ -91,9 +77,14 @@ to `top-groute-21` with those of e914276 and 1f8919b, on the netlist of
 `top-synth-2` or, for `top-synth-3` to `top-groute-20`, on that of the merge
 node restructure (branch commit 09885ea, merged at 1eb05bc); `top-groute-22`
 with the stage of b1cc122 and the setup repair's bound of 0e6716e,
-`top-groute-23` with that of 0e6716e, `top-cts-23` with those of b9ef6f8, `top-cts-24` and `top-groute-24` with those of 809326d, and the
-drop trials `top-ir-1` on `top-route-8`'s layout outside the repository's
-scripts, as their record states.
+`top-groute-23` with that of 0e6716e, `top-cts-23` with those of b9ef6f8,
+`top-cts-24` and `top-groute-24` with those of 809326d, `top-groute-25` with
+those of 7ea3f60, `top-hold-1` with that of ae6c2d5, `top-hold-2`,
+`top-route-9`, `top-eco-8` and `top-signoff-5` with those of branch commit
+c24aff1, `top-cts-25` and `top-groute-26` with those of bba247b,
+`top-hold-3` and `top-route-10` with those of 4e11f42, and the drop trials
+`top-ir-1` on `top-route-8`'s layout outside the repository's scripts, as
+their record states.
 
 RTL freeze is declared at commit 969aca9, whose change registered the
 configuration bus and the trim read-back in every column (design review C8
@@ -124,87 +115,89 @@ check-rtl-change`, whose self-test refuses a wrong copy of each:
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -573.1 ps routed, functional mode (-267.8 at TT, -146.0 at FF); shift mode met; -107.7 ps placed with ideal clocks | `top-signoff-4`, `top-place-13` |
-| top hold at FF | >= 0 | -292.2 ps routed (4,090 endpoints; -284.8 ps at SS), the worst at a `u_time` register 126 um from its clock leaf | `top-signoff-4` |
-| top global route | no overflow | none after 11 extra passes (merge node netlist, new clock structure) | `top-groute-25` |
-| top detailed route | no violation | 392 after four passes; in sign-off 343 router markers (96 shorts), 43 LVS shorts, 64 DRC markers on 495 of 2,472 windows, all at the same spots | `top-route-8`, `top-signoff-4` |
-| top IR share | 2.1% | VDD 2.40% at a queue SRAM, VSS within | `top-signoff-4` |
+| top setup at SS | WNS >= 0 | -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF); shift mode met; -117.3 ps placed with ideal clocks; -338.1 ps at the global route of the chain under way | `top-signoff-5`, `top-place-14`, `top-hold-3` |
+| top hold at FF | >= 0 | -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node; -128.0 ps (TNS -21.4 ns) at the global route of the chain under way | `top-signoff-5`, `top-hold-3` |
+| top global route | no overflow | none after 12 and 11 extra passes | `top-groute-26`, `top-hold-3` |
+| top detailed route | no violation | 11 after seven passes; in sign-off 11 router markers, LVS clean, 2 DRC markers on 495 of 2,472 windows, at one trim SRAM's pins | `top-route-9`, `top-signoff-5` |
+| top IR share | 2.1% | not measured on the current layout (supply pins on no net); VDD 2.40% at a queue SRAM on the grid before the 2.0 um M8 straps | `top-signoff-5`, `top-signoff-4` |
 | IR per partition copy | 2.4% | VDD 0.349%, VSS 0.343% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-4` |
 | clock skew through the hierarchy | 100 ps | 368.7 ps at SS, 369.9 at TT, 355.8 at FF (hclk 25.5 to 28.1 ps) | `make check-skew` on `top-signoff-4` |
 | partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
-| top cells of its own | about 12,000 (36,000 at most) | 71,146 logic cells (70,983 before the idle register) | size check, `top-signoff-4` |
+| top cells of its own | about 12,000 (36,000 at most) | 88,758 cells, buffers and ties aside (71,146 before the merge node change) | size check, `top-signoff-5` |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed and routed | sign-off, `top-place-13`, `top-route-8` |
+| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed and routed, 54% after the hold stage | sign-off, `top-place-14`, `top-route-9`, `top-hold-3` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top, `top-signoff-5`), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
 | scan shift | every chain | four partition chains of 1,906 to 1,908 flops and the top's ten chains (8 of 7,630, 13,477 and 92 flops) shift intact in Verilator, from two random start states | `make check-scan`, `top-place-9` |
 
 ## Open items
 
-- Timing of the top (`top-signoff-4`): setup -573.1 ps at SS in the functional mode (-267.8 at TT, -146.0 at FF), from `u_time`'s reset register for column 5 into tile 5 through one 543 ps wire, then merge pair 2's clock gate enables; hold -284.8 ps at SS and -292.2 ps at FF (4,090 endpoints), the worst into a `u_time` register 126 um from its clock leaf; `mx_ack[7]` -270.6 ps at SS; in shift mode setup is met, and removal misses by 114.6 ps at SS from `rst_n` into the core reset synchroniser's first stage. The merge
-  pairs' compares took the tiles' outputs straight into 24-bit subtractions
-  (about 1 ns of logic and wire after a tile's output at SS); the merge node
-  restructure, now merged, compares every pair of possible heads straight
-  into a register and selects after the edge, which takes the node's worst
-  input path from 17 cells (892.6 ps) to 7 (545.2 ps) in a synthesis of the
-  node alone at SS, for 21.6% more node area. Placed with it
-  (`top-place-14`), WNS reads -117.3 ps and TNS -18.5 ns against -107.7 ps
-  and -34.1 ns (`top-place-13`): the matrix inputs into the trim SRAMs still
-  bound the worst path. Its chain has not been routed.
-- Clock tree: long clock nets and a register far from its leaf
-  (`runs/top-route-8.rst`); port skew 221.7 ps at SS against 50 and clock slew 280.1 ps at TT against 60, the latter at that far register (`top-signoff-4`). The global-route stage now balances the tree on the global route (`runs/top-groute-19.rst`), but the long clock nets stand, since repeating them made the global route detour the tiles' trunks (`runs/top-cts-19.rst`). Hold buffers after
-  routing did not mend the tree's misses on the earlier layout (`top-eco-1`,
-  `top-eco-2`, `top-eco-4`).
-- Hold on the chain now under way: after its global route and balance
-  (`top-groute-25`) hold reads -94.7 ps (TNS -63.1 ns) in the functional
-  mode, the worst at the fast corner between two gated subtrees of one
-  merge node, each padded to a slow-corner target. The hold stage's batch
-  of chains (`top-hold-1`: 15,818 buffers on 8,554 endpoints, 1,968 cut
-  short by setup) spreads its buffers through the merge columns (HPWL +11%),
-  and the new global route after it converges slowly; on placement
-  parasitics the same batch took TNS from -93.3 to -3.4 ns on the chain
-  before (`runs/top-hold-1.rst`). A detailed route of the layout without
-  the batch (`top-route-9`, branch `nohold-route`) left 11 violations after
-  seven passes and reads setup -273.6 ps and hold -183.4 ps on extracted
-  parasitics (flow mode); it has no ECO, GDS or sign-off run. Balancing at both corners, or delay
-  elements that track the wire-heavy register tree, is not done.
-- Routing: the route left 392 violations after its four passes, at the trim
-  SRAMs' pins (`top-route-8`); sign-off reads them as 343 router markers in 18 rules (96 shorts), 43 LVS shorts and 64 DRC markers in 5 rules on 495 of 2,472 windows (`top-signoff-4`). An ECO detailed route on a
-  routed top works over the whole layout and stops on DRT-1231 at a pin of an
-  untouched net, 40 minutes into its first pass (`top-eco-3`, `top-eco-6`);
-  the incremental global route of many nets did not end (`top-eco-2`,
-  `top-eco-4`). The chain's ECO run renames nets and edits no cell.
-- IR: the VDD drop is 2.40% at the queue SRAM `u_queue/u_sram_a`, by the
-  die's lower edge, against 2.1% (`top-signoff-4`, as in `top-signoff-3`).
-  The grid there is complete; the drop follows the 45 um from the VDD bump
-  columns (`runs/top-ir-1.rst`). With M8 widened to the copper of 2.0 um
-  straps at a 6.0 um pitch, the project's drop analysis of that layout read
-  1.94% against 2.35% as built, and the grid now has those straps (commit
-  6b787fb); no layout has been built on the new grid yet.
+- Timing of the top (`top-signoff-5`, layout of `top-route-9`): setup
+  -256.4 ps at SS in the functional mode (2,031 endpoints, -141 ns), from
+  merge root's head register into an entry's clock gate enable; -146.9 ps at
+  TT and -91.7 ps at FF from `mx_hit[32]` into column 0's hit register;
+  `mx_ack[5]` -57.6 ps at SS; hold -83.6 ps at SS and -119.8 ps at FF (4,793
+  endpoints), scan links inside merge pair 0's node; in shift mode setup is
+  met, and removal misses by 108.9 ps at SS from `rst_n` into the core reset
+  synchroniser. The chain under way reads setup -338.1 ps and hold -128.0 ps
+  at its global route (`top-hold-3`). Its worst setup paths run from
+  `u_time`'s reset registers, across the die, into clock gate enables: every
+  gate's clock pin stands 104 to 253 ps ahead of its registers, behind the
+  subtree that the tree builder grew under it (72 of the 162 gates read
+  enable slack below -100 ps), and the reset registers sit in `u_time`
+  rather than by their loads (`runs/top-groute-26.rst`). Placed WNS is
+  -117.3 ps (`top-place-14`), bound by the matrix inputs into the trim
+  SRAMs, against the -50 ps aim.
+- Clock tree: clock slew 124.5 ps at TT against 60 at 239 pins
+  (`top-signoff-5`; 280.1 ps in `top-signoff-4`); port skew passes. Each
+  global route of the whole layout routes the clock nets again, and the
+  registers' arrivals move with it: a fresh global route of `top-hold-3`'s
+  saved database read hold -183.0 ps where the stage's own read -128.0 ps
+  (`runs/top-hold-3.rst`). The balance's pad buffers and the resizer's repair
+  buffers are made in no fence group, so the legaliser moves those that stand
+  inside a fence off its rows, after the balance has measured them: one pad
+  in a hundred ends more than 25.9 um from its load, one 111.3 um
+  (`runs/top-cts-25.rst`). Not changed yet.
+- Hold: the hold stage's batch now places the kit's hold cells on the hold
+  path's own branch and joins each to its fence (`top-hold-3`: 4,154 cells
+  for 3,355 endpoints, legalisation within 8.9 um); what a batch gains is
+  partly undone by the next global route (above). `top-route-10`, the
+  detailed route of that layout, was running when this was written.
+- Routing: 11 router markers in sign-off, at column 0's trim SRAM pins and
+  one at tile 4's edge; 2 DRC markers (M4.S.1) at the same SRAM pins; LVS
+  clean (`top-signoff-5`). An ECO detailed route on a routed top works over
+  the whole layout and stops on DRT-1231 at a pin of an untouched net
+  (`top-eco-3`, `top-eco-6`); the chain's ECO run renames nets and edits no
+  cell.
+- Grid and IR: 2,484 supply pins of the global-route stage's pads were on no
+  net in `top-signoff-5` (global_connect skips dont-touch cells), which
+  failed the grid check and stopped the drop analysis; the hold and route
+  stages now connect them. On `top-signoff-4`'s layout, before the 2.0 um M8
+  straps, the VDD drop was 2.40% at the queue SRAM `u_queue/u_sram_a`
+  against 2.1%; the project's drop analysis of that layout with the straps'
+  copper read 1.94% (`runs/top-ir-1.rst`).
 - Crossings: the idle status bit now leaves `tp_config` from a register. `top-signoff-4` still read the configuration's old entry for it (`u_config.idle_cycles`); with the entry naming `u_config.idle`, a crossings-only sign-off run on the same layout passes every item (`runs/top-signoff-4.rst`), and the open item is gone.
 - Shift mode: the crossing bound now starts at the registers, so `rst_n`
   keeps its 3 ns tester budget (flat check on `top-signoff-3`'s outputs:
   setup +178.7 ps at SS, from -4,118.7 ps). `top-signoff-4` meets setup in shift mode at every corner.
-- Electrical: 607 pins exceed the slew limit at SS (worst 980.9 ps, on the reset wire into tile 5), 84 at TT, 77 at FF (`top-signoff-4`). Three scan ports (`scan_in[9]`,
-  `scan_out[8]`, `scan_out[9]`) met logic without a buffer; the global-route
-  stage now places their buffers before the global route, and the
-  global route's slew repair now runs on the balanced tree (`top-groute-20`);
-  neither is routed yet.
+- Electrical: 1,065 pins exceed the slew limit at SS (worst 571.3 ps, on a
+  reset wire from `u_time`), 176 at TT, 172 at FF (`top-signoff-5`).
 - `make signoff` has not run through from a clean checkout.
-- Project checks on this layout (outputs of `top-signoff-4`): flat timing
-  reads setup -599.1 ps and hold -284.8 ps at SS in the functional mode,
-  -165.4 and -292.2 ps at FF, and in shift mode setup +161.2 ps and hold
-  -131.5 ps at SS; the shift-mode hold differs from sign-off's -284.8 ps by
-  153.3 ps, which is not yet traced. Skew through the hierarchy is 368.7 ps
-  at SS; per-instance IR passes (VDD 0.349%).
-- Placed timing of the top misses the -50 ps aim: -107.7 ps on the current
-  placement (`top-place-13`), -130.5 ps on the one before (`top-place-11`).
+- Project checks on `top-signoff-4`'s outputs (layout of `top-route-8`):
+  flat timing reads setup -599.1 ps and hold -284.8 ps at SS in the
+  functional mode, -165.4 and -292.2 ps at FF, and in shift mode setup
+  +161.2 ps and hold -131.5 ps at SS; the shift-mode hold differs from
+  sign-off's -284.8 ps by 153.3 ps, which is not yet traced. Skew through the
+  hierarchy is 368.7 ps at SS; per-instance IR passes (VDD 0.349%). They have
+  not been run on `top-signoff-5`'s outputs.
+- Placed timing of the top misses the -50 ps aim: -117.3 ps on the current
+  placement (`top-place-14`), -107.7 ps on the one before (`top-place-13`).
   Trials that moved the matrix logic into the channel or the trim SRAM's
   address drivers beside its pins did no better (`runs/top-place-10.rst`,
   `runs/top-place-11.rst`).
-- The top's own logic is 71,146 cells against 36,000 (`top-signoff-4`). The merge tree holds
+- The top's own logic is 88,758 cells against 36,000 (`top-signoff-5`; 71,146 before the merge node change). The merge tree holds
   about 50,000: seven nodes with two inputs whose queues of 152-bit clusters
   need 8,500 to 17,000 flops before any logic, against the 3,000 cells that
   the plan gives the whole merge. The register stages of design review C8
@@ -217,7 +210,8 @@ check-rtl-change`, whose self-test refuses a wrong copy of each:
   catch two of them, shown on hand-mutated copies and by a partition mutant
   run (96.7% and 100%). The third, bit 21 of the tile's time register, needs
   a run longer than any in the bench. The top's draw left two, both shown
-  out of reach of the ports (`doc/verification.rst`).
+  out of reach of the ports (Verification, section Not checked); the same two
+  survived in `top-signoff-5`.
 - The top's ECO stage repeats the bookkeeping of the partition's ECO
   script (cells and pins before the repair, the nets to reroute; listed by
   `duplicates`), which stays unedited so that the signed-off partition's
@@ -230,6 +224,11 @@ check-rtl-change`, whose self-test refuses a wrong copy of each:
   its net in two places (`pad_chain` and `pad_registers`; the gates' buffers
   in `hang_gates_on_register_tree` and the SRAMs' in `cts.tcl`), also listed
   by `duplicates`.
+- The tree stage's new scan restitching (`flow/top/scan_order.tcl`) snakes
+  its clock groups through 10 um columns with the same lines as the global
+  placement stage's `snake`, which orders single flops (listed by
+  `duplicates`); a shared procedure would change the global placement
+  stage's inputs and rerun every stage of the top.
 - The partition's spread ECO was run before its electrical report was put
   in a catch (`runs/tile-spread-1.rst`). The top's runs from `top-place-8`
   on use the partition's views of its signed-off layout, each corner written
