@@ -840,3 +840,21 @@ without fill.
      - 0 after 11 extra passes
      - not run
      - 126990 (54%)
+   * - top-eco-8
+     - top
+     - ECO stage with the names alone on top-route-9, then finish and GDS (branch nohold-route, commit c24aff1), 8 threads (``runs/top-signoff-5.rst``)
+     - -256.4 (finish stage, extracted, flow mode)
+     - -133,720
+     - -119.8 (TNS -66.1 ns)
+     - 
+     - 11 router violations
+     - 126579 (53%)
+   * - top-signoff-5
+     - top
+     - full sign-off run on top-route-9 with the names of top-eco-8, 6 cores, 2 h 48 min; SIGNOFF FAIL (``runs/top-signoff-5.rst``)
+     - -256.4 (SS, functional mode)
+     - -141,000
+     - -119.8 (FF; 4,793 endpoints, -65.1 ns)
+     - 
+     - 11 router markers, 2 DRC markers, LVS clean
+     - 15497 (top cells alone)

@@ -212,6 +212,11 @@ proc hold_batch {round} {
       set cell_x [expr {int($x + ($driver_x - $x) * $fraction)}]
       set cell_y [expr {int($y + ($driver_y - $y) * $fraction)}]
       set master [[ord::get_db] findMaster [lindex $cells $i]]
+      # names go on from those of an earlier session's batch on the same database: a batch on
+      # top-hold-3's database stopped at the first name that was taken (dbInst_create gives NULL)
+      while {[$block findInst hold_chain_$chain_count] ne "NULL" || [$block findNet hold_chain_${chain_count}_out] ne "NULL"} {
+        incr chain_count
+      }
       set buffer [odb::dbInst_create $block $master hold_chain_$chain_count]
       $buffer setLocation $cell_x $cell_y
       $buffer setPlacementStatus PLACED
