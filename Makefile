@@ -103,14 +103,15 @@ $(TILE)/place.sha: $(TILE)/global_place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/
 $(TILE)/place.odb: $(TILE)/place.sha
 	$(call openroad_stage,flow/tile/place.tcl,place)
 
-$(TILE)/cts.sha: $(TILE)/place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/cts.tcl
+$(TILE)/cts.sha: $(TILE)/place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/cts.tcl flow/common/scan.tcl flow/common/scan_order.tcl
 	$(call stamp)
 
 $(TILE)/cts.odb: $(TILE)/cts.sha
 	$(call openroad_stage,flow/tile/cts.tcl,cts)
 
-# detailed routing takes its own thread count; use 4 when the machine's load is over 8
-ROUTE_THREADS ?= 8
+# detailed routing takes its own thread count, that of the run that made the signed-off partition,
+# since the router's result follows it
+ROUTE_THREADS ?= 10
 
 $(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 	$(call stamp)
@@ -119,9 +120,9 @@ $(TILE)/route.odb: $(TILE)/route.sha
 	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
 
 # the detailed router's result follows its thread count, so each round after the route runs at
-# the count of the run that made the signed-off partition
-TILE_ECO_THREADS = 6
-TILE_ECO2_THREADS = 4
+# the count of the run that made the signed-off partition; the rounds run alone, on 12 cores
+TILE_ECO_THREADS = 12
+TILE_ECO2_THREADS = 12
 
 # two repair rounds on extracted parasitics; the first round's repair works on estimates for the
 # nets it reroutes and left 10.8 ps of setup (tile-eco-2), which the second sees extracted

@@ -58,10 +58,10 @@ SLVT_TOP ?= build/manor_tp/synth.v
 check-slvt:
 	tclsh scripts/check_slvt.tcl $(SLVT_TILE) $(SLVT_TOP)
 
-# scan shift, tile first because the top's chains run through it; the tile's chains are stitched at
-# global placement, and the top's again after its clock tree (flow/top/scan_order.tcl), so the top is
-# simulated on its final layout
-SCAN_TILE_LAYOUT ?= build/manor_tile/global_place.odb
+# scan shift, tile first because the top's chains run through it; both levels' chains are stitched at
+# global placement and again after the clock tree (flow/common/scan_order.tcl), so each is simulated
+# on its final layout
+SCAN_TILE_LAYOUT ?= build/manor_tile/final.odb
 SCAN_TOP_LAYOUT ?= build/manor_tp/final.odb
 SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \

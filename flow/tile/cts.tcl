@@ -27,6 +27,21 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# the four scan chains stitched again in the order of the tree (see scan_order.tcl), before the
+# repairs, so that the hold repair sees only the links between clock groups
+source flow/common/scan.tcl
+source flow/common/scan_order.tcl
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach index {0 1 2 3} {
+  restitch_by_tree $index $band_middle
+}
+puts "cts: [remove_dangling_buffers] buffers left without loads removed"
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
 # setup, then hold at both corners
 # hold keeps 20 ps because the top and flat timing read it 4 to 6 ps worse than the block alone.
 # The scan paths run from flop to flop with no logic, so hold repair may use the HB delay cells

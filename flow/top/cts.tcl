@@ -463,7 +463,7 @@ arrival_line "cts: rehung"
 # the top's own scan chains stitched again in the order of the tree (see scan_order.tcl), before
 # the repairs, so that the hold repair sees only the links between clock groups
 source flow/common/scan.tcl
-source flow/top/scan_order.tcl
+source flow/common/scan_order.tcl
 set tile_bottom ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "manor_tile"} {

@@ -86,7 +86,7 @@ $(TOP)/place.odb: $(TOP)/place.sha
 	$(call top_stage,flow/top/place.tcl,place)
 
 $(TOP)/cts.sha: $(TOP)/place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/cts.tcl flow/top/fences.tcl flow/top/join.tcl \
-  flow/top/balance.tcl flow/top/test_mode.tcl flow/common/scan.tcl flow/top/scan_order.tcl
+  flow/top/balance.tcl flow/top/test_mode.tcl flow/common/scan.tcl flow/common/scan_order.tcl
 	$(call stamp,$(top_tile_views))
 
 $(TOP)/cts.odb: $(TOP)/cts.sha

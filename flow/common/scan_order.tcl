@@ -1,11 +1,14 @@
-# scan chains of the top's own flops in the order of the clock tree
+# scan chains in the order of the clock tree
 # The chains are stitched by location at global placement, before the tree exists, so a link often
 # joins two registers on different leaves of the tree: on top-groute-25's database 3,641 scan inputs
-# missed hold at the fast corner (placement parasitics), most of them between gated leaves of one
-# merge node, and the hold repair had to put a buffer on each. Here each chain is stitched again
-# once the tree is built: the flops are grouped by the clock net at their pin, the groups follow
-# one another along the chain's path, and inside a group each flop is followed by the nearest one
-# left. A link inside a group sees no clock skew; only a link between groups needs the hold repair.
+# of the top missed hold at the fast corner (placement parasitics), most of them between gated
+# leaves of one merge node, and the hold repair had to put a buffer on each; in the partition's
+# tree stage of tile-cts-2, 4,059 endpoints missed hold before the repair, which then placed 3,893
+# cells. Here each chain is stitched again once the tree is built: the flops are grouped by the
+# clock net at their pin, the groups follow one another along the chain's path, and inside a group
+# each flop is followed by the nearest one left. A link inside a group sees no clock skew; only a
+# link between groups needs the hold repair. Used by the tree stages of both levels; band_middle
+# splits the groups into a lower half walked left to right and an upper half walked back.
 # Needs flow/common/scan.tcl (flop_x, flop_y, usable_chain_end).
 
 # the scan input pin fed by a net, directly or through buffers, and the buffers on the way

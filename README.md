@@ -258,7 +258,7 @@ and passes after it (commits 1c1ccec and 04709d0):
   its net in two places (`pad_chain` and `pad_registers`; the gates' buffers
   in `hang_gates_on_register_tree` and the SRAMs' in `cts.tcl`), also listed
   by `duplicates`.
-- The tree stage's new scan restitching (`flow/top/scan_order.tcl`) snakes
+- The tree stage's new scan restitching (`flow/common/scan_order.tcl`) snakes
   its clock groups through 10 um columns with the same lines as the global
   placement stage's `snake`, which orders single flops (listed by
   `duplicates`); a shared procedure would change the global placement
