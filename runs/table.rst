@@ -858,3 +858,57 @@ without fill.
      - 
      - 11 router markers, 2 DRC markers, LVS clean
      - 15497 (top cells alone)
+   * - tile-synth-7
+     - tile
+     - synthesis of the mended RTL (commit 04709d0)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6476 (46,593 cells)
+   * - tile-gpl-3
+     - tile
+     - global placement of tile-synth-7, 8 threads
+     - +5.1
+     - 0
+     - 
+     - 10.3
+     - not run
+     - 7220 (59%)
+   * - tile-place-5
+     - tile
+     - detailed placement of tile-gpl-3
+     - +9.6
+     - 0
+     - +6.7
+     - 
+     - not run
+     - 7220 (59%)
+   * - tile-cts-2
+     - tile
+     - tree stage before the restitch on tile-place-5, 3,893 hold buffers (``runs/tile-cts-3.rst``)
+     - -100.6
+     - -910
+     - +17.0
+     - 
+     - not run
+     - 7877 (65%)
+   * - tile-route-2
+     - tile
+     - route stage on tile-cts-2, 10 threads, stopped in the first detailed pass (16,477 violations at 90%) since setup at the global route was -57.3 ps
+     - -57.3 (global route parasitics)
+     - -296
+     - +19.3
+     - 0
+     - not finished
+     - 7910 (65%)
+   * - tile-cts-3
+     - tile
+     - tree stage of d4f7e0a on tile-place-5, scan chains stitched again by clock group, 1,032 hold buffers (``runs/tile-cts-3.rst``)
+     - -3.9
+     - -4
+     - +19.7
+     - 
+     - not run
+     - 7582 (62%)
