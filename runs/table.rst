@@ -912,3 +912,21 @@ without fill.
      - 
      - not run
      - 7582 (62%)
+   * - top-place-15
+     - top
+     - detailed placement of the mended RTL with the views of tile-cts-2's tree (``runs/top-cts-26.rst``)
+     - -206.2 (every group)
+     - -238,197
+     - -5.5
+     - 
+     - not run
+     - 127506 (53%)
+   * - top-cts-26
+     - top
+     - trial: tree stage of d4f7e0a on top-place-15, 3 threads (``runs/top-cts-26.rst``)
+     - -337.8 (every group, flow mode)
+     - -411,087
+     - -24.5 (2,656 hold buffers, stopped at the 2% limit)
+     - 
+     - not run
+     - 128862 (53%)
