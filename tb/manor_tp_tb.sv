@@ -2744,9 +2744,13 @@ module manor_tp_tb;
   endtask
 
   // regions 0 to 5 fill every queue behind a stalled output, which stays stalled until the clusters held inside are
-  // more than 2^23 units old; region 7 then makes four clusters while they drain
+  // more than 2^23 units old; region 7 then makes four clusters while they drain, and regions 0 and 1 cluster once
+  // more while bit 21 of the time base is set
   task automatic test_long_stall();
     localparam int STALL_CYCLES = 530288;
+    // bit 21 of T(n) is set from edge 655,361 to edge 786,432, the first such span after the stall
+    localparam int LATE_EDGE = 5 * 131072 + 1;
+    localparam int LATE_CYCLES = 2000;
     bit exact;
     int counts[5];
     int held[6];
@@ -2760,7 +2764,7 @@ module manor_tp_tb;
     int region;
     int first_new;
     int overtaken;
-    watchdog_cycles = STALL_CYCLES + 40000;
+    watchdog_cycles = LATE_EDGE + 40000;
     bring_up();
     run_mbist();
     configure(0, 64, 192, 832, 8, 0);
@@ -2856,6 +2860,20 @@ module manor_tp_tb;
       fail($sformatf("region 7 placed %0d and refused %0d of its 5 hits after the stall and sent %0d clusters, expected every placed one sent",
                      counts[0], counts[3], board.outputs[7]));
     end
+
+    // regions 0 and 1 with bit 21 of the time base set
+    configure(32, 128, 336, 1008, 32, 255);
+    clear_counters();
+    random_clusters(0, LATE_CYCLES, 70, 255, 16, 15, 4, 30);
+    random_clusters(1, LATE_CYCLES, 70, 255, 16, 15, 4, 30);
+    clocks(LATE_EDGE - edge_number);
+    set_regions(8'h03);
+    wait_lanes(20000);
+    if (!now_time[21]) begin
+      fail($sformatf("bit 21 of the time base was clear at cycle %0d, before regions 0 and 1 took their last hit",
+                     edge_number));
+    end
+    finish_phase("long stall bit 21", 1, exact);
   endtask
 
   // rst_n falls at every clk edge of a REGION_EN write that crosses to the core
