@@ -42,7 +42,7 @@ from ``+period_ns``. ``hclk`` has a period of 4.0 ns and a start offset that
 depends on the seed. Resets change 0.3 of a ``clk`` period after a rising
 edge, and every ``hclk`` edge keeps at least 0.1 ns from a ``clk`` edge and
 from a reset change. A watchdog ends a run once a test has taken 60,000
-``clk`` cycles (570,288 in ``long_stall``), and a run also ends after its
+``clk`` cycles (695,361 in ``long_stall``), and a run also ends after its
 twentieth error.
 
 Every run that sends hits first runs MBIST, which leaves the trim SRAMs at
@@ -343,9 +343,15 @@ seed 20.
        one cluster, and ahead of any cluster of the four hits that region 7
        offers at the rise, which the stall guard may refuse. Each of regions
        0 to 5 and 7 must then place a hit, and every hit that region 7
-       placed must leave. Accounting. The run takes about 125 s, so
-       ``make check-long-stall`` runs it apart from the sign-off bench.
-     - ``cl_ready`` low for a long time in :doc:`interface`
+       placed must leave. The stall is checked by accounting. Bit 21 of the
+       time base rises again at edge 655,361, and regions 0 and 1 then send
+       random clusters for about 2,000 cycles (``cfg_window`` 32,
+       ``cfg_close`` 336, ``cfg_release`` 1,008), all of which must be taken
+       before the bit falls. Exact. The run takes about 660,000 cycles and
+       170 s, so ``make check-long-stall`` runs it apart from the sign-off
+       bench.
+     - ``cl_ready`` low for a long time in :doc:`interface`, time base of
+       :doc:`specification`
    * - ``reset_pending``
      - ``rst_n`` falls at 28 successive ``clk`` edges of a ``REGION_EN`` write
        of 0xA5, from before the transfer starts until after its answer. A
@@ -365,8 +371,10 @@ Not checked
 
 The 24-bit time base wraps after about one million cycles, which no run
 reaches. Bit 19 of the time base first rises 32,768 cycles after a core
-reset, and only ``long_stall`` runs that long, about 536,000 cycles in all,
-so bits 19 to 23 are set only there. The counters saturate at 65,535, which
+reset, and only ``long_stall`` runs that long, so bits 19 to 23 are set only
+there. Its hits are taken with bit 23 set after the stall, and with bits 23
+and 21 set in regions 0 and 1 at the end of the run. Bits 19, 20 and 22 are
+set only while no hit is sent. The counters saturate at 65,535, which
 would take as many hits in one region. The ``cfg_flush`` delay and the scan
 ports are not checked, and no run reads back a trim word of region 2 or 4.
 

@@ -128,7 +128,7 @@ and passes after it (commits 1c1ccec and 04709d0):
   while slots are refused, and the stall guard judges the tree watermark's lag
   and holds new slots until every cluster from before the refusal has passed,
   so held clusters are compared by their true age however long `cl_ready`
-  stays low (`make check-long-stall`, 544,000 cycles, outside the sign-off
+  stays low (`make check-long-stall`, 660,000 cycles, outside the sign-off
   bench, whose runs gate simulation and mutants repeat);
 - the fabric slave reads the core reset only through its hclk synchroniser,
   which the fabric reset now clears, and clears its request on every way out
