@@ -930,3 +930,30 @@ without fill.
      - 
      - not run
      - 128862 (53%)
+   * - top-place-16
+     - top
+     - trial: global placement and placement of d254a37, the flush delay registers in the queue's fence, 3 threads; not adopted (``runs/top-cts-26.rst``)
+     - -351.1 (every group)
+     - -344,811
+     - -0.7
+     - 
+     - not run
+     - 127510 (53%)
+   * - tile-route-3
+     - tile
+     - route stage on tile-cts-3, 10 threads, 2 h 56 min: global route and repair, detailed route clean after seven passes (``runs/tile-route-3.rst``)
+     - -16.3 (extracted)
+     - -38
+     - +10.4
+     - 0
+     - 0
+     - 7597 (62%)
+   * - tile-eco-4
+     - tile
+     - first ECO round on tile-route-3 (the chain's stage at 12 threads), stopped by DRT-1231 in the second detailed pass (``runs/tile-route-3.rst``)
+     - not measured
+     - 
+     - 
+     - 
+     - 651 after the first pass, no database
+     - 

@@ -43,7 +43,26 @@ The matrix inputs and the merge root's clock gate enables are the classes of
 ``top-signoff-5``. The third is new in the worst list: the flush delay
 register stands with the rest of ``tp_config`` at the west end, and at
 ``top-place-15`` its wire to the queue took 477 ps of the path (four
-repeaters from x = 45 um to the queue at x = 515 um). The global placement
-stage of the next commit puts the 16 flush delay registers in the queue's
-fence. The tree's own report gives a setup skew of 571.0 ps between a
-region's bus window register and column 3's tile clock pin.
+repeaters from x = 45 um to the queue at x = 515 um). The tree's own report
+gives a setup skew of 571.0 ps between a region's bus window register and
+column 3's tile clock pin.
+
+Trial: flush delay registers in the queue's fence (top-place-16)
+----------------------------------------------------------------
+
+Commit d254a37 put the 16 flush delay registers in the queue's fence at
+global placement, and ``top-place-16`` (global placement and placement of
+that commit, 3 threads) made the path worse: -351.1 ps, TNS -344,811 ps,
+hold -0.7 ps. The register's inverted output still drives the inverter
+``u_config/_1419_``, which stayed in the west fence, so the wire now runs
+west and back (326 ps and 101 ps of the path). The change was taken out
+again. A fix must move the register's fan-out logic with it, or register a
+copy of the value by the queue.
+
+.. code-block:: text
+
+   0.00 ^ u_config/cfg_flush[5]$_SDFF_PN0_/CLK (SDFHx4_ASAP7_75t_L)
+ 469.56 v u_config/place26449/Y (BUFx12f_ASAP7_75t_L)
+ 523.68 ^ u_config/_1419_/Y (CKINVDCx16_ASAP7_75t_L)
+ 624.77 ^ u_queue/place23072/Y (BUFx6f_ASAP7_75t_L)
+1271.05 ^ u_queue/u_sram_b/u_ram/wdata_in[0] (fakeregfile_128x64)

@@ -202,14 +202,6 @@ foreach bterm [$block getBTerms] {
 }
 fence west [list [list $core_x1 $core_y1 $west_x2 $band_top]] [list "u_ahb/*" "u_config/*" "u_mbist/*"] $ports
 
-# the flush delay register feeds only the output queue's compare, and from the west end its wire to
-# the queue sram's write data took 477 ps (top-place-15), so it stands in the queue's fence
-set flush_registers [members_of [list "u_config/cfg_flush*"]]
-foreach inst $flush_registers {
-  [$block findGroup queue] addInst $inst
-}
-puts "fence queue: [llength $flush_registers] flush delay registers joined"
-
 # each region in the band below its column's channel, but for the buffers of its matrix ports. With
 # the whole region in the channel, 1,449 nets crossed the band's top edge below column 1, against
 # about 1,700 vertical tracks, and global routing did not converge there (top-route-2); the nets of
