@@ -9,17 +9,30 @@ ASAP7. The top level, `manor_tp`, holds ten SRAM macros (eight trim
 memories, two output queue memories) and eight copies of one hardened
 partition, `manor_tile`, which clusters the hits of one region.
 
-![routed partition](runs/manor_tile.png)
+![routed partition, tile-spread-1, RTL before the mends of commits 1c1ccec and 04709d0](runs/manor_tile.png)
 
 ![routed top level, top-route-9 with the names of top-eco-8, supply straps hidden (written by the finish stage of make top-gds, branch nohold-route)](runs/manor_tp.png)
 
 ![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
 
-**Not signed off.** The partition is signed off: its full `signoff` run
-gives SIGNOFF PASS (`runs/manor_tile_signoff.txt`, figures in
-`runs/signoff.csv`), after two scripted ECO rounds on extracted parasitics
-and a third that spread the clock leaf buffers over the supply rails
-(`runs/tile-spread-1.rst`).
+**Not signed off.** Neither level is signed off on the current RTL. Four
+mends of behaviour (listed below, commits 1c1ccec and 04709d0) came after
+both levels' layouts, so the partition's signed-off layout (`tile-spread-1`,
+SIGNOFF PASS in `runs/manor_tile_signoff.txt`) and every top layout and
+sign-off run below are of the RTL before them, and hold for it alone.
+
+The rebuild of the partition from the mended RTL (commit d4f7e0a) reached a
+clean detailed route, `tile-route-3`: setup -16.3 ps and hold +10.4 ps on its
+own extraction, 7,597 um2 (62%). Its tree stage now stitches the four scan
+chains again by clock group, which cut the hold buffers from 3,893 to 1,032
+and left setup at -3.9 ps where it had been -100.6 ps (`runs/tile-cts-3.rst`).
+The first ECO round on that route stopped on a pin without an access point
+(DRT-1231, `runs/tile-route-3.rst`), so the second round, the spread of the
+clock leaf buffers, the views and the partition's sign-off have not run on
+the mended RTL. The top of the mended RTL was placed (`top-place-15`, setup
+-206.2 ps with ideal clocks) and given a tree as a trial (`top-cts-26`, setup
+-337.8 ps, hold -24.5 ps) with the partition's views of its tree stage; it is
+placed again from its floorplan once the routed partition's views exist.
 
 The top's latest full sign-off run, `top-signoff-5` (SIGNOFF FAIL, 2 h
 48 min at 6 cores; `runs/top-signoff-5.rst`, lines in
@@ -38,8 +51,8 @@ limit at SS, and the grid and drop checks stopped on 2,484 supply pins that
 the global-route stage's pads had left on no net (connected by the hold and
 route stages from commit 4e11f42 on).
 
-The chain now under way (`top-cts-25`, `top-groute-26`, `top-hold-3`, then
-`top-route-10`; stages of commits bba247b and 4e11f42) takes in three fixes
+The last chain on the RTL before the mends (`top-cts-25`, `top-groute-26`,
+`top-hold-3`; stages of commits bba247b and 4e11f42) took in three fixes
 found by reading `top-groute-25`'s paths. The trim SRAMs' clock buffers had
 been set on their pins, inside the macros, and the fence clearing threw them
 140 to 172 um away, which clocked the SRAMs late at the fast corner (the
@@ -55,7 +68,8 @@ endpoints where `top-hold-1` placed 15,818 buffers, legalisation within
 -338.1 ps (TNS -314.4 ns) against -245.0 ps (-123.0 ns): the worst paths run
 from `u_time`'s reset registers into clock gate enables, whose clock pins
 stand 104 to 253 ps ahead of their registers (`runs/top-groute-26.rst`).
-Every global route of the whole layout also routes the clock again, and a
+Its detailed route, `top-route-10`, never ended, and its databases are
+gone. Every global route of the whole layout also routes the clock again, and a
 fresh route of the hold stage's saved database read hold -183.0 ps, so a
 batch judged on one route is partly undone by the next
 (`runs/top-hold-3.rst`).
@@ -82,7 +96,9 @@ with the stage of b1cc122 and the setup repair's bound of 0e6716e,
 those of 7ea3f60, `top-hold-1` with that of ae6c2d5, `top-hold-2`,
 `top-route-9`, `top-eco-8` and `top-signoff-5` with those of branch commit
 c24aff1, `top-cts-25` and `top-groute-26` with those of bba247b,
-`top-hold-3` and `top-route-10` with those of 4e11f42, and the drop trials
+`top-hold-3` with those of 4e11f42, `tile-cts-3`, `tile-route-3`, `top-place-15`
+and `top-cts-26` with those of d4f7e0a, `top-place-16` with that of d254a37,
+and the drop trials
 `top-ir-1` on `top-route-8`'s layout outside the repository's scripts, as
 their record states.
 
@@ -144,13 +160,13 @@ and passes after it (commits 1c1ccec and 04709d0):
 |---|---|---|---|
 | hits accepted a cycle, sustained | 8.0 | 8.000 | bench `+test=throughput` |
 | clusters out a cycle, saturated | 2.0 | 2.000 | bench `+test=throughput` (seeds 1, 2, 3, 7) |
-| partition setup at SS, 1.0 GHz | WNS >= 0 | +7.4 ps, routed and extracted | sign-off, `tile-spread-1` |
-| partition hold at FF | >= 0 | +14.5 ps | sign-off, `tile-spread-1` |
+| partition setup at SS, 1.0 GHz | WNS >= 0 | +7.4 ps, routed and extracted, RTL before the mends; mended RTL: -16.3 ps routed, ECO rounds not run | sign-off, `tile-spread-1`; `tile-route-3` |
+| partition hold at FF | >= 0 | +14.5 ps, RTL before the mends; mended RTL: +10.4 ps routed | sign-off, `tile-spread-1`; `tile-route-3` |
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
-| top setup at SS | WNS >= 0 | -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF); shift mode met; -117.3 ps placed with ideal clocks; -338.1 ps at the global route of the chain under way | `top-signoff-5`, `top-place-14`, `top-hold-3` |
-| top hold at FF | >= 0 | -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node; -128.0 ps (TNS -21.4 ns) at the global route of the chain under way | `top-signoff-5`, `top-hold-3` |
+| top setup at SS | WNS >= 0 | -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF); shift mode met; -117.3 ps placed with ideal clocks; -338.1 ps at the global route of the last chain; mended RTL: -206.2 ps placed, -337.8 ps after the tree | `top-signoff-5`, `top-place-14`, `top-hold-3`, `top-place-15`, `top-cts-26` |
+| top hold at FF | >= 0 | -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node; -128.0 ps (TNS -21.4 ns) at the global route of the last chain; mended RTL: -24.5 ps after the tree (`top-cts-26`) | `top-signoff-5`, `top-hold-3` |
 | top global route | no overflow | none after 12 and 11 extra passes | `top-groute-26`, `top-hold-3` |
 | top detailed route | no violation | 11 after seven passes; in sign-off 11 router markers, LVS clean, 2 DRC markers on 495 of 2,472 windows, at one trim SRAM's pins | `top-route-9`, `top-signoff-5` |
 | top IR share | 2.1% | not measured on the current layout (supply pins on no net); VDD 2.40% at a queue SRAM on the grid before the 2.0 um M8 straps | `top-signoff-5`, `top-signoff-4` |
@@ -168,6 +184,15 @@ and passes after it (commits 1c1ccec and 04709d0):
 
 ## Open items
 
+- Rebuild on the mended RTL: the partition's first ECO round on
+  `tile-route-3` stopped on DRT-1231 at the scan enable pin of a slot flop
+  (`u_cluster/g_slot[3].u_slot/slot_first_inverted[14]`), so its later
+  rounds, views and sign-off are not run; the top waits for those views and
+  then runs again from its floorplan. The crossing check of the fabric
+  slave's reset mend runs on the top's final netlist and has not run. Of the
+  top's flush delay path (-292.7 ps after the tree, `top-cts-26`), a fence
+  for the registers alone made it worse (`top-place-16`, -351.1 ps), since
+  their fan-out stayed at the west end.
 - Timing of the top (`top-signoff-5`, layout of `top-route-9`): setup
   -256.4 ps at SS in the functional mode (2,031 endpoints, -141 ns), from
   merge root's head register into an entry's clock gate enable; -146.9 ps at
@@ -175,7 +200,7 @@ and passes after it (commits 1c1ccec and 04709d0):
   `mx_ack[5]` -57.6 ps at SS; hold -83.6 ps at SS and -119.8 ps at FF (4,793
   endpoints), scan links inside merge pair 0's node; in shift mode setup is
   met, and removal misses by 108.9 ps at SS from `rst_n` into the core reset
-  synchroniser. The chain under way reads setup -338.1 ps and hold -128.0 ps
+  synchroniser. The last chain on that RTL read setup -338.1 ps and hold -128.0 ps
   at its global route (`top-hold-3`). Its worst setup paths run from
   `u_time`'s reset registers, across the die, into clock gate enables: every
   gate's clock pin stands 104 to 253 ps ahead of its registers, behind the
@@ -198,7 +223,7 @@ and passes after it (commits 1c1ccec and 04709d0):
   path's own branch and joins each to its fence (`top-hold-3`: 4,154 cells
   for 3,355 endpoints, legalisation within 8.9 um); what a batch gains is
   partly undone by the next global route (above). `top-route-10`, the
-  detailed route of that layout, was running when this was written.
+  detailed route of that layout, never ended.
 - Routing: 11 router markers in sign-off, at column 0's trim SRAM pins and
   one at tile 4's edge; 2 DRC markers (M4.S.1) at the same SRAM pins; LVS
   clean (`top-signoff-5`). An ECO detailed route on a routed top works over
@@ -243,9 +268,14 @@ and passes after it (commits 1c1ccec and 04709d0):
   `bridges` (kept slots in every position) and `order` (a full reorder queue)
   catch two of them, shown on hand-mutated copies and by a partition mutant
   run (96.7% and 100%). The third, bit 21 of the tile's time register, needs
-  a run longer than any in the bench. The top's draw left two, both shown
+  a run longer than any in the sign-off bench; `make check-long-stall` now
+  sends hits while that bit is set and fails with the mutant (10 errors) and
+  passes without it, outside sign-off. The top's draw left two, both shown
   out of reach of the ports (Verification, section Not checked); the same two
-  survived in `top-signoff-5`.
+  survived in `top-signoff-5` and in the top's coverage and mutant run on the
+  mended RTL (PASS, 96.7% and 95%).
+- The sign-off bench's twelve runs take 52 s against the 40 s that sign-off
+  asks for, so gate simulation and mutants run slowly.
 - The top's ECO stage repeats the bookkeeping of the partition's ECO
   script (cells and pins before the repair, the nets to reroute; listed by
   `duplicates`), which stays unedited so that the signed-off partition's
