@@ -274,7 +274,8 @@ and passes after it (commits 1c1ccec and 04709d0):
   out of reach of the ports (Verification, section Not checked); the same two
   survived in `top-signoff-5` and in the top's coverage and mutant run on the
   mended RTL (PASS, 96.7% and 95%).
-- The sign-off bench's twelve runs take 52 s against the 40 s that sign-off
+- The sign-off bench's twelve runs take 52 to 57 s (bench-only sign-off runs of
+  the current tree) against the 40 s that sign-off
   asks for, so gate simulation and mutants run slowly.
 - The top's ECO stage repeats the bookkeeping of the partition's ECO
   script (cells and pins before the repair, the nets to reroute; listed by
