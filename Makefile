@@ -54,7 +54,7 @@ tile-gpl: $(TILE)/global_place.odb
 tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
-tile-eco: $(TILE)/eco2.odb
+tile-eco: $(TILE)/eco.odb
 tile-spread: $(TILE)/spread.odb
 tile-final: $(TILE)/final.gds
 
@@ -119,35 +119,51 @@ $(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 $(TILE)/route.odb: $(TILE)/route.sha
 	$(call openroad_stage,flow/tile/route.tcl,route,THREADS=$(ROUTE_THREADS))
 
-# the detailed router's result follows its thread count, so each round after the route runs at
-# the count of the run that made the signed-off partition; the rounds run alone, on 12 cores
-TILE_ECO_THREADS = 12
-TILE_ECO2_THREADS = 12
+# each round after the route routes at the route's thread count, since the router's result follows it
+TILE_ECO_THREADS = $(ROUTE_THREADS)
 
-# two repair rounds on extracted parasitics; the first round's repair works on estimates for the
-# nets it reroutes and left 10.8 ps of setup (tile-eco-2), which the second sees extracted
-$(TILE)/eco.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
-	$(call stamp)
-
-$(TILE)/eco.odb: $(TILE)/eco.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
-
-$(TILE)/eco2.sha: $(TILE)/eco.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl
-	$(call stamp)
-
-$(TILE)/eco2.odb: $(TILE)/eco2.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco2,THREADS=$(TILE_ECO2_THREADS) ECO_FROM=eco ECO_TO=eco2 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=10 \
-	  ECO_MOVES="-skip_buffering -skip_gate_cloning -skip_buffer_removal")
+# detailed routing of an ECO round on a routed database (flow/common/eco_route.tcl): the router
+# can stop with DRT-1231, a pin without access point, on a cell that the round did not touch; the
+# pins that it names are listed, and routing starts again from the same database with the wires
+# of those cells' nets dropped as well, three attempts at most. A round starts with the cells that
+# the round before it named (its pins file, $(6)), since the same flop's scan enable stopped the
+# router in both rounds on tile-route-3
+# $(1) folder, $(2) edited database, $(3) routed database, $(4) threads, $(5) more settings,
+# $(6) pins file of the round before
+define eco_route
+	rm -f $(1)/$(3).odb $(1)/$(3).pins
+	$(if $(6),if test -f $(6); then cp $(6) $(1)/$(3).pins; fi)
+	for attempt in 1 2 3; do \
+	  env THREADS=$(4) ROUTE_IN=$(1)/$(2).odb ROUTE_OUT=$(1)/$(3).odb ROUTE_PINS=$(1)/$(3).pins $(5) \
+	    $(OPENROAD) -no_init -exit -threads $(4) flow/common/eco_route.tcl 2>&1 \
+	    | tee $(1)/logs/$(3)_route$$attempt-$(RUN_TIME).log; \
+	  test -f $(1)/$(3).odb && break; \
+	  grep -o 'DRT-1231\] Pin .* does not have access point' $(1)/logs/$(3)_route$$attempt-$(RUN_TIME).log \
+	    | sed 's/^DRT-1231\] Pin //; s/ does not have access point$$//' >> $(1)/$(3).pins || exit 1; \
+	done; \
+	test -f $(1)/$(3).odb
+endef
+TILE_ROUTE_SETTINGS = ROUTE_SDC=$(TILE_SDC) ROUTE_SIGNAL_LAYERS=M2-M6 ROUTE_CLOCK_LAYERS=M4-M6
 
 # the clock leaf buffers that the tree piled into a few rail sections are spread out, since they
 # gave the partition's worst static drop (tile-spread-1)
-$(TILE)/spread.sha: $(TILE)/eco2.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.tcl
+$(TILE)/spread.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.tcl flow/common/eco_route.tcl
 	$(call stamp)
 
 $(TILE)/spread.odb: $(TILE)/spread.sha
-	$(call openroad_stage,flow/tile/spread.tcl,spread,THREADS=$(TILE_ECO2_THREADS) SPREAD_FROM=$(TILE)/eco2.odb SPREAD_TO=$(TILE)/spread.odb)
+	$(call openroad_stage,flow/tile/spread.tcl,spread,THREADS=$(TILE_ECO_THREADS) SPREAD_FROM=$(TILE)/route.odb SPREAD_TO=$(TILE)/spread.odb)
+	$(call eco_route,$(TILE),spread_pre,spread,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS))
 
-$(TILE)/final.sha: $(TILE)/spread.odb $(TILE_SETUP) flow/tile/finish.tcl
+# one repair round on extracted parasitics, after the spread, whose moves shift the clock; the
+# margins cover the estimates of the nets that the round reroutes
+$(TILE)/eco.sha: $(TILE)/spread.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl flow/common/eco_route.tcl
+	$(call stamp)
+
+$(TILE)/eco.odb: $(TILE)/eco.sha
+	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=spread ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
+	$(call eco_route,$(TILE),eco_pre,eco,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS),$(TILE)/spread.pins)
+
+$(TILE)/final.sha: $(TILE)/eco.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)
 
 $(TILE)/final.odb: $(TILE)/final.sha

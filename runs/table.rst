@@ -957,3 +957,39 @@ without fill.
      - 
      - 651 after the first pass, no database
      - 
+   * - tile-spread-2
+     - tile
+     - spread stage on tile-route-3 (route, spread, ECO order; routed by flow/common/eco_route.tcl), 10 threads, 05:50 to 08:36: 23 leaf buffers moved, 37 nets rerouted; attempt 1 stopped on DRT-1231 at u_cluster/g_slot[3].u_slot/slot_first_inverted[14]/SE in the second pass, attempt 2 with that cell's 5 nets dropped routed clean after four passes (1,031, 634, 623, 15, 0)
+     - -18.0 (extracted)
+     - -46
+     - +10.4
+     - 
+     - 0
+     - 
+   * - tile-eco-5
+     - tile
+     - one repair round on tile-spread-2, 10 threads, 08:38 to 10:07: 20 cells resized (17 threshold swaps), 6 hold buffers, 97 nets rerouted, seeded with the spread's DRT-1231 cell; routed clean at the first attempt after four passes (942, 364, 353, 1, 0); finish, GDS, views (a session a corner) and picture followed; sign-off not run
+     - -6.3 (extracted)
+     - -17
+     - +15.9
+     - 
+     - 0
+     - 7598 (62%)
+   * - top-place-17
+     - top
+     - trial: floorplan to placement on tile-route-3's views (written a corner a session, outside the tile's views folder), 4 threads
+     - -193.0 (every group, ideal clocks)
+     - -230,533
+     - -4.0
+     - 
+     - not run
+     - 
+   * - top-cts-27
+     - top
+     - trial: tree stage on top-place-17, 4 threads
+     - -258.4 (every group, flow mode)
+     - -228,307
+     - -44.0 (2,662 hold buffers, stopped at the 2% limit, RSZ-0060)
+     - 
+     - not run
+     - 128900 (53%)

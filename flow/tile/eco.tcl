@@ -117,26 +117,5 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# detailed route
-detailed_route -output_drc build/manor_tile/reports/${to}_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
-write_db build/manor_tile/$to.odb
-
-# timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/manor_tile/$to.spef
-foreach corner $corners {
-  read_spef -corner $corner build/manor_tile/$to.spef
-}
-report_design_area
-report_clock_skew
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > build/manor_tile/reports/${to}_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > build/manor_tile/reports/${to}_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/manor_tile/reports/${to}_electrical.txt
+# detailed routing, extraction and reports run in sessions of their own (flow/common/eco_route.tcl)
+write_db build/manor_tile/${to}_pre.odb

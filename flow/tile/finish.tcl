@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db build/manor_tile/spread.odb
+read_db build/manor_tile/eco.odb
 
 global_connect
 check_placement

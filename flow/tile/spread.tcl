@@ -279,33 +279,5 @@ filler_placement $fillers
 check_placement
 global_connect
 
-# detailed route
-detailed_route -output_drc $reports/${stem}_drc.rpt -drc_report_iter_step 5 -verbose 1
-check_antennas
-write_db $to
-
-# timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file rootname $to].spef
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $to].spef
-}
-report_design_area
-report_clock_skew
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > $reports/${stem}_setup.txt
-report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
-  > $reports/${stem}_hold.txt
-
-# electrical
-# at the end of the routing session this report stopped once with 'invalid command name' on its
-# own file name, after the database and SPEF were written; a fresh session on them found no
-# violator, so a failure here is logged and does not fail the stage
-if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_electrical.txt} error]} {
-  puts "spread: electrical report failed: $error"
-}
+# detailed routing, extraction and reports run in sessions of their own (flow/common/eco_route.tcl)
+write_db [file rootname $to]_pre.odb

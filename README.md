@@ -9,7 +9,7 @@ ASAP7. The top level, `manor_tp`, holds ten SRAM macros (eight trim
 memories, two output queue memories) and eight copies of one hardened
 partition, `manor_tile`, which clusters the hits of one region.
 
-![routed partition, tile-spread-1, RTL before the mends of commits 1c1ccec and 04709d0](runs/manor_tile.png)
+![routed partition on the mended RTL, tile-eco-5 (setup -6.3 ps, not signed off)](runs/manor_tile.png)
 
 ![routed top level, top-route-9 with the names of top-eco-8, supply straps hidden (written by the finish stage of make top-gds, branch nohold-route)](runs/manor_tp.png)
 
@@ -21,18 +21,24 @@ both levels' layouts, so the partition's signed-off layout (`tile-spread-1`,
 SIGNOFF PASS in `runs/manor_tile_signoff.txt`) and every top layout and
 sign-off run below are of the RTL before them, and hold for it alone.
 
-The rebuild of the partition from the mended RTL (commit d4f7e0a) reached a
-clean detailed route, `tile-route-3`: setup -16.3 ps and hold +10.4 ps on its
-own extraction, 7,597 um2 (62%). Its tree stage now stitches the four scan
-chains again by clock group, which cut the hold buffers from 3,893 to 1,032
-and left setup at -3.9 ps where it had been -100.6 ps (`runs/tile-cts-3.rst`).
-The first ECO round on that route stopped on a pin without an access point
-(DRT-1231, `runs/tile-route-3.rst`), so the second round, the spread of the
-clock leaf buffers, the views and the partition's sign-off have not run on
-the mended RTL. The top of the mended RTL was placed (`top-place-15`, setup
--206.2 ps with ideal clocks) and given a tree as a trial (`top-cts-26`, setup
--337.8 ps, hold -24.5 ps) with the partition's views of its tree stage; it is
-placed again from its floorplan once the routed partition's views exist.
+The rebuild of the partition from the mended RTL reached a clean detailed
+route, `tile-route-3` (setup -16.3 ps, hold +10.4 ps extracted). Its rounds
+after the route now run route, spread, ECO: the spread of the clock leaf
+buffers (`tile-spread-2`) and one repair round (`tile-eco-5`), each routed
+in sessions of their own by `flow/common/eco_route.tcl`, which drops the
+wires of a cell that stopped the router with DRT-1231 and routes again.
+The spread's first attempt stopped on DRT-1231 at
+`u_cluster/g_slot[3].u_slot/slot_first_inverted[14]` (scan enable), its
+second routed clean; the ECO round, seeded with that cell, routed clean at
+once. On `tile-eco-5`'s own extraction: setup -6.3 ps (TNS -16.5 ps), hold
++15.9 ps, 7,598 um2 (62%). The partition is therefore not closed, and its
+sign-off has not run on this layout; a second repair round is the next
+step. Its views were written from it, each corner in a session of its own.
+The top of the mended RTL was placed and given a tree again as a trial on
+the views of `tile-route-3` (`top-place-17`, -193.0 ps with ideal clocks;
+`top-cts-27`, -258.4 ps, TNS -228.3 ns, hold -44.0 ps with 2,662 hold
+buffers stopped at the 2% limit); the top runs again from its floorplan on
+the final views.
 
 The top's latest full sign-off run, `top-signoff-5` (SIGNOFF FAIL, 2 h
 48 min at 6 cores; `runs/top-signoff-5.rst`, lines in
@@ -160,8 +166,8 @@ and passes after it (commits 1c1ccec and 04709d0):
 |---|---|---|---|
 | hits accepted a cycle, sustained | 8.0 | 8.000 | bench `+test=throughput` |
 | clusters out a cycle, saturated | 2.0 | 2.000 | bench `+test=throughput` (seeds 1, 2, 3, 7) |
-| partition setup at SS, 1.0 GHz | WNS >= 0 | +7.4 ps, routed and extracted, RTL before the mends; mended RTL: -16.3 ps routed, ECO rounds not run | sign-off, `tile-spread-1`; `tile-route-3` |
-| partition hold at FF | >= 0 | +14.5 ps, RTL before the mends; mended RTL: +10.4 ps routed | sign-off, `tile-spread-1`; `tile-route-3` |
+| partition setup at SS, 1.0 GHz | WNS >= 0 | +7.4 ps, routed and extracted, RTL before the mends; mended RTL: -6.3 ps after one repair round (flow's extraction, sign-off not run) | sign-off, `tile-spread-1`; `tile-eco-5` |
+| partition hold at FF | >= 0 | +14.5 ps, RTL before the mends; mended RTL: +15.9 ps after one repair round (flow's extraction) | sign-off, `tile-spread-1`; `tile-eco-5` |
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
@@ -184,15 +190,14 @@ and passes after it (commits 1c1ccec and 04709d0):
 
 ## Open items
 
-- Rebuild on the mended RTL: the partition's first ECO round on
-  `tile-route-3` stopped on DRT-1231 at the scan enable pin of a slot flop
-  (`u_cluster/g_slot[3].u_slot/slot_first_inverted[14]`), so its later
-  rounds, views and sign-off are not run; the top waits for those views and
-  then runs again from its floorplan. The crossing check of the fabric
-  slave's reset mend runs on the top's final netlist and has not run. Of the
-  top's flush delay path (-292.7 ps after the tree, `top-cts-26`), a fence
-  for the registers alone made it worse (`top-place-16`, -351.1 ps), since
-  their fan-out stayed at the west end.
+- Rebuild on the mended RTL: the partition reached `tile-eco-5` (clean
+  route, setup -6.3 ps, hold +15.9 ps on the flow's extraction), so it needs
+  a second repair round before its sign-off; the top then runs again from
+  its floorplan on the final views (trial on `tile-route-3`'s views:
+  `top-cts-27`, -258.4 ps). The crossing check of the fabric slave's reset
+  mend runs on the top's final netlist and has not run. Of the top's flush
+  delay path, a fence for the registers alone made it worse (`top-place-16`,
+  -351.1 ps), since their fan-out stayed at the west end.
 - Timing of the top (`top-signoff-5`, layout of `top-route-9`): setup
   -256.4 ps at SS in the functional mode (2,031 endpoints, -141 ns), from
   merge root's head register into an entry's clock gate enable; -146.9 ps at
@@ -294,6 +299,9 @@ and passes after it (commits 1c1ccec and 04709d0):
   placement stage's `snake`, which orders single flops (listed by
   `duplicates`); a shared procedure would change the global placement
   stage's inputs and rerun every stage of the top.
+- `flow/common/eco_route.tcl` repeats the session set-up of `spread.tcl`
+  and the timing report lines of the route, tree and finish stages (listed
+  by `duplicates`); moving them into a shared file would rerun those stages.
 - The partition's spread ECO was run before its electrical report was put
   in a catch (`runs/tile-spread-1.rst`). The top's runs from `top-place-8`
   on use the partition's views of its signed-off layout, each corner written
