@@ -337,8 +337,11 @@ reset, and a write that ends with OKAY has been carried out and is cleared by
 the reset. No request of the fabric is carried out after the core reset.
 
 The fabric reset ends at the fourth rising edge of ``hclk`` after ``hresetn``
-rises: two edges for the reset synchroniser and two for the synchronised
-copies of the core's state, which the fabric reset clears. From the first
+rises: two edges for the reset synchroniser and two more before the slave
+samples a transfer. The fabric reset does not clear the synchronised copies of
+the core's state. They follow the core through it and hold its state two
+``hclk`` edges late, so a ``STATUS`` read at the edge where the fabric reset
+ends gives the core's state like any later read. From the first
 rising edge of ``hclk`` after ``hresetn`` falls until the fabric reset ends,
 ``hreadyout`` is high and ``hresp`` is OKAY, as AHB-Lite requires during
 reset, and the slave samples no transfer. The master must start its first

@@ -281,13 +281,16 @@ seed 20.
      - R6
    * - ``reset_fabric``
      - ``hresetn`` alone at minimum length while hits flow, with ``STATUS``
-       read at the edge where the fabric reset ends. The configuration stays
-       and the clusters are exact across every reset. ``hresetn`` is then
-       asserted at 28 points of a read or write that crosses to the core,
-       whose write may or may not have landed, each followed by a *core*
-       access at that edge. Last, fabric resets while the block is idle,
-       while the core is in reset and during MBIST, each with ``STATUS`` read
-       at that edge and a *core* access after it.
+       read by a transfer whose address phase is taken at the edge where the
+       fabric reset ends, and again two ``hclk`` edges later. The
+       configuration stays and the clusters are exact across every reset.
+       ``hresetn`` is then asserted at 28 points of a read or write that
+       crosses to the core, whose write may or may not have landed, each
+       followed by a *core* access at that edge. Last, fabric resets while
+       the block is idle, while the core is in reset and while MBIST runs
+       across the reset, each with the same two ``STATUS`` reads and a *core*
+       access after it. Both reads must show bits 2:0 as 0x2 when idle and
+       0x6 during MBIST, which is still busy after them.
      - reset rules of :doc:`interface`
    * - ``reset_both``
      - Both resets together at minimum length from a random state, with

@@ -21,6 +21,7 @@ module ahb_master (
   localparam int HUNG = 3;
   localparam int WAIT_LIMIT = 4000;
   localparam int RELEASE_EDGE = 4;
+  localparam realtime LAUNCH_DELAY = 0.05;
 
   typedef enum int {IDLE, ADDRESS, DATA, ERROR_END} phase_t;
 
@@ -38,7 +39,7 @@ module ahb_master (
   int waited = 0;
   int protocol_errors = 0;
 
-  // edges since hresetn rose, and where the last transfer started and ended
+  // edges since hresetn rose, the edge at which the slave took the last address phase, and when it ended
   int reset_edges = 0;
   int released_edges = 0;
   bit powered = 0;
@@ -98,22 +99,12 @@ module ahb_master (
       if (released_edges <= RELEASE_EDGE) begin
         check_reset_response();
       end
+      if (released_edges < RELEASE_EDGE && hsel && htrans[1]) begin
+        protocol_errors++;
+        $display("BENCH FAIL: transfer offered at hclk edge %0d of the fabric reset", released_edges);
+      end
       case (phase)
-        IDLE: begin
-          // no transfer starts before the fabric reset has ended
-          if (request && released_edges >= RELEASE_EDGE) begin
-            request = 0;
-            launch_edge = released_edges;
-            launch_stamp = $realtime;
-            hsel <= 1'b1;
-            haddr <= request_address;
-            htrans <= 2'b10;
-            hwrite <= request_write;
-            hsize <= request_size;
-            phase = ADDRESS;
-            waited = 0;
-          end
-        end
+        IDLE: ;
         ADDRESS: begin
           if (hreadyout) begin
             hsel <= 1'b0;
@@ -150,6 +141,26 @@ module ahb_master (
           finish(ERROR, '0);
         end
       endcase
+    end
+  end
+
+  // The address phase goes out just after an edge and is taken by the slave at the next one. A request made in
+  // the same time step as the edge, such as the next access once the last has ended, still goes out there.
+  always @(posedge hclk) begin
+    #(LAUNCH_DELAY);
+
+    // no address phase is taken before the edge where the fabric reset ends
+    if (hresetn && phase == IDLE && request && released_edges + 1 >= RELEASE_EDGE) begin
+      request = 0;
+      launch_edge = released_edges + 1;
+      launch_stamp = $realtime;
+      hsel = 1'b1;
+      haddr = request_address;
+      htrans = 2'b10;
+      hwrite = request_write;
+      hsize = request_size;
+      phase = ADDRESS;
+      waited = 0;
     end
   end
 

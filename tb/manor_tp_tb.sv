@@ -887,6 +887,13 @@ module manor_tp_tb;
   task automatic test_smoke();
     bit exact;
     bring_up();
+
+    // idle may take 30 cycles after the core reset ends, and STATUS shows it two hclk edges later
+    while (edge_number < CORE_RELEASE_EDGE + 30) begin
+      clocks(1);
+    end
+    @(posedge hclk);
+    @(negedge hclk);
     expect_reg(STATUS, 32'h2, "idle after reset");
     expect_reg(WINDOW, 32, "WINDOW reset value");
     expect_reg(CLOSE, 1024, "CLOSE reset value");
@@ -2043,27 +2050,29 @@ module manor_tp_tb;
 
   int early_errors = 0;
 
-  // the first access allowed after a reset, with the hclk edges at which it started
+  // the first access allowed after a reset, with the hclk edges at which the slave took its address phase
   task automatic first_access(input logic [31:0] address, input logic [31:0] expected, input int core_target,
                               input string what, output int fabric_index, output int core_index);
     logic [31:0] data;
     int response;
     int fabric_before;
+
+    // a request made between edges goes out after the next edge and is taken at the one after
     do begin
       @(negedge hclk);
-    end while (bus.released_edges < bus.RELEASE_EDGE - 1 ||
-               (core_target > 0 && (edge_number < CORE_RELEASE_EDGE || core_open_edges < core_target - 1)));
+    end while (bus.released_edges < bus.RELEASE_EDGE - 2 ||
+               (core_target > 0 && (edge_number < CORE_RELEASE_EDGE || core_open_edges < core_target - 2)));
     fabric_before = bus.released_edges;
     fork
       access(address, 0, 3'd2, 0, data, response);
       begin
-        @(negedge hclk);
+        repeat (2) @(negedge hclk);
         core_index = core_open_edges;
       end
     join
     fabric_index = bus.launch_edge;
-    if (fabric_index != fabric_before + 1) begin
-      fail($sformatf("%s: bench started its access at fabric edge %0d, not %0d", what, fabric_index, fabric_before + 1));
+    if (fabric_index != fabric_before + 2) begin
+      fail($sformatf("%s: bench started its access at fabric edge %0d, not %0d", what, fabric_index, fabric_before + 2));
     end
 
     // a core access may still answer ERROR within three hclk edges of the core reset ending
@@ -2172,24 +2181,33 @@ module manor_tp_tb;
     write_reg(MBIST_CTRL, 32'h1);
     clocks(100);
     reset_pulse(0, 1);
-    first_status(32'h4, 32'h5, "fabric reset during MBIST");
+    first_status(32'h6, 32'h7, "fabric reset during MBIST");
+    read_reg(MBIST_STATUS, data);
+    if (!data[0]) begin
+      fail($sformatf("MBIST ended before the reads after the fabric reset (MBIST_STATUS %08h)", data));
+    end
     expect_error(REGION_EN, 1, 3'd2, 32'h1, "REGION_EN while MBIST is busy");
     run_mbist_wait();
     expect_reg(STATUS, 32'h2, "STATUS after MBIST");
   endtask
 
-  // STATUS read by the transfer that starts at the edge where the fabric reset ends
+  // STATUS read by the transfer taken at the edge where the fabric reset ends, and again two edges later
   task automatic first_status(input logic [31:0] expected, input logic [31:0] mask, input string what);
     logic [31:0] data;
     int response;
     do begin
       @(negedge hclk);
-    end while (bus.released_edges < bus.RELEASE_EDGE - 1);
-    access(STATUS, 0, 3'd2, 0, data, response);
-    expect_edge(bus.launch_edge, bus.RELEASE_EDGE, what);
-    if (response != AHB_OKAY || (data & mask) != expected) begin
-      fail($sformatf("%s: STATUS answered %0d with %08h, expected %08h in bits %08h", what, response, data, expected,
-                     mask));
+    end while (bus.released_edges < bus.RELEASE_EDGE - 2);
+    for (int read_index = 0; read_index < 2; read_index++) begin
+      access(STATUS, 0, 3'd2, 0, data, response);
+      if (bus.launch_edge != bus.RELEASE_EDGE + 2 * read_index) begin
+        fail($sformatf("%s: bench's STATUS read %0d was taken at fabric edge %0d, not %0d", what, read_index + 1,
+                       bus.launch_edge, bus.RELEASE_EDGE + 2 * read_index));
+      end
+      if (response != AHB_OKAY || (data & mask) != expected) begin
+        fail($sformatf("%s: STATUS read at fabric edge %0d answered %0d with %08h, expected %08h in bits %08h", what,
+                       bus.launch_edge, response, data, expected, mask));
+      end
     end
   endtask
 

@@ -130,7 +130,7 @@ if {$mode eq "shift"} {
 }
 
 # clk and hclk crossing
-# request and acknowledge pass through sync_2ff, and the data beside them is held until the acknowledge; the bound of
+# request and acknowledge pass through two-stage synchronisers, and the data beside them is held until the acknowledge; the bound of
 # one core period keeps the held data ahead of its request at the far side. The bound starts at the registers:
 # in shift mode the tester drives rst_n to both clocks' registers through the bypasses, and a bound from the
 # clock would also take that port's 3 ns tester budget into 1 ns, so the port keeps the shift period instead
