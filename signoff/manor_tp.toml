@@ -83,8 +83,8 @@ reason = "held by the fabric while its request is high, and read in the core onl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config.answer_data", "u_config.answer_error"]
-reason = "set before the acknowledge rises and held until the core starts the next request, over a core reset too, and read in the fabric only after the synchronised acknowledge"
+from = ["u_config.answer_data", "u_config.answer_error", "answer_data"]
+reason = "set before the acknowledge rises and held until the core starts the next request, over a core reset too, and read in the fabric only after the synchronised acknowledge; synthesis leaves bits 26 to 31 of u_config's answer register unnamed, so they go by the top-level net answer_data"
 
 [[allow]]
 what = "unread_input"
