@@ -109,11 +109,18 @@ $(TILE)/cts.sha: $(TILE)/place.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/cts.tcl f
 $(TILE)/cts.odb: $(TILE)/cts.sha
 	$(call openroad_stage,flow/tile/cts.tcl,cts)
 
-# detailed routing takes its own thread count, that of the run that made the signed-off partition,
-# since the router's result follows it
-ROUTE_THREADS ?= 10
+# the clock leaf buffers that the tree piles into a few rail sections are spread out before the
+# route, since they gave the partition's worst static drop (tile-spread-1)
+$(TILE)/spread.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.tcl
+	$(call stamp)
 
-$(TILE)/route.sha: $(TILE)/cts.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
+$(TILE)/spread.odb: $(TILE)/spread.sha
+	$(call openroad_stage,flow/tile/spread.tcl,spread,SPREAD_FROM=$(TILE)/cts.odb SPREAD_TO=$(TILE)/spread.odb)
+
+# detailed routing takes a thread count of its own, since the router's result follows it
+ROUTE_THREADS ?= 12
+
+$(TILE)/route.sha: $(TILE)/spread.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/route.tcl
 	$(call stamp)
 
 $(TILE)/route.odb: $(TILE)/route.sha
@@ -145,23 +152,14 @@ define eco_route
 endef
 TILE_ROUTE_SETTINGS = ROUTE_SDC=$(TILE_SDC) ROUTE_SIGNAL_LAYERS=M2-M6 ROUTE_CLOCK_LAYERS=M4-M6
 
-# the clock leaf buffers that the tree piled into a few rail sections are spread out, since they
-# gave the partition's worst static drop (tile-spread-1)
-$(TILE)/spread.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/spread.tcl flow/common/eco_route.tcl
-	$(call stamp)
-
-$(TILE)/spread.odb: $(TILE)/spread.sha
-	$(call openroad_stage,flow/tile/spread.tcl,spread,THREADS=$(TILE_ECO_THREADS) SPREAD_FROM=$(TILE)/route.odb SPREAD_TO=$(TILE)/spread.odb)
-	$(call eco_route,$(TILE),spread_pre,spread,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS))
-
-# one repair round on extracted parasitics, after the spread, whose moves shift the clock; the
-# margins cover the estimates of the nets that the round reroutes
-$(TILE)/eco.sha: $(TILE)/spread.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl flow/common/eco_route.tcl
+# one repair round on extracted parasitics; the margins cover the estimates of the nets that the
+# round reroutes
+$(TILE)/eco.sha: $(TILE)/route.odb $(TILE_SDC) $(TILE_SETUP) flow/tile/eco.tcl flow/common/eco_route.tcl
 	$(call stamp)
 
 $(TILE)/eco.odb: $(TILE)/eco.sha
-	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=spread ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
-	$(call eco_route,$(TILE),eco_pre,eco,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS),$(TILE)/spread.pins)
+	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
+	$(call eco_route,$(TILE),eco_pre,eco,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS))
 
 $(TILE)/final.sha: $(TILE)/eco.odb $(TILE_SETUP) flow/tile/finish.tcl
 	$(call stamp)

@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db build/manor_tile/cts.odb
+read_db build/manor_tile/spread.odb
 set ::clock_tree_built 1
 read_sdc constraints/tile/manor_tile.sdc
 source $platform/setRC.tcl
@@ -17,8 +17,10 @@ global_route -congestion_iterations 50 -congestion_report_file build/manor_tile/
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# the setup margin covers the step from global route parasitics to extraction, which took the
+# worst path from +0.3 ps to -16.3 ps on tile-route-3
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 20 -verbose
 set_placement_padding -instances [get_cells -hierarchical u_cluster/*] -left 1 -right 1
 global_route -start_incremental

@@ -3,6 +3,10 @@ set from $::env(SPREAD_FROM)
 set to $::env(SPREAD_TO)
 set reports [file dirname $to]/reports
 set stem [file rootname [file tail $to]]
+
+# the chain spreads the placed tree before the route; SPREAD_ROUTED=1 spreads a routed database and
+# reroutes the moved cells' nets, as tile-spread-2 did
+set routed [expr {[info exists ::env(SPREAD_ROUTED)] && $::env(SPREAD_ROUTED)}]
 read_db $from
 set ::clock_tree_built 1
 read_sdc constraints/tile/manor_tile.sdc
@@ -12,9 +16,13 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 file mkdir $reports
 set block [ord::get_db_block]
 
-# extracted parasitics
-foreach corner $corners {
-  read_spef -corner $corner [file rootname $from].spef
+# parasitics
+if {$routed} {
+  foreach corner $corners {
+    read_spef -corner $corner [file rootname $from].spef
+  }
+} else {
+  estimate_parasitics -placement
 }
 report_worst_slack -max
 report_tns
@@ -101,8 +109,10 @@ proc supply_keys {row centre} {
 # between two M5 and two M6 straps about five; a lone cell over budget stays where it is. Five leaf
 # buffers on one VDD rail section gave 2.9 mV against the 2.1 mV limit, a lone 17 uW buffer 1.0 mV.
 set budget [dict create rail 12.0 mesh 40.0]
-remove_fillers
-global_route -start_incremental
+if {$routed} {
+  remove_fillers
+  global_route -start_incremental
+}
 set occupied [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -247,6 +257,14 @@ while {[set key [over_budget]] ne ""} {
 close $log
 puts "spread: [dict size $moved] cells moved, [dict size $skipped] supply keys left over budget"
 check_placement -verbose
+if {!$routed} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  write_db $to
+  exit
+}
 
 # drop the wires of the moved cells' nets
 set touched [dict create]
