@@ -161,11 +161,14 @@ $(TILE)/eco.odb: $(TILE)/eco.sha
 	$(call openroad_stage,flow/tile/eco.tcl,eco,THREADS=$(TILE_ECO_THREADS) ECO_FROM=route ECO_TO=eco ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=15 ECO_MOVES=)
 	$(call eco_route,$(TILE),eco_pre,eco,$(TILE_ECO_THREADS),$(TILE_ROUTE_SETTINGS))
 
-$(TILE)/final.sha: $(TILE)/eco.odb $(TILE_SETUP) flow/tile/finish.tcl
-	$(call stamp)
+# the finish reads the routed database of TILE_ROUTED: the route's by default, which met setup and
+# hold on its own extraction (tile-route-4); eco, the repair round's, serves a route that falls short
+TILE_ROUTED ?= route
+$(TILE)/final.sha: $(TILE)/$(TILE_ROUTED).odb $(TILE_SETUP) flow/tile/finish.tcl
+	$(call stamp,$(TILE_ROUTED))
 
 $(TILE)/final.odb: $(TILE)/final.sha
-	$(call openroad_stage,flow/tile/finish.tcl,finish)
+	$(call openroad_stage,flow/tile/finish.tcl,finish,FINISH_FROM=$(TILE_ROUTED))
 
 # gds
 # klayout reads the LEF paths of the .lyt from the DEF's folder, and a GDS streamed with wrong

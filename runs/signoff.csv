@@ -1,18 +1,18 @@
 name,figure,value
 manor_tile,bench_clusters_per_cycle,2
 manor_tile,bench_hits_per_cycle,8
-manor_tile,cell_area_um2,7627.47
-manor_tile,core_area_um2,11837.8
-manor_tile,die_area_um2,12325.6
+manor_tile,cell_area_um2,7545.24
+manor_tile,core_area_um2,12157.6
+manor_tile,die_area_um2,12651.7
 manor_tile,excepted_endpoints,0
 manor_tile,exceptions,4
-manor_tile,hold_slack_ns,0.014526
+manor_tile,hold_slack_ns,0.01281
 manor_tile,period_ns,1
-manor_tile,power_mw,4.98336
-manor_tile,setup_slack_ns,0.007432
-manor_tile,synth_cells,45121
-manor_tile,timed_endpoints,31276
-manor_tile,wire_length_um,333323
+manor_tile,power_mw,5.45812
+manor_tile,setup_slack_ns,0.003068
+manor_tile,synth_cells,46593
+manor_tile,timed_endpoints,32240
+manor_tile,wire_length_um,328132
 manor_tp,bench_clusters_per_cycle,2
 manor_tp,bench_hits_per_cycle,8
 manor_tp,cell_area_um2,15496.7

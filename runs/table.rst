@@ -993,3 +993,48 @@ without fill.
      - 
      - not run
      - 128900 (53%)
+   * - tile-cts-4
+     - tile
+     - synthesis to the tree of commit b843175 on a new machine, 8 threads; the same figures as tile-cts-3
+     - -3.9
+     - -4
+     - +19.7
+     - 
+     - not run
+     - 
+   * - tile-spread-3
+     - tile
+     - spread of the clock leaf buffers on tile-cts-4's placed tree (``runs/tile-route-4.rst``): 21 of 231 cells of 5 uW or more moved, none over budget
+     - -10.1 (placement parasitics, no clock wire setting)
+     - -34
+     - +2.1
+     - 
+     - not run
+     - 
+   * - tile-route-4
+     - tile
+     - route stage of b843175 on tile-spread-3, 12 threads, 2 h 37 min: repair to a 20 ps setup margin at the global route, detailed route clean after seven passes; no repair round (``runs/tile-route-4.rst``)
+     - +3.1 (extracted)
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 7598 (62%)
+   * - top-crossings-1
+     - top
+     - sign-off crossings check alone on the mended top's scan-stitched netlist (commit d5e8cc8 with 5656ef5's entry): 9 of 9 items pass (``runs/top-crossings-1.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tile-signoff-1
+     - tile
+     - full sign-off run with --record on tile-route-4's layout, finished from the route, 11 cores, 31 min; SIGNOFF PASS (``runs/manor_tile_signoff.txt``)
+     - +3.07 (SS)
+     - 0
+     - +12.81 (FF)
+     - 
+     - 0 (36 of 135 windows), LVS clean
+     - 7545 (cells, sign-off's figure)

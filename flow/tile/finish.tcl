@@ -1,5 +1,5 @@
 source flow/common/setup.tcl
-read_db build/manor_tile/eco.odb
+read_db build/manor_tile/$::env(FINISH_FROM).odb
 
 global_connect
 check_placement

@@ -9,36 +9,39 @@ ASAP7. The top level, `manor_tp`, holds ten SRAM macros (eight trim
 memories, two output queue memories) and eight copies of one hardened
 partition, `manor_tile`, which clusters the hits of one region.
 
-![routed partition on the mended RTL, tile-eco-5 (setup -6.3 ps, not signed off)](runs/manor_tile.png)
+![routed partition on the mended RTL, tile-route-4 (signed off, commit b843175 with the finish of the next commit)](runs/manor_tile.png)
 
 ![routed top level, top-route-9 with the names of top-eco-8, supply straps hidden (written by the finish stage of make top-gds, branch nohold-route)](runs/manor_tp.png)
 
 ![top level, placement density at its global route top-groute-15 (make top-picture)](runs/manor_tp_groute.png)
 
-**Not signed off.** Neither level is signed off on the current RTL. Four
-mends of behaviour (listed below, commits 1c1ccec and 04709d0) came after
-both levels' layouts, so the partition's signed-off layout (`tile-spread-1`,
-SIGNOFF PASS in `runs/manor_tile_signoff.txt`) and every top layout and
-sign-off run below are of the RTL before them, and hold for it alone.
+**The partition is signed off on the mended RTL; the top is not signed off.**
+Five mends of behaviour (listed below, commits 1c1ccec, 04709d0 and d5e8cc8)
+came after the top's last layouts, so every top layout and sign-off run
+below is of the RTL before them and holds for it alone. The last top
+layouts that finished are `top-route-9` with `top-signoff-5` (branch commit
+c24aff1).
 
-The rebuild of the partition from the mended RTL reached a clean detailed
-route, `tile-route-3` (setup -16.3 ps, hold +10.4 ps extracted). Its rounds
-after the route now run route, spread, ECO: the spread of the clock leaf
-buffers (`tile-spread-2`) and one repair round (`tile-eco-5`), each routed
-in sessions of their own by `flow/common/eco_route.tcl`, which drops the
-wires of a cell that stopped the router with DRT-1231 and routes again.
-The spread's first attempt stopped on DRT-1231 at
-`u_cluster/g_slot[3].u_slot/slot_first_inverted[14]` (scan enable), its
-second routed clean; the ECO round, seeded with that cell, routed clean at
-once. On `tile-eco-5`'s own extraction: setup -6.3 ps (TNS -16.5 ps), hold
-+15.9 ps, 7,598 um2 (62%). The partition is therefore not closed, and its
-sign-off has not run on this layout; a second repair round is the next
-step. Its views were written from it, each corner in a session of its own.
-The top of the mended RTL was placed and given a tree again as a trial on
-the views of `tile-route-3` (`top-place-17`, -193.0 ps with ideal clocks;
-`top-cts-27`, -258.4 ps, TNS -228.3 ns, hold -44.0 ps with 2,662 hold
-buffers stopped at the 2% limit); the top runs again from its floorplan on
-the final views.
+The partition was rebuilt from synthesis on the mended RTL with a shorter
+chain: the clock leaf buffers are spread on the placed tree before the route
+(`tile-spread-3`, 21 buffers moved), and the route's setup repair aims at
++20 ps on global route parasitics, since extraction had read `tile-route-3`'s
+worst path 16.6 ps worse than its global route. The route, `tile-route-4`
+(12 threads, 2 h 37 min), was clean after seven passes and met setup
+(+3.07 ps) and hold (+12.81 ps) on the flow's extraction, so the finish reads
+it directly and no repair round ran (`runs/tile-route-4.rst`). Its sign-off
+run, `tile-signoff-1`, is quoted in `runs/manor_tile_signoff.txt`:
+SIGNOFF PASS, every check passed or had nothing to judge (31 min at 11 cores), setup +3.07 ps at SS and hold +12.81 ps at FF. The former chain, with the spread and repair rounds routed on
+the routed layout by `flow/common/eco_route.tcl`, ran at commit 54f8d61
+(`tile-spread-2`, `tile-eco-5`) and stays in the tree (`SPREAD_ROUTED=1`,
+`make tile-eco`).
+
+The top of the mended RTL has not been laid out. Its
+scan-stitched netlist passes sign-off's crossings check, which is the check
+of the fabric slave's reset mend (`top-crossings-1`). Its placement on the
+partition's signed-off views, `top-place-18`, had not finished at this commit. The earlier trials
+on `tile-route-3`'s views read -193.0 ps placed (`top-place-17`) and
+-258.4 ps after the tree, hold -44.0 ps (`top-cts-27`).
 
 The top's latest full sign-off run, `top-signoff-5` (SIGNOFF FAIL, 2 h
 48 min at 6 cores; `runs/top-signoff-5.rst`, lines in
@@ -85,8 +88,10 @@ ECOs on the routed layout still stop on a pin without an access point
 (`top-place-14`) against the -50 ps aim, bound by the matrix inputs into the
 trim SRAMs. Open items are listed in `signoff/pending` and below.
 
-The partition's figures come from its sign-off run on the tree of commit
-7486d28; the top's from the runs named in the table (`runs/table.rst`):
+The partition's figures come from `tile-signoff-1` on the layout of
+`tile-route-4` (stages of commit b843175, finish and views of the commit
+that records the run), and where a row says so from its signed-off layout of
+the RTL before the mends (tree of commit 7486d28); the top's from the runs named in the table (`runs/table.rst`):
 `top-synth-2` to `top-eco-7` and `top-signoff-4` with the stages of commit
 fcca77f (placement with those of 5e3a18b, the same scripts for that stage),
 the trials `top-cts-16`, `top-cts-17` and `top-eco-6` with the scripts of
@@ -135,9 +140,9 @@ In `make check-selftest` the proof refuses three wrong copies of that text:
 configuration register gates always enabled, and the merge node with one
 compare's operands swapped.
 
-Four later changes alter behaviour where the frozen text broke the
+Five later changes alter behaviour where the frozen text broke the
 specification, each shown by a bench run that fails on the text before it
-and passes after it (commits 1c1ccec and 04709d0):
+and passes after it (commits 1c1ccec, 04709d0 and d5e8cc8):
 
 - the tile's time-out scan runs on `time_now` less the hit queue's present
   wait, and its release test and watermark on a time lagging by the largest
@@ -152,13 +157,19 @@ and passes after it (commits 1c1ccec and 04709d0):
   so held clusters are compared by their true age however long `cl_ready`
   stays low (`make check-long-stall`, 660,000 cycles, outside the sign-off
   bench, whose runs gate simulation and mutants repeat);
-- the fabric slave reads the core reset only through its hclk synchroniser,
-  which the fabric reset now clears, and clears its request on every way out
-  of the core states; the core holds its last answer over its reset
-  (`+test=reset_pending` and the reset sweeps). Zero-delay simulation cannot
-  show the skew race that the old slave had, so `reset_pending` passes on
-  the old text too; the crossing check of sign-off is the check of the race
-  and has not run on the new RTL.
+- the fabric slave reads the core reset only through its hclk synchroniser
+  and clears its request on every way out of the core states; the core holds
+  its last answer over its reset (`+test=reset_pending` and the reset
+  sweeps). Zero-delay simulation cannot show the skew race that the old
+  slave had, so `reset_pending` passes on the old text too; the crossing
+  check of sign-off is the check of the race, and on the mended top's
+  scan-stitched netlist it passes 9 of 9 items (`runs/top-crossings-1.txt`,
+  a crossings-only run with the database pointed at that netlist);
+- that synchroniser has no reset, so its copies of the core's state follow
+  the core through a fabric reset and a `STATUS` read at the edge where the
+  fabric reset ends reads 0x2 when idle and 0x6 during MBIST, where the
+  cleared copies gave 0x1 (`+test=reset_fabric`, whose master now offers its
+  first transfer at that edge rather than one edge later).
 
 ## Targets and results
 
@@ -166,11 +177,11 @@ and passes after it (commits 1c1ccec and 04709d0):
 |---|---|---|---|
 | hits accepted a cycle, sustained | 8.0 | 8.000 | bench `+test=throughput` |
 | clusters out a cycle, saturated | 2.0 | 2.000 | bench `+test=throughput` (seeds 1, 2, 3, 7) |
-| partition setup at SS, 1.0 GHz | WNS >= 0 | +7.4 ps, routed and extracted, RTL before the mends; mended RTL: -6.3 ps after one repair round (flow's extraction, sign-off not run) | sign-off, `tile-spread-1`; `tile-eco-5` |
-| partition hold at FF | >= 0 | +14.5 ps, RTL before the mends; mended RTL: +15.9 ps after one repair round (flow's extraction) | sign-off, `tile-spread-1`; `tile-eco-5` |
+| partition setup at SS, 1.0 GHz | WNS >= 0 | +3.07 ps, routed and extracted | sign-off, `tile-signoff-1` |
+| partition hold at FF | >= 0 | +12.81 ps | sign-off, `tile-signoff-1` |
 | partition slew | Liberty limits | met | sign-off |
-| partition IR share at power-virus load | 0.3% | VDD 0.16%, VSS 0.17% | sign-off, `tile-spread-1` |
-| partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 126 windows, 15 rules that stock blocks break too not judged) | sign-off |
+| partition IR share at power-virus load | 0.3% | VDD 0.22%, VSS 0.23% | sign-off, `tile-signoff-1` |
+| partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 135 windows, 15 rules that stock blocks break too not judged) | sign-off, `tile-signoff-1` |
 | top setup at SS | WNS >= 0 | -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF); shift mode met; -117.3 ps placed with ideal clocks; -338.1 ps at the global route of the last chain; mended RTL: -206.2 ps placed, -337.8 ps after the tree | `top-signoff-5`, `top-place-14`, `top-hold-3`, `top-place-15`, `top-cts-26` |
 | top hold at FF | >= 0 | -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node; -128.0 ps (TNS -21.4 ns) at the global route of the last chain; mended RTL: -24.5 ps after the tree (`top-cts-26`) | `top-signoff-5`, `top-hold-3` |
 | top global route | no overflow | none after 12 and 11 extra passes | `top-groute-26`, `top-hold-3` |
@@ -178,10 +189,10 @@ and passes after it (commits 1c1ccec and 04709d0):
 | top IR share | 2.1% | not measured on the current layout (supply pins on no net); VDD 2.40% at a queue SRAM on the grid before the 2.0 um M8 straps | `top-signoff-5`, `top-signoff-4` |
 | IR per partition copy | 2.4% | VDD 0.349%, VSS 0.343% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-4` |
 | clock skew through the hierarchy | 100 ps | 368.7 ps at SS, 369.9 at TT, 355.8 at FF (hclk 25.5 to 28.1 ps) | `make check-skew` on `top-signoff-4` |
-| partition cells | about 26,000 (52,000 in the limits) | 45,121 at 12 slots (55,298 at 16) | `tile-synth-1`, size check |
+| partition cells | about 26,000 (52,000 in the limits) | 46,593 at 12 slots (55,298 at 16 before the mends) | `tile-synth-7`, size check of `tile-signoff-1` |
 | top cells of its own | about 12,000 (36,000 at most) | 88,758 cells, buffers and ties aside (71,146 before the merge node change) | size check, `top-signoff-5` |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 64% tile routed, 53% top placed and routed, 54% after the hold stage | sign-off, `top-place-14`, `top-route-9`, `top-hold-3` |
+| utilization | 58% tile, 52% top | 62% tile routed (`tile-route-4`), 53% top placed and routed, 54% after the hold stage (RTL before the mends) | `tile-route-4`, `top-place-14`, `top-route-9`, `top-hold-3` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top, `top-signoff-5`), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
@@ -190,14 +201,18 @@ and passes after it (commits 1c1ccec and 04709d0):
 
 ## Open items
 
-- Rebuild on the mended RTL: the partition reached `tile-eco-5` (clean
-  route, setup -6.3 ps, hold +15.9 ps on the flow's extraction), so it needs
-  a second repair round before its sign-off; the top then runs again from
-  its floorplan on the final views (trial on `tile-route-3`'s views:
-  `top-cts-27`, -258.4 ps). The crossing check of the fabric slave's reset
-  mend runs on the top's final netlist and has not run. Of the top's flush
-  delay path, a fence for the registers alone made it worse (`top-place-16`,
-  -351.1 ps), since their fan-out stayed at the west end.
+- Top on the mended RTL: not laid out (`top-place-18`, its placement on
+  the partition's signed-off views, had not finished), so neither its layout nor its sign-off
+  exists for the current RTL. Its tree, global route, hold stage and detailed
+  route take longer than a working session (the route alone runs on 14
+  threads for hours), and the timing classes found in the trials stand:
+  merge pop fan-out into the entry registers, matrix inputs into the trim
+  SRAMs and hit registers, `cfg_flush` into the queue, and the merge root
+  into clock gate enables. The crossings check ran on the scan-stitched
+  netlist rather than the final one (`top-crossings-1`); the final netlist
+  adds the placement and tree buffers. Of the top's flush delay path, a fence
+  for the registers alone made it worse (`top-place-16`, -351.1 ps), since
+  their fan-out stayed at the west end.
 - Timing of the top (`top-signoff-5`, layout of `top-route-9`): setup
   -256.4 ps at SS in the functional mode (2,031 endpoints, -141 ns), from
   merge root's head register into an entry's clock gate enable; -146.9 ps at
