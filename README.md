@@ -197,7 +197,7 @@ and passes after it (commits 1c1ccec, 04709d0 and d5e8cc8):
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top, `top-signoff-5`), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
-| scan shift | every chain | four partition chains of 1,906 to 1,908 flops and the top's ten chains (8 of 7,630, 13,477 and 92 flops) shift intact in Verilator, from two random start states | `make check-scan`, `top-place-9` |
+| scan shift | every chain | four partition chains of 1,967 to 1,968 flops (`tile-route-4`) and the top's ten chains (8 of 7,630, 13,477 and 92 flops, RTL before the mends) shift intact in Verilator, from two random start states | `make check-scan`, `top-place-9` |
 
 ## Open items
 
