@@ -1038,3 +1038,12 @@ without fill.
      - 
      - 0 (36 of 135 windows), LVS clean
      - 7545 (cells, sign-off's figure)
+   * - top-place-18
+     - top
+     - floorplan to detailed placement of the mended RTL (commit d5e8cc8's netlist) on tile-route-4's signed-off views, 4 threads, 20:10 to 21:24
+     - -206.6 (every group, ideal clocks; mx_hit[6] into column 0's trim SRAM, cfg_flush into the queue SRAM -111.9)
+     - -71,118
+     - -2.2
+     - 
+     - not run
+     - 127489 (53%)
