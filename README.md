@@ -342,7 +342,8 @@ to a cache folder that `make build` creates.
 | `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, the proofs of the RTL changes after the freeze) |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
 
-`.ci/run` calls `make ci`.
+`.ci/run` calls `make ci`. It last ran in a clean clone of commit 5656ef5
+(3 threads, 63 min) and passed.
 
 ## Layout of the repository
 
