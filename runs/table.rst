@@ -1047,3 +1047,12 @@ without fill.
      - 
      - not run
      - 127489 (53%)
+   * - top-cts-28
+     - top
+     - trial: tree stage on top-place-18, 12 threads, 21:24 to 22:01; worst path mx_hit[6] into column 0's trim SRAM
+     - -321.6 (every group, flow mode)
+     - -253,195
+     - -30.2 (2,649 hold buffers, stopped at the 2% limit, RSZ-0060)
+     - 
+     - not run
+     - 128839 (53%)

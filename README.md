@@ -41,7 +41,10 @@ scan-stitched netlist passes sign-off's crossings check, which is the check
 of the fabric slave's reset mend (`top-crossings-1`). Its placement on the
 partition's signed-off views, `top-place-18`, reads -206.6 ps (TNS
 -71.1 ns) with ideal clocks, bound by the matrix inputs into column 0's trim
-SRAM, then `cfg_flush` into the queue SRAM (-111.9 ps). The earlier trials
+SRAM, then `cfg_flush` into the queue SRAM (-111.9 ps). Its tree stage,
+`top-cts-28` (a trial at 12 threads), reads -321.6 ps (TNS -253.2 ns), again
+from `mx_hit[6]`, and hold -30.2 ps after 2,649 hold buffers stopped at the
+2% limit. The earlier trials
 on `tile-route-3`'s views read -193.0 ps placed (`top-place-17`) and
 -258.4 ps after the tree, hold -44.0 ps (`top-cts-27`).
 
@@ -203,8 +206,9 @@ and passes after it (commits 1c1ccec, 04709d0 and d5e8cc8):
 
 ## Open items
 
-- Top on the mended RTL: placed only (`top-place-18` on the partition's
-  signed-off views, -206.6 ps with ideal clocks), so neither its layout nor its sign-off
+- Top on the mended RTL: placed and given a tree only (`top-place-18` on
+  the partition's signed-off views, -206.6 ps with ideal clocks; `top-cts-28`,
+  -321.6 ps, hold -30.2 ps), so neither its layout nor its sign-off
   exists for the current RTL. Its tree, global route, hold stage and detailed
   route take longer than a working session (the route alone runs on 14
   threads for hours), and the timing classes found in the trials stand:
