@@ -5,6 +5,7 @@
     "rtl/lib/queue_sram.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_2ff.sv",
+    "rtl/lib/sync_2ff_noreset.sv",
     "rtl/lib/trim_sram.sv",
     "rtl/tile/manor_tile.sv",
     "rtl/tile/tile_close.sv",

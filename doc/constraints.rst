@@ -160,9 +160,10 @@ to registers of both clocks through the synchronisers' bypasses, and a bound
 from the clock also held that pin's 3000 ps tester budget to 1000 ps (setup
 -4.13 ns and recovery -3.52 ns at SS in ``top-signoff-3``), a fault of the
 constraint, not of the design; with the bound at the registers the pin keeps
-the shift period. The request and acknowledge of the register handshake pass
-through two-stage synchronisers, and the address and data beside them are held until the
-acknowledge, so the bound keeps the held data ahead of its request at the
+the shift period. The request of the register handshake passes through
+``u_config``'s ``sync_2ff`` (``u_sync``) and the acknowledge through ``u_ahb``'s
+``sync_2ff_noreset`` (``u_core_state_sync``), and the address and data beside
+them are held until the acknowledge, so the bound keeps the held data ahead of its request at the
 far side. In ``func`` the asynchronous resets are bounded the same way from
 their pins, ``rst_n`` at 1000 ps and ``hresetn`` at 2000 ps, without a hold
 check, because each reaches only the flops of ``reset_sync``.

@@ -81,7 +81,10 @@ Levels and units
 
 Wrappers: ``trim_sram`` (fakeram_256x128), ``queue_sram``
 (fakeregfile_128x64), ``clock_gate`` (ICGx1 with its test enable),
-``sync_2ff`` and ``reset_sync``.
+``sync_2ff`` (two-stage synchroniser cleared by its domain's synchronised
+reset), ``sync_2ff_noreset`` (two-stage synchroniser without a reset, for the
+fabric slave's copies of the core's state, which must follow the core through
+a fabric reset) and ``reset_sync``.
 
 Hit format and trims
 --------------------

@@ -52,7 +52,7 @@ load_ff = 10
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset pin reaches only reset_sync chains, in both clock domains; the copy in the other domain resets nothing there and is read only as data through that domain's sync_2ff, so the core reset reaches the fabric only through u_ahb's two-stage synchroniser (sync_stage1, sync_stage2), which has no reset, and the fabric reset reaches the core only through u_config's, which the core's own synchronised reset clears"
+reason = "each reset pin reaches only reset_sync chains, in both clock domains; the copy in the other domain resets nothing there and is read only as data through that domain's sync_2ff, so the core reset reaches the fabric only through u_ahb's sync_2ff_noreset (u_core_state_sync), which has no reset, and the fabric reset reaches the core only through u_config's, which the core's own synchronised reset clears"
 
 [[crossing]]
 scheme = "other"
@@ -63,12 +63,12 @@ reason = "test_mode bypasses every reset_sync, so the tester drives both resets 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.request"]
-reason = "the register request enters the core through u_config's sync_2ff"
+reason = "the register request enters the core through u_config's sync_2ff (u_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.acknowledge", "u_mbist.busy", "u_config.idle"]
-reason = "the acknowledge and the status bits enter the fabric through u_ahb's two-stage synchroniser (sync_stage1, sync_stage2), beside the core reset state; it has no reset, so it follows the core through a fabric reset, and the slave reads the core reset state only from its output"
+reason = "the acknowledge and the status bits enter the fabric through u_ahb's sync_2ff_noreset (u_core_state_sync), beside the core reset state; it has no reset, so it follows the core through a fabric reset, and the slave reads the core reset state only from its output"
 
 [[crossing]]
 scheme = "other"

@@ -130,7 +130,8 @@ if {$mode eq "shift"} {
 }
 
 # clk and hclk crossing
-# request and acknowledge pass through two-stage synchronisers, and the data beside them is held until the acknowledge; the bound of
+# the request passes through u_config's sync_2ff (u_sync) and the acknowledge through u_ahb's sync_2ff_noreset
+# (u_core_state_sync), and the data beside them is held until the acknowledge; the bound of
 # one core period keeps the held data ahead of its request at the far side. The bound starts at the registers:
 # in shift mode the tester drives rst_n to both clocks' registers through the bypasses, and a bound from the
 # clock would also take that port's 3 ns tester budget into 1 ns, so the port keeps the shift period instead

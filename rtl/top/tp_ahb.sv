@@ -43,8 +43,6 @@ module tp_ahb (
   logic        acknowledge_sync;
   logic        idle_sync;
   logic        mbist_busy_sync;
-  logic [3:0]  sync_stage1;
-  logic [3:0]  sync_stage2;
 
   logic        transfer;
   logic [9:0]  word;
@@ -55,16 +53,17 @@ module tp_ahb (
   logic        core_read_only;
   logic        core_register;
 
-  // synchronisers
+  // synchroniser of the core's state
   // no reset, so the copies follow the core through a fabric reset and hold
   // its state for a transfer at the edge where that reset ends. The core reset
   // is not aligned to hclk and reaches them only as data.
-  always_ff @(posedge hclk) begin
-    sync_stage1 <= {core_rst_n, acknowledge, core_idle, core_mbist_busy};
-    sync_stage2 <= sync_stage1;
-  end
-
-  assign {core_up, acknowledge_sync, idle_sync, mbist_busy_sync} = sync_stage2;
+  sync_2ff_noreset #(
+    .WIDTH(4)
+  ) u_core_state_sync (
+    .clk (hclk),
+    .d   ({core_rst_n, acknowledge, core_idle, core_mbist_busy}),
+    .q   ({core_up, acknowledge_sync, idle_sync, mbist_busy_sync})
+  );
 
   // one edge after the reset synchroniser, so the first transfer is taken at the fourth edge
   always_ff @(posedge hclk) begin
