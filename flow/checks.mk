@@ -1,5 +1,6 @@
 .PHONY: checks check-xprop check-slvt check-scan check-scan-tile check-scan-top check-clock-slew check-skew \
-  check-flat-timing check-ir-instances check-selftest check-rtl-change prove-merge-node-8 prove-merge-node-6 check-long-stall
+  check-flat-timing check-ir-instances check-selftest check-rtl-change prove-merge-node-8 prove-merge-node-6 check-long-stall \
+  check-sync-wrappers
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -8,7 +9,7 @@ CHECKS ?= build/checks
 CHECK_THREADS := 2
 SIGNOFF_OUT ?= build/signoff
 checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances \
-  check-rtl-change check-long-stall
+  check-rtl-change check-long-stall check-sync-wrappers
 
 # the two RTL changes after the freeze (commit 969aca9) that keep every output, each proved cycle-equal
 # to the frozen text as it stood at 471d7c4, since the later mends of tp_config are meant to change it
@@ -162,7 +163,21 @@ check-ir-instances:
 CASE_FLAT = FLAT_TOP_NETLIST=tests/cases/flat/manor_tp.v FLAT_BLOCK_NETLIST=tests/cases/flat/manor_tile.v \
   FLAT_TOP_PARASITICS=tests/cases/flat/top FLAT_BLOCK_PARASITICS=tests/cases/flat/tile FLAT_MODE=func FLAT_CORNER=SS
 
+# every synchroniser is a wrapper instance: the registers that sign-off's crossings table names as
+# reached by a synchroniser or reset crossing must lie inside an instance of sync_2ff,
+# sync_2ff_noreset or reset_sync, whose paths come from the RTL elaborated with its hierarchy kept
+SYNC_CROSSINGS ?= $(SIGNOFF_OUT)/manor_tp/crossings/crossings.tsv
+SYNC_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  models/fakeram_256x128.sv models/fakeregfile_128x64.sv scripts/prove_cells.sv
+$(CHECKS)/modules.txt: design.json $(SYNC_SOURCES)
+	@mkdir -p $(CHECKS)
+	TMPDIR=/tmp yosys -q -l $(CHECKS)/modules.log -p "read_slang --keep-hierarchy --ignore-assertions \
+	  --no-implicit-memories $(SYNC_SOURCES) --top manor_tp; hierarchy -top manor_tp; tee -q -o $@ ls"
+check-sync-wrappers: $(CHECKS)/modules.txt
+	python3 scripts/check_sync_wrappers.py $(SYNC_CROSSINGS) $<
+
 check-selftest: MERGE_NODE_AT = $(RTL_CHANGE_AT)
+check-selftest: $(CHECKS)/modules.txt
 check-selftest: $(CHECKS)/scan_cells.v
 	@mkdir -p $(CHECKS)
 	git show $(RTL_CHANGE_AT):rtl/top/tp_config.sv | sed "s/idle_cycles >= 4'd14;/idle_cycles >= 4'd13;/" > $(CHECKS)/tp_config_idle_early.sv
@@ -184,6 +199,11 @@ check-selftest: $(CHECKS)/scan_cells.v
 	  PROVE_SLANG_ARGS="--ignore-assertions --no-implicit-memories -G DEPTH=6 -G FREE=2 -G SOURCE_HOLDS=1" \
 	  scripts/prove_rtl_change.sh 969aca9 tp_merge_node rtl/top/tp_merge_node.sv $(CHECKS)/tp_merge_node_swapped.sv
 	grep -q "^ERROR: Found [1-9][0-9]* unproven" $(CHECKS)/selftest_prove_node/equiv.log
+	! python3 scripts/check_sync_wrappers.py tests/cases/crossings_inline_sync.tsv $(CHECKS)/modules.txt \
+	  | tee $(CHECKS)/selftest_sync_wrappers.log
+	grep -q "^FAIL sync_wrappers: 3 crossings reach a register outside every wrapper instance" \
+	  $(CHECKS)/selftest_sync_wrappers.log
+	! python3 scripts/check_sync_wrappers.py tests/cases/missing.tsv $(CHECKS)/modules.txt
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
 	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
 	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v

@@ -201,6 +201,7 @@ and passes after it (commits 1c1ccec, 04709d0 and d5e8cc8):
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.5% lines, 98.8% branches | sign-off `coverage` (top run) |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top, `top-signoff-5`), 96.7% and 100% (partition, after two new bench phases) | sign-off `mutants` |
+| synchronisers behind wrappers | every synchroniser an instance of `sync_2ff`, `sync_2ff_noreset` or `reset_sync` | 38 registers reached by synchroniser and reset crossings, all inside 20 wrapper instances (crossings table of `top-crossings-2`, scan-stitched netlist of f3dc055); the table of the inline synchroniser's names (`tests/cases/crossings_inline_sync.tsv`) fails | `make check-sync-wrappers` |
 | four-state reset | no unknown control output | 0 in 669 cycles | `make check-xprop` |
 | scan shift | every chain | four partition chains of 1,967 to 1,968 flops (`tile-route-4`) and the top's ten chains (8 of 7,630, 13,477 and 92 flops, RTL before the mends) shift intact in Verilator, from two random start states | `make check-scan`, `top-place-9` |
 
