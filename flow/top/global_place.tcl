@@ -121,6 +121,65 @@ proc port_iterms {ports} {
   return $iterms
 }
 
+# the cells of the paths between a column's matrix ports, its sram and its tile, found from given pins
+# through at most depth combinational cells; a register ends a path and joins the cone if registers
+# is 1. Clock and supply nets, and nets of more than 16 pins, end a path too. Forward from output
+# pins, backward from input pins.
+proc cone {iterms direction depth registers} {
+  set found [dict create]
+  set frontier $iterms
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pins [$net getITerms]
+      if {[llength $pins] > 16 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      foreach pin $pins {
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [dict exists $found [$inst getName]]} {
+          continue
+        }
+        if {$direction eq "forward" ? ![$pin isInputSignal] : ![$pin isOutputSignal]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          if {$registers} {
+            dict set found [$inst getName] $inst
+          }
+          continue
+        }
+        dict set found [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {$direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next $other
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict values $found]
+}
+
+proc macro_iterms {inst patterns} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [[$iterm getMTerm] getName]]} {
+        lappend found $iterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
 set band_top [lindex [box_of [lindex $tiles 0]] 1]
 set trim_bottom [lindex [box_of [lindex $trims 0]] 1]
 
@@ -220,13 +279,53 @@ for {set r 0} {$r < 8} {incr r} {
   for {set bit [expr {40 * $r}]} {$bit < 40 * $r + 40} {incr bit} {
     lappend ports "mx_hit\[$bit\]"
   }
-  set channel_cells [adjacent_cells [port_iterms $ports]]
+  # The matrix leaves 350 ps for the paths from its ports into the hit registers and the sram's
+  # address, and from the mx_ack register to its port. The sram's address, enable and clock pins
+  # stand at the north end of its east edge, under the ports, so these cells get a fence of their own
+  # there, the top 30 um of the channel: in one fence with the pocket below the sram, the placer put
+  # the address gates 135 um below their pins (top-place-19: -97.9 ps from mx_hit into column 1's
+  # sram), and in the band the paths ran down the tile's height and back up (top-place-18: -206.6 ps).
+  set buffers [adjacent_cells [port_iterms $ports]]
+  set buffer_outputs {}
+  set buffer_inputs {}
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend buffer_outputs $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend buffer_inputs $iterm
+      }
+    }
+  }
+  # the mx_ack register drives more than 16 pins, so its cone stops short of it
+  set port_cells [dict create]
+  foreach inst [concat $buffers [cone $buffer_outputs forward 3 1] [cone $buffer_inputs backward 1 1] \
+      [cone [macro_iterms $trim {addr_in* ce_in}] backward 2 0] [members_of [list "g_column?$r?.u_region/mx_ack*"]]] {
+    dict set port_cells [$inst getName] $inst
+  }
+  set region [odb::dbRegion_create $block ports_$r]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $trim_x2 [expr {$core_y2 - 30.0}] $tile_x1 $core_y2] {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region ports_$r]
+  foreach inst [dict values $port_cells] {
+    $group addInst $inst
+  }
+
+  # the sram's data into the tile's west pins (the trim lane select) in the rest of the channel and
+  # the pocket below the sram
+  set channel_cells [dict create]
+  foreach inst [cone [macro_iterms $tile {in_hit* in_valid}] backward 4 1] {
+    if {![dict exists $port_cells [$inst getName]]} {
+      dict set channel_cells [$inst getName] $inst
+    }
+  }
+  set channel_cells [dict values $channel_cells]
   set region [odb::dbRegion_create $block column_$r]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value [list $pocket_x1 $band_top $tile_x1 $trim_bottom] {ord::microns_to_dbu $value}]
-  odb::dbBox_create $region {*}[lmap value [list $trim_x2 $trim_bottom $tile_x1 $core_y2] {ord::microns_to_dbu $value}]
+  odb::dbBox_create $region {*}[lmap value [list $trim_x2 $trim_bottom $tile_x1 [expr {$core_y2 - 30.0}]] {ord::microns_to_dbu $value}]
   set group [odb::dbGroup_create $region column_$r]
-  set in_channel [dict create]
+  set in_channel $port_cells
   foreach inst $channel_cells {
     $group addInst $inst
     dict set in_channel [$inst getName] 1
@@ -250,8 +349,8 @@ for {set r 0} {$r < 8} {incr r} {
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "fence column_%d: %d cells in the channel, %d cells, %.0f um2 of cells in the band, %.1f um high" \
-    $r [llength $channel_cells] [llength $members] [area_of $members] $height]
+  puts [format "fence column_%d: %d cells by the ports (%.0f um2), %d cells in the channel, %d cells, %.0f um2 of cells in the band, %.1f um high" \
+    $r [dict size $port_cells] [area_of [dict values $port_cells]] [llength $channel_cells] [llength $members] [area_of $members] $height]
 }
 
 # timing-driven global placement
