@@ -9,7 +9,8 @@ TOP_ORFS := $(CURDIR)/$(TOP)/orfs
 TOP_MACROS := flow/top/macros.tcl
 
 # the tile's abstract and timing views come from the tile flow, which a run of the top must not
-# start, so they are stamped by content on every run instead of being prerequisites
+# start, so they are stamped by content on every run instead of being prerequisites, in the floorplan
+# and in every stage that times the layout with them
 export TOP_TILE_VIEWS ?= $(TILE)/views
 export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/manor_tile.lef
 top_tile_views = $(shell cat $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_VIEWS)/manor_tile_*.lib) | sha256sum)
@@ -73,14 +74,16 @@ $(TOP)/scan.sha: $(TOP)/pdn.odb $(TILE_SETUP) flow/common/scan.tcl flow/top/scan
 $(TOP)/scan.odb: $(TOP)/scan.sha
 	$(call top_stage,flow/top/scan.tcl,scan)
 
-$(TOP)/global_place.sha: $(TOP)/scan.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/common/scan.tcl flow/top/global_place.tcl
-	$(call stamp)
+$(TOP)/global_place.sha: $(TOP)/scan.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/common/scan.tcl flow/top/global_place.tcl \
+  top-views-changed
+	$(call stamp,$(top_tile_views))
 
 $(TOP)/global_place.odb: $(TOP)/global_place.sha
 	$(call top_stage,flow/top/global_place.tcl,global_place)
 
-$(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/place.tcl flow/top/fences.tcl flow/top/join.tcl
-	$(call stamp)
+$(TOP)/place.sha: $(TOP)/global_place.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/place.tcl flow/top/fences.tcl flow/top/join.tcl \
+  top-views-changed
+	$(call stamp,$(top_tile_views))
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	$(call top_stage,flow/top/place.tcl,place)
