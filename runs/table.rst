@@ -1056,3 +1056,84 @@ without fill.
      - 
      - not run
      - 128839 (53%)
+   * - top-synth-4
+     - top
+     - synthesis of commit f3dc055 (the slave's synchroniser as the wrapper instance u_core_state_sync), 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-rtl-1
+     - top
+     - sign-off lock, design, bench, coverage and mutants alone on commit f3dc055's RTL: bench 16 of 16, coverage 99.4% lines and 98.3% branches, mutants 96.7% and 95% (the two survivors of Verification, section Not checked)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-crossings-2
+     - top
+     - sign-off crossings check alone on top-synth-4's scan-stitched netlist: 9 of 9 items pass, the slave's synchroniser found as u_ahb.u_core_state_sync (``runs/top-crossings-2.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-place-19
+     - top
+     - trial: floorplan to detailed placement on the views of the placed partition, matrix port paths and the tile's input cone in one channel fence, 4 threads (``runs/top-place-19.rst``)
+     - -126.8 (core reset through the unbuffered test_mode net; mx_hit[43] into column 1's trim SRAM -97.9)
+     - -116,471
+     - -4.2
+     - 
+     - not run
+     - 127381 (53%)
+   * - top-place-20
+     - top
+     - trial: as top-place-19 with the matrix port paths in a fence of their own at the north end of each channel; stopped after global placement when the routed partition's views were written (``runs/top-place-19.rst``)
+     - -327.6 at global placement (core reset through test_mode; matrix inputs +140.0, SRAM address +111.9, mx_ack -79.9)
+     - -289,355
+     - not run
+     - 
+     - not run
+     - 127416 (53%)
+   * - tile-cts-5
+     - tile
+     - tree stage of the partition rebuilt from synthesis on a new machine (stages of b843175, 8 threads): the figures of tile-cts-3 and tile-cts-4
+     - -3.93
+     - -3.95
+     - +19.71
+     - 
+     - not run
+     - 
+   * - tile-route-5
+     - tile
+     - route stage on tile-spread-4 (the spread of tile-cts-5), 12 threads, 07:06 to 09:30: the figures of tile-route-4
+     - +3.07 (SS, extracted)
+     - 0
+     - +12.81 (FF)
+     - 0
+     - 0
+     - 
+   * - tile-signoff-2
+     - tile
+     - full sign-off run without --record on tile-route-5's layout, finished from the route, 5 jobs, 47 min; SIGNOFF PASS, record check equal to tile-signoff-1 (``runs/tile-signoff-2.txt``)
+     - +3.07 (SS)
+     - 0
+     - +12.81 (FF)
+     - 
+     - 0
+     - 7545 (cells, sign-off's figure)
+   * - top-place-21
+     - top
+     - floorplan to detailed placement of top-synth-4's netlist on tile-route-5's views, matrix port paths in their own fence (commit 1bf0d75), 8 threads, global placement 09:51 to 10:35, placement to 10:53
+     - -77.8 (core reset through the unbuffered test_mode net; cfg_flush into the queue SRAM -77.2, hit[1] into tile 3 -74.8, mx_ack[5] -45.0, matrix inputs +152.8)
+     - -33,509
+     - -18.8
+     - 
+     - not run
+     - 127439 (53%)
