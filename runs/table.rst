@@ -1137,3 +1137,12 @@ without fill.
      - 
      - not run
      - 127439 (53%)
+   * - top-cts-29
+     - top
+     - tree stage on top-place-21 with a moved clock gate joining the fence it stands in, 12 threads, 11:00 to 11:44; hold repair stopped at the 2% limit (2,645 buffers, RSZ-0060) (``runs/top-place-21.rst``)
+     - -194.0 (every group, flow mode; u_queue/root_ready into a merge root entry's clock gate)
+     - -68,741
+     - -175.3 at SS (mx_hit into the hit registers, whose gated branch is 223 ps behind the mean arrival)
+     - 
+     - not run
+     - 128815 (53%)

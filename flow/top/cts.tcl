@@ -56,6 +56,18 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
     incr moved_gates
   }
+  # a gate that leaves its fence joins the one it now stands in: column 0's hit gate, moved to its
+  # registers in the fence by the matrix ports, in no group, failed legalisation and then moved
+  # 93 um (top-cts-29, stopped)
+  lassign [$inst getLocation] gate_x gate_y
+  if {[$inst getGroup] eq "NULL"} {
+    foreach region [$block getRegions] {
+      if {[$region getRegionType] ne "EXCLUSIVE" && [llength [$region getGroups]] > 0 && [inside $gate_x $gate_y [$region getBoundaries]]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        break
+      }
+    }
+  }
 }
 puts "cts: $moved_gates clock gates moved to their registers"
 join_fences
