@@ -1146,3 +1146,12 @@ without fill.
      - 
      - not run
      - 128815 (53%)
+   * - top-groute-27
+     - top
+     - global-route stage on top-cts-29, 12 threads, from 11:46; stopped at 12:20 during the stage's repairs, no database written (``runs/top-place-21.rst``)
+     - -331.8 (on the global route's parasitics, before the stage's balance and repairs)
+     - 
+     - -256.9
+     - 0 after 12 extra passes (13 min 50 s)
+     - not run
+     - 

@@ -92,3 +92,21 @@ arrives 64 ps after the port. In the band before, the wire down to the
 registers hid this lateness. The balance of ``flow/top/balance.tcl`` does not
 bring the hit gates' branches to the mean; that is the next change, and the
 global route, hold stage and detailed route were not run on this tree.
+
+top-groute-27
+-------------
+
+The global-route stage on ``top-cts-29`` (12 threads, from 11:46) routed the
+layout without overflow after 12 extra passes (13 min 50 s, 2,173,195 um of
+wire), so the fence by the matrix ports leaves the channels routable. On the
+global route's parasitics, before the stage's own balance and repairs, setup
+read -331.8 ps and hold -256.9 ps, with the registers on ``clk`` at 1,080 to
+1,360 ps (median 1,108 ps). The stage was stopped at 12:20, during its
+repairs, before it wrote a database, so the session could end between runs.
+
+Both the tree stage and this stage warn STA-0349 (instance not found) about
+1,000 times: the names that ``flow/top/balance.tcl`` collects for the trees'
+cells reach ``get_cells`` with their brackets escaped twice, so every clock
+gate and every buffer of a gated branch (the hit, read, trim and static
+clocks of the regions, the configuration's and the merge entries' clocks)
+is missing from the set held dont-touch during the repairs. Not changed yet.

@@ -172,7 +172,12 @@ names (`tests/cases/crossings_inline_sync.tsv`).
   to 175.3 ps and the hold repair stops at its 2% buffer limit; the queue's
   `root_ready` into the merge root's entry clock gates (-194.0 ps),
   `mx_valid` into `tile_in_valid` (-161.9 ps) and `cfg_flush` into the queue
-  SRAM (-155.2 ps) miss setup. The matrix paths,
+  SRAM (-155.2 ps) miss setup. Its global route has no overflow after 12
+  extra passes (`top-groute-27`, stopped during the stage's repairs). The
+  tree and global-route stages warn about 1,000 times that an instance is
+  not found: the names of the trees' cells reach `get_cells` with their
+  brackets escaped twice, so the clock gates and the buffers of every gated
+  branch are not held dont-touch during the repairs. The matrix paths,
   which bound every earlier placement, now have a fence of their own at the
   north end of each channel beside the trim SRAM's address pins
   (`runs/top-place-19.rst`). The reset and configuration paths from the west
