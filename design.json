@@ -83,7 +83,7 @@
       "+test=reset_core +seed=3",
       "+test=reset_fabric +seed=4",
       "+test=reset_both +seed=7",
-      "+test=aging,queue_wait,reorder_room",
+      "+test=aging,queue_wait,reorder_room,lone_flush",
       "+test=reset_pending +seed=1",
       "+test=reset_pending +seed=20"
     ]

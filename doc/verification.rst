@@ -9,9 +9,10 @@ by commas, which run in turn, each from its own power-up reset with the
 bench's model and settings cleared; ``+seed=N`` changes the traffic and the
 phase of ``hclk``. A run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and
 its count of errors. The sign-off bench, whose runs gate simulation and
-mutants repeat, joins its sixteen short tests into twelve runs
+mutants repeat, joins its seventeen short tests into twelve runs
 (``design.json``): ``smoke,order``, ``ahb,mbist`` and
-``aging,queue_wait,reorder_room`` share a run, and the others run alone.
+``aging,queue_wait,reorder_room,lone_flush`` share a run, and the others run
+alone.
 
 Testbench
 ---------
@@ -336,6 +337,18 @@ seed 20.
        cycle an open that must take it. A later hit is refused after each
        fill. Exact.
      - sizes of :doc:`specification`
+   * - ``lone_flush``
+     - Region 0 sends one single-hit cluster with ``cfg_flush`` = 600 and
+       ``cfg_release`` = 904, and the region is disabled once the hit is
+       taken. The cluster waits alone in the queue SRAM, so ``STATUS`` must
+       read not idle at every read until 40 cycles before the earliest edge
+       at which it may leave, and a write of ``FLUSH`` in the middle of the
+       wait must end with ERROR and leave 600 in it. The cluster must leave
+       on its own, with an empty word in ``cl_data[127:64]``, no earlier than
+       600 cycles and within 800 cycles after its hit was offered; then the
+       block must turn idle. Exact.
+     - flush of :doc:`specification`, ``idle`` and the write rule of
+       :doc:`interface`
    * - ``long_stall``
      - Regions 0 to 5 send a single-hit cluster every five cycles.
        ``cl_ready`` falls after 200 cycles and stays low for 530,288 cycles,
@@ -369,6 +382,31 @@ testbench. The latency of a single hit is not visible at the ports. It is
 covered through the ``mx_ack`` accounting of ``bridges``, since a hit queue
 that always drains back holds no hit for more than one extra cycle.
 
+Faults the bench must catch
+---------------------------
+
+``make check-bench-faults`` builds the bench on a copy of the RTL with one
+line changed, for each row of ``tests/cases/bench_faults.tsv``, runs the
+sign-off run that the row names, and fails unless every run fails. A row
+whose text is not on its line, or a build that fails, also fails the check.
+The table holds faults that the sign-off bench once passed:
+
+- ``tp_queue``, the register ``empty``: with ``&&`` before
+  ``!read_landing`` turned into ``||``, the queue reports empty while a
+  single cluster waits for its flush, so the block turns idle with the
+  cluster inside. ``lone_flush`` catches it (``top-faults-1``): ``STATUS``
+  shows idle 144 cycles after the hit was offered, a write of ``FLUSH`` ends
+  with OKAY, and the cluster then leaves too early. The same fault also
+  reports empty for the one cycle in which a pair that has landed in a queue
+  with an idle output is read, but ``idle`` needs 15 cycles of empty, and the
+  merge tree is not empty in the cycles before, so that part alone reaches
+  no output.
+
+``make check-selftest`` runs the check on
+``tests/cases/bench_faults_neutral.tsv``, whose change swaps the two pointer
+compares of the same line and alters no output, and requires the check to
+fail.
+
 Not checked
 -----------
 
@@ -378,8 +416,12 @@ reset, and only ``long_stall`` runs that long, so bits 19 to 23 are set only
 there. Its hits are taken with bit 23 set after the stall, and with bits 23
 and 21 set in regions 0 and 1 at the end of the run. Bits 19, 20 and 22 are
 set only while no hit is sent. The counters saturate at 65,535, which
-would take as many hits in one region. The ``cfg_flush`` delay and the scan
-ports are not checked, and no run reads back a trim word of region 2 or 4.
+would take as many hits in one region. The scan ports are not checked, and
+no run reads back a trim word of region 2 or 4. The ``cfg_flush`` delay is
+checked only between bounds (``lone_flush``), since the edge at which a
+cluster is written into the queue SRAM is not visible at the ports: the run's
+cluster leaves 702 cycles after its hit was offered (``top-rtl-2``), so a flush up to 102
+cycles early or 98 cycles late would pass as well.
 
 The runs have no delays, so a fall of ``rst_n`` within the path skew of an
 ``hclk`` edge, which two registers of the slave could see apart, is not

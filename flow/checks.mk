@@ -1,6 +1,6 @@
 .PHONY: checks check-xprop check-slvt check-scan check-scan-tile check-scan-top check-clock-slew check-skew \
   check-flat-timing check-ir-instances check-selftest check-rtl-change prove-merge-node-8 prove-merge-node-6 check-long-stall \
-  check-sync-wrappers
+  check-sync-wrappers check-bench-faults
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -9,7 +9,7 @@ CHECKS ?= build/checks
 CHECK_THREADS := 2
 SIGNOFF_OUT ?= build/signoff
 checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances \
-  check-rtl-change check-long-stall check-sync-wrappers
+  check-rtl-change check-long-stall check-sync-wrappers check-bench-faults
 
 # the two RTL changes after the freeze (commit 969aca9) that keep every output, each proved cycle-equal
 # to the frozen text as it stood at 471d7c4, since the later mends of tp_config are meant to change it
@@ -176,6 +176,11 @@ $(CHECKS)/modules.txt: design.json $(SYNC_SOURCES)
 check-sync-wrappers: $(CHECKS)/modules.txt
 	python3 scripts/check_sync_wrappers.py $(SYNC_CROSSINGS) $<
 
+# one-line faults of the RTL that the sign-off bench must catch, each built and run on its own copy
+check-bench-faults:
+	@mkdir -p $(CHECKS)
+	python3 scripts/bench_faults.py tests/cases/bench_faults.tsv $(CHECKS)/bench_faults
+
 check-selftest: MERGE_NODE_AT = $(RTL_CHANGE_AT)
 check-selftest: $(CHECKS)/modules.txt
 check-selftest: $(CHECKS)/scan_cells.v
@@ -204,6 +209,10 @@ check-selftest: $(CHECKS)/scan_cells.v
 	grep -q "^FAIL sync_wrappers: 3 crossings reach a register outside every wrapper instance" \
 	  $(CHECKS)/selftest_sync_wrappers.log
 	! python3 scripts/check_sync_wrappers.py tests/cases/missing.tsv $(CHECKS)/modules.txt
+	! python3 scripts/bench_faults.py tests/cases/bench_faults_neutral.tsv $(CHECKS)/selftest_bench_faults \
+	  | tee $(CHECKS)/selftest_bench_faults.log
+	grep -q "^FAIL bench_faults: the bench fails on 0 of 1 faults" $(CHECKS)/selftest_bench_faults.log
+	! python3 scripts/bench_faults.py tests/cases/missing.tsv $(CHECKS)/selftest_bench_faults
 	! tclsh scripts/check_slvt.tcl tests/cases/slvt_tile.v tests/cases/slvt_top.v | tee $(CHECKS)/selftest_slvt.log
 	grep -q "^FAIL slvt: manor_tile 50.0% SLVT" $(CHECKS)/selftest_slvt.log
 	! tclsh scripts/check_slvt.tcl tests/cases/missing.v tests/cases/slvt_top.v

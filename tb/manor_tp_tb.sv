@@ -2761,6 +2761,75 @@ module manor_tp_tb;
     end
   endtask
 
+  // one single-hit cluster waits alone in the queue SRAM until it has waited cfg_flush cycles. All the while the
+  // block is not idle: STATUS bit 1 stays low and a write of FLUSH ends with ERROR and changes nothing. The cluster
+  // then leaves with an empty word in cl_data[127:64], no earlier than cfg_flush cycles after its hit was offered,
+  // and idle follows.
+  task automatic test_lone_flush();
+    localparam int FLUSH_CYCLES = 600;
+    // the hit's release (about 60 cycles at this cfg_release), the path to the queue and the flush write and read
+    localparam int FLUSH_SLACK = 200;
+    bit exact;
+    int offered;
+    int polls;
+    int busy_reads;
+    bit written;
+    logic [31:0] status;
+    bring_up();
+    run_mbist();
+    configure(32, 64, 224, release_for(224, 32), FLUSH_CYCLES, 0);
+    clear_counters();
+    output_words.delete();
+    output_edges.delete();
+    log_outputs = 1;
+    traffic.hit(0, 4, 40, 0, 0, 0, 8);
+    offered = edge_number;
+    set_regions(8'h01);
+    wait_lanes(100);
+    set_regions(8'h00);
+
+    // until the earliest edge at which the cluster may leave
+    polls = 0;
+    busy_reads = 0;
+    written = 0;
+    while (edge_number < offered + FLUSH_CYCLES - 40 && output_words.size() == 0) begin
+      read_reg(STATUS, status);
+      polls++;
+      busy_reads += !status[1];
+      if (status[1] && busy_reads == polls - 1) begin
+        fail({$sformatf("lone flush: STATUS %08h shows idle at cycle %0d, %0d cycles after the hit was offered, ",
+                        status, edge_number, edge_number - offered),
+              $sformatf("while a single cluster waits for cfg_flush = %0d", FLUSH_CYCLES)});
+      end
+      // by now the cluster has long reached the queue
+      if (!written && edge_number >= offered + FLUSH_CYCLES / 2) begin
+        written = 1;
+        expect_error(FLUSH, 1, 3'd2, 32'd16, "lone flush, FLUSH written while a single cluster waits");
+        expect_reg(FLUSH, FLUSH_CYCLES, "lone flush, FLUSH after the refused write");
+      end
+      clocks(16);
+    end
+    if (!written || polls < 8) begin
+      fail($sformatf("lone flush: only %0d STATUS reads in the wait, FLUSH %0swritten", polls, written ? "" : "not "));
+    end
+    $display("lone flush: %0d of %0d STATUS reads in the wait showed not idle", busy_reads, polls);
+
+    while (edge_number < offered + FLUSH_CYCLES + FLUSH_SLACK && output_words.size() == 0) begin
+      clocks(1);
+    end
+    if (output_words.size() != 1) begin
+      fail($sformatf("lone flush: %0d clusters out by cycle %0d, expected the single one", output_words.size(),
+                     edge_number));
+    end else if (output_edges[0] < offered + FLUSH_CYCLES) begin
+      fail($sformatf("lone flush: the single cluster left at cycle %0d, %0d cycles after its hit, before cfg_flush = %0d",
+                     output_edges[0], output_edges[0] - offered, FLUSH_CYCLES));
+    end else begin
+      $display("lone flush: the single cluster left %0d cycles after its hit was offered", output_edges[0] - offered);
+    end
+    log_outputs = 0;
+    finish_phase("lone flush", 1, exact);
+  endtask
+
   // regions 0 to 5 fill every queue behind a stalled output, which stays stalled until the clusters held inside are
   // more than 2^23 units old; region 7 then makes four clusters while they drain, and regions 0 and 1 cluster once
   // more while bit 21 of the time base is set
@@ -2995,6 +3064,7 @@ module manor_tp_tb;
       "aging": test_aging();
       "queue_wait": test_queue_wait();
       "reorder_room": test_reorder_room();
+      "lone_flush": test_lone_flush();
       "long_stall": test_long_stall();
       "reset_pending": test_reset_pending();
       default: fail($sformatf("unknown test %s", name));

@@ -212,14 +212,15 @@ check-floorplan-bad:
 	grep -q "^FAIL scan: chain 0: 1 flops at this level, does not reach" $(TOP)/logs/check_bad.log
 
 # every landing: bench on both levels, constraints early on both levels, the tile through global
-# placement and the floorplan checks; the top's early run times the tiles by views of the placed tile
+# placement, the floorplan checks and the faults the bench must catch; the top's early run times the tiles by
+# views of the placed tile
 ci: $(TILE)/global_place.odb $(TOP)/synth.v
 	signoff run signoff/manor_tile.toml -j $(THREADS) --only lock,design,bench --out $(TILE)/signoff_ci
 	signoff run signoff/manor_tp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(TOP)/signoff_ci
 	signoff run signoff/manor_tile.toml -j $(THREADS) --early $(TILE)/global_place.odb
 	$(MAKE) --no-print-directory tile-views TILE_LAYOUT=$(TILE)/global_place.odb
 	signoff run signoff/manor_tp.toml -j $(THREADS) --early $(TOP)/synth.v
-	$(MAKE) --no-print-directory tile-check check-floorplan-bad
+	$(MAKE) --no-print-directory tile-check check-floorplan-bad check-bench-faults
 
 clean-top:
 	rm -rf $(TOP)

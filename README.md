@@ -264,13 +264,14 @@ to a cache folder that `make build` creates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement and the floorplan checks |
+| `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement, the floorplan checks and the faults the bench must catch |
 | `make` | both levels to GDS with the hand-off views |
 | `make signoff` | rebuilds every level and runs `signoff run` on each, then the project's own checks |
 | `make top-eco` | the ECO stage on the routed top: net names, and with its switches the clock balance, repairs, scan port buffers and routing; `make top-gds` finishes from its database |
 | `make top-ir` | the flow's own static drop of the top under the bench's virus activity, after a sign-off run (`runs/manor_tp_ir.png`) |
 | `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
-| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, synchronisers behind wrappers, the proofs of the RTL changes after the freeze) |
+| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, synchronisers behind wrappers, the proofs of the RTL changes after the freeze, the faults the bench must catch) |
+| `make check-bench-faults` | builds the bench on RTL copies with one line changed (`tests/cases/bench_faults.tsv`) and fails unless the named sign-off run fails on each |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
 
 `.ci/run` calls `make ci`. It last ran in a clean clone of commit 1bf0d75
