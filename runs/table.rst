@@ -1074,6 +1074,24 @@ without fill.
      - 
      - 
      - 
+   * - top-rtl-2
+     - top
+     - sign-off lock, design, bench, coverage and mutants alone on commit a4afaee (bench with lone_flush, RTL as f3dc055), 8 jobs, 14 min: bench 16 of 16, the twelve runs 37.1 s in all, lone_flush's cluster out 702 cycles after its hit with 19 of 19 STATUS reads not idle; coverage 99.4% lines and 98.3% branches; mutants 96.7% and 95%, the same two survivors as top-rtl-1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-faults-1
+     - top
+     - make check-bench-faults on commit a4afaee: the run aging,queue_wait,reorder_room,lone_flush fails on the queue's empty register with || for && (STATUS idle 144 cycles after the hit, the FLUSH write taken, the cluster out 327 cycles after its hit); PASS, 1 of 1 (``runs/top-faults-1.txt``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - top-crossings-2
      - top
      - sign-off crossings check alone on top-synth-4's scan-stitched netlist: 9 of 9 items pass, the slave's synchroniser found as u_ahb.u_core_state_sync (``runs/top-crossings-2.txt``)

@@ -42,7 +42,11 @@ def main():
     table, work = sys.argv[1], pathlib.Path(sys.argv[2])
     design = json.load(open("design.json"))
     files = design["files"] + design["bench"]["files"]
-    rows = read_table(table)
+    try:
+        rows = read_table(table)
+    except (OSError, ValueError) as error:
+        print(f"FAIL bench_faults: {error}")
+        return 1
     if not rows:
         print(f"FAIL bench_faults: {table} holds no fault")
         return 1

@@ -42,8 +42,19 @@ on it and is not signed off.**
 - Crossings: sign-off's crossings check passes 9 of 9 items on the current
   top's scan-stitched netlist (`top-crossings-2`); the final netlist, which
   adds placement and tree buffers, does not exist yet.
+- Bench: `lone_flush` holds one single cluster in the queue for its flush
+  (`cfg_flush` = 600) and requires `STATUS` to read not idle and a write of
+  `FLUSH` to end with ERROR all the while. On commit a4afaee's bench and
+  f3dc055's RTL, sign-off's lock, design, bench, coverage and mutants pass
+  (`top-rtl-2`: bench 16 of 16, coverage 99.4% and 98.3%, mutants 96.7% and
+  95%). `make check-bench-faults` requires the sign-off run that holds
+  `lone_flush` to fail on each one-line fault of
+  `tests/cases/bench_faults.tsv`: it fails on the one fault there, the
+  queue's `empty` with `||` for `&&` (`top-faults-1`, Verification, section
+  Faults the bench must catch).
 - The test command (`.ci/run`, `make ci`) passed in a clean clone of commit
-  1bf0d75 with an empty HOME (3 threads, 62 min).
+  1bf0d75 with an empty HOME (3 threads, 62 min). It has not run since
+  `make ci` gained `check-bench-faults`.
 
 Every figure below names its run; `runs/table.rst` gives each run's stage
 and figures, and `runs/*.rst` the longer records.
@@ -53,7 +64,8 @@ and figures, and `runs/*.rst` the longer records.
 The partition's figures come from `tile-signoff-1` on the layout of
 `tile-route-4` (stages of commit b843175, finish and views of 5ffc9ff) and
 `tile-signoff-2` on its rebuild `tile-route-5` (the same stages, run at
-commit 1bf0d75). The current top's come from `top-synth-4`, `top-rtl-1` and
+commit 1bf0d75). The bench, coverage and mutant figures come from `top-rtl-2` and
+`top-faults-1` (commit a4afaee). The current top's come from `top-synth-4`, `top-rtl-1` and
 `top-crossings-2` (commit f3dc055), the trials `top-place-19` (the global
 placement of 3b0fa6f with one fence for the whole channel, as its record
 states) and `top-place-20` (3b0fa6f), `top-place-21` (1bf0d75) and `top-cts-29`
@@ -149,8 +161,9 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
 | utilization | 58% tile, 52% top | 62% tile routed, 53% top placed | `tile-route-5`, `top-place-21` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
-| coverage | 90% lines and branches | 99.4% lines, 98.3% branches (top); 99.3% and 98.2% (partition) | sign-off `coverage`, `top-rtl-1`, `tile-signoff-2` |
-| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition) | sign-off `mutants`, `top-rtl-1`, `tile-signoff-2` |
+| coverage | 90% lines and branches | 99.4% lines, 98.3% branches (top); 99.3% and 98.2% (partition) | sign-off `coverage`, `top-rtl-2`, `tile-signoff-2` |
+| mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition) | sign-off `mutants`, `top-rtl-2`, `tile-signoff-2` |
+| one-line faults the bench must catch | every row of `tests/cases/bench_faults.tsv` | 1 of 1; the self-test's change that alters no output fails the check | `make check-bench-faults`, `top-faults-1` |
 | synchronisers behind wrappers | every synchroniser an instance of `sync_2ff`, `sync_2ff_noreset` or `reset_sync` | 38 registers reached by synchroniser and reset crossings, all inside 20 wrapper instances (crossings table of `top-crossings-2`, scan-stitched netlist of `top-synth-4`); the table of the inline synchroniser's names (`tests/cases/crossings_inline_sync.tsv`) fails | `make check-sync-wrappers` |
 | four-state reset | no unknown control output | 0 in 673 cycles after reset, 7 AHB reads | `make check-xprop` |
 | scan shift | every chain | the partition's four chains of 1,967 to 1,968 flops (`tile-route-5`) shift intact in Verilator from two random start states; the top's ten chains last on the RTL before the mends (8 of 7,630, 13,477 and 92 flops, `top-place-9`) | `make check-scan` |
@@ -238,8 +251,13 @@ names (`tests/cases/crossings_inline_sync.tsv`).
   any in the sign-off bench: `make check-long-stall` fails with that mutant
   (10 errors) and passes without it, outside sign-off. The top's draw leaves
   two, both out of reach of the ports (Verification, section Not checked).
-- The sign-off bench's twelve runs take 52 to 57 s against the 40 s that
-  sign-off asks for, so gate simulation and mutants run slowly.
+- The sign-off bench's twelve runs took 37.1 s in all in `top-rtl-2`
+  against the 40 s that sign-off asks for, and 52 to 57 s in earlier runs,
+  so on a busy machine gate simulation and mutants run slowly.
+- The `cfg_flush` delay is checked only between bounds: `lone_flush`'s
+  cluster leaves 702 cycles after its hit (`top-rtl-2`), and a flush up to
+  102 cycles early or 98 late would pass too, since the edge at which a
+  cluster enters the queue is not visible at the ports.
 - Duplicated code that `duplicates` lists, left so because an edit would
   rerun signed-off or placed stages: the top's ECO stage repeats the
   bookkeeping of the partition's ECO script; `flow/top/balance.tcl` walks the
