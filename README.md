@@ -53,8 +53,8 @@ on it and is not signed off.**
   queue's `empty` with `||` for `&&` (`top-faults-1`, Verification, section
   Faults the bench must catch).
 - The test command (`.ci/run`, `make ci`) passed in a clean clone of commit
-  1bf0d75 with an empty HOME (3 threads, 62 min). It has not run since
-  `make ci` gained `check-bench-faults`.
+  2ecbf61 with an empty HOME (8 threads, 40 min), `check-bench-faults`
+  among its steps.
 
 Every figure below names its run; `runs/table.rst` gives each run's stage
 and figures, and `runs/*.rst` the longer records.
