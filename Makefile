@@ -10,7 +10,7 @@ RUN_TIME := $(shell date +%Y%m%d-%H%M%S)
 
 export FLOW_HOME THREADS ASAP7_USE_VT
 
-.PHONY: all signoff tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-spread tile-final tile-picture tile-views clean-tile
+.PHONY: all signoff tile-early-views tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-place tile-cts tile-route tile-eco tile-spread tile-final tile-picture tile-views clean-tile
 all: tile-final tile-views top-gds top-views
 
 # every level from a clean checkout to GDS, then sign-off and the project's own checks; a
@@ -196,19 +196,30 @@ TILE_LAYOUT ?= $(if $(wildcard $(TILE)/final.odb),$(TILE)/final.odb,$(TILE)/plac
 TILE_VIEWS := $(TILE)/views/manor_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/manor_tile_$(corner).lib) \
   $(foreach mode,func shift,$(TILE)/views/manor_tile_$(mode).sdc)
 
+# the early views come from the partition's tree and spread stage, ahead of its detailed route:
+# the top is placed, given its tree and routed on them while the partition routes, and its ECO
+# stage and sign-off time it on the routed partition's views
+TILE_EARLY_VIEWS := $(TILE)/views_early/manor_tile.lef $(foreach corner,slow typical fast,$(TILE)/views_early/manor_tile_$(corner).lib)
+
 tile-views: $(TILE_VIEWS)
+tile-early-views: $(TILE_EARLY_VIEWS)
 
-$(TILE)/views.sha: $(TILE_LAYOUT) $(TILE_SDC) $(TILE_SETUP) flow/tile/abstract.tcl flow/tile/views.tcl flow/tile/view_sdc.tcl
-	$(call stamp,$(TILE_LAYOUT))
+# $(1) folder, $(2) layout, $(3) prefix of the logs
+define tile_view_rules
+$(1).sha: $(2) $(TILE_SDC) $(TILE_SETUP) flow/tile/abstract.tcl flow/tile/views.tcl flow/tile/view_sdc.tcl
+	$$(call stamp,$(2))
 
-$(TILE)/views/manor_tile.lef: $(TILE)/views.sha
-	$(call openroad_stage,flow/tile/abstract.tcl,abstract,LAYOUT=$(TILE_LAYOUT))
+$(1)/manor_tile.lef: $(1).sha
+	$$(call openroad_stage,flow/tile/abstract.tcl,$(3)abstract,LAYOUT=$(2) VIEWS_DIR=$(1))
 
-$(TILE)/views/manor_tile_%.lib: $(TILE)/views.sha
-	$(call openroad_stage,flow/tile/views.tcl,views_$*,LAYOUT=$(TILE_LAYOUT) VIEW_CORNER=$*)
+$(1)/manor_tile_%.lib: $(1).sha
+	$$(call openroad_stage,flow/tile/views.tcl,$(3)views_$$*,LAYOUT=$(2) VIEWS_DIR=$(1) VIEW_CORNER=$$*)
 
-$(TILE)/views/manor_tile_%.sdc: $(TILE)/views.sha
-	$(call openroad_stage,flow/tile/view_sdc.tcl,sdc_$*,LAYOUT=$(TILE_LAYOUT) SIGNOFF_MODE=$*)
+$(1)/manor_tile_%.sdc: $(1).sha
+	$$(call openroad_stage,flow/tile/view_sdc.tcl,$(3)sdc_$$*,LAYOUT=$(2) VIEWS_DIR=$(1) SIGNOFF_MODE=$$*)
+endef
+$(eval $(call tile_view_rules,$(TILE)/views,$(TILE_LAYOUT),))
+$(eval $(call tile_view_rules,$(TILE)/views_early,$(TILE)/spread.odb,early_))
 
 clean-tile:
 	rm -rf $(TILE)

@@ -1,6 +1,6 @@
 .PHONY: checks check-xprop check-slvt check-scan check-scan-tile check-scan-top check-clock-slew check-skew \
   check-flat-timing check-ir-instances check-selftest check-rtl-change prove-merge-node-8 prove-merge-node-6 check-long-stall \
-  check-sync-wrappers check-bench-faults
+  check-sync-wrappers check-bench-faults check-held-cells
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
@@ -9,7 +9,7 @@ CHECKS ?= build/checks
 CHECK_THREADS := 2
 SIGNOFF_OUT ?= build/signoff
 checks: check-xprop check-slvt check-scan check-clock-slew check-skew check-flat-timing check-ir-instances \
-  check-rtl-change check-long-stall check-sync-wrappers check-bench-faults
+  check-rtl-change check-long-stall check-sync-wrappers check-bench-faults check-held-cells
 
 # the two RTL changes after the freeze (commit 969aca9) that keep every output, each proved cycle-equal
 # to the frozen text as it stood at 471d7c4, since the later mends of tp_config are meant to change it
@@ -181,6 +181,12 @@ check-bench-faults:
 	@mkdir -p $(CHECKS)
 	python3 scripts/bench_faults.py tests/cases/bench_faults.tsv $(CHECKS)/bench_faults
 
+# the tree stage holds its gates and buffers dont-touch by their layout names, some of which hold
+# escaped brackets
+HELD_CELLS = env FLOW_HOME=$(FLOW_HOME) HELD_CELLS_LAYOUT=tests/cases/held_cells.def
+check-held-cells:
+	$(HELD_CELLS) HELD_CELLS_PROCS=flow/top/balance.tcl $(OPENROAD) -no_init -exit scripts/check_held_cells.tcl
+
 check-selftest: MERGE_NODE_AT = $(RTL_CHANGE_AT)
 check-selftest: $(CHECKS)/modules.txt
 check-selftest: $(CHECKS)/scan_cells.v
@@ -241,6 +247,12 @@ check-selftest: $(CHECKS)/scan_cells.v
 	cp $(CHECKS)/xprop_bad.log $(CHECKS)/selftest_xprop.log
 	! grep -q "^PASS xprop" $(CHECKS)/selftest_xprop.log
 	grep -q "^FAIL xprop: [1-9]" $(CHECKS)/selftest_xprop.log
+	@mkdir -p $(CHECKS)
+	! $(HELD_CELLS) HELD_CELLS_PROCS=tests/cases/held_cells_get_cells.tcl $(OPENROAD) -no_init -exit \
+	  scripts/check_held_cells.tcl | tee $(CHECKS)/selftest_held_cells.log
+	grep -q "^FAIL held_cells: 2 of 3 cells not held" $(CHECKS)/selftest_held_cells.log
+	! env FLOW_HOME=$(FLOW_HOME) HELD_CELLS_LAYOUT=tests/cases/missing.def HELD_CELLS_PROCS=flow/top/balance.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_held_cells.tcl
 	@echo "PASS selftest: every check failed on its bad input"
 
 # the long-stall run of the bench holds clusters past 2^23 units, over 530,000 cycles; it is built

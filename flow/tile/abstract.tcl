@@ -1,6 +1,6 @@
 read_db $::env(LAYOUT)
-file mkdir build/manor_tile/views
-write_abstract_lef -bloat_occupied_layers build/manor_tile/views/manor_tile.lef
+file mkdir $::env(VIEWS_DIR)
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/manor_tile.lef
 
 # the netlist leaves out taps, fill and decaps, which have no function
 set physical_only {}
@@ -11,4 +11,4 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only build/manor_tile/views/manor_tile.v
+write_verilog -remove_cells $physical_only $::env(VIEWS_DIR)/manor_tile.v

@@ -20,5 +20,5 @@ if {[$clock_net getWire] ne "NULL"} {
 
 # the port budgets are written against the register nearest the mean arrival of this layout
 read_sdc constraints/tile/manor_tile.sdc
-file mkdir build/manor_tile/views
-write_sdc -no_timestamp build/manor_tile/views/manor_tile_$::env(SIGNOFF_MODE).sdc
+file mkdir $::env(VIEWS_DIR)
+write_sdc -no_timestamp $::env(VIEWS_DIR)/manor_tile_$::env(SIGNOFF_MODE).sdc

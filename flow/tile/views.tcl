@@ -15,8 +15,8 @@ source $platform/setRC.tcl
 # parasitics, then the constraints against them
 # the kit has one set of extraction rules, so the SPEF of every corner is the same extraction.
 # The SPEF is read again after the SDC, whose set_load is otherwise timed wrongly.
-file mkdir build/manor_tile/views
-set spef build/manor_tile/views/manor_tile_$::env(VIEW_CORNER).spef
+file mkdir $::env(VIEWS_DIR)
+set spef $::env(VIEWS_DIR)/manor_tile_$::env(VIEW_CORNER).spef
 set routed [expr {[$clock_net getWire] ne "NULL"}]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
@@ -35,4 +35,4 @@ if {$routed} {
 # write_timing_model adds source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name manor_tile_$::env(VIEW_CORNER) -cell_name manor_tile \
-  build/manor_tile/views/manor_tile_$::env(VIEW_CORNER).lib
+  $::env(VIEWS_DIR)/manor_tile_$::env(VIEW_CORNER).lib

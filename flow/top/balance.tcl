@@ -249,6 +249,27 @@ proc register_arrivals {port} {
 }
 
 # every buffer and clock gate of a port's tree
+# holds the named cells dont-touch (held 1) or frees them (held 0) through the layout itself: the
+# names are the layout's own, and a list of them given to get_cells has its escaped brackets escaped
+# again and misses those cells (STA-0349). A name that the layout does not hold is an error.
+# Returns the count.
+proc hold_cells {names held} {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+      continue
+    }
+    $inst setDoNotTouch $held
+  }
+  if {[llength $missing]} {
+    error "hold_cells: [llength $missing] of [llength $names] cells are not in the layout, [lindex $missing 0] first"
+  }
+  return [llength $names]
+}
+
 proc clock_tree_cells {port} {
   global block
   set cells {}
@@ -351,9 +372,9 @@ proc balance_to_percentile {tag pad_name} {
     set tile [expr {[get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $balance_insertion}]
     set target [expr {max($target, $tile)}]
   }
-  unset_dont_touch [get_cells [clock_tree_cells clk]]
+  hold_cells [clock_tree_cells clk] 0
   set pads [balance_clock clk $target 28.0 [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $pad_name 10.0]
-  set_dont_touch [get_cells [clock_tree_cells clk]]
+  hold_cells [clock_tree_cells clk] 1
   puts [format "%s: balance target %.1f ps, %d pad buffers" $tag $target $pads]
   return $pads
 }
@@ -521,6 +542,96 @@ proc hang_gates_on_register_tree {port target reach per_tap} {
     incr moved
     puts [format "gates: %s (subtree %.1f ps, %d registers) on %s at %.1f ps" [$inst getName] $length \
       [llength $registers] $name $arrival]
+  }
+  return $moved
+}
+
+# late gated branches
+# a gate hangs on the register tree by the length of its subtree as measured before the clock nets
+# are buffered, the buffering lengthens a large subtree, and the balance pads early subtrees only;
+# registers behind a gate, such as the hit registers that the matrix inputs reach, whose hold budget
+# counts from the registers' mean, would then stay late. Each gate whose latest register is more than
+# minimum ps past the target moves, with its tap buffer, to the register tree buffer within reach
+# (um) of the gate whose output is as much earlier as the gate was late, counting 0.4 ps for each um
+# that the tap buffer's wire to the gate grows. Returns the number of gates moved.
+proc rehang_late_gates {port target reach minimum} {
+  global block
+  set taps [register_tree_taps $port]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    # the gate's tap buffer, above the repeaters that the clock net repair may have put after it
+    set feeder ""
+    for {set level 0} {$level < 4 && $feeder eq ""} {incr level} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      if {[string match gate_tap_* [$driver getName]]} {
+        set feeder $driver
+      } else {
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+    if {$feeder eq ""} {
+      continue
+    }
+    set latest ""
+    foreach child [clock_children $inst] {
+      foreach term [registers_below $child] {
+        set arrival [term_arrival $term]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+    }
+    if {$latest eq "" || $latest - $target <= $minimum} {
+      continue
+    }
+    set late [expr {$latest - $target}]
+    set input [$feeder findITerm A]
+    set now [term_arrival $input]
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$feeder getLocation] feeder_x feeder_y
+    set wire_now [ord::dbu_to_microns [expr {abs($feeder_x - $gate_x) + abs($feeder_y - $gate_y)}]]
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+      lassign $tap tap_net x y arrival
+      set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      if {$distance > $reach} {
+        continue
+      }
+      set change [expr {$arrival - $now + 0.4 * ($distance - $wire_now)}]
+      set cost [expr {abs($change + $late) + 0.2 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap
+        set best_cost $cost
+        set best_change $change
+      }
+    }
+    if {$best eq "" || [lindex $best 0] eq [$input getNet] || $best_change >= 0} {
+      puts [format "gates: %s %.1f ps late, no earlier register tree buffer within %.0f um" [$inst getName] $late $reach]
+      continue
+    }
+    lassign $best tap_net x y arrival name
+    $input disconnect
+    $input connect $tap_net
+    $feeder setLocation $x $y
+    incr moved
+    puts [format "gates: %s %.1f ps late, moved from %.1f to %s at %.1f ps (%.1f ps expected)" [$inst getName] $late \
+      $now $name $arrival $best_change]
   }
   return $moved
 }

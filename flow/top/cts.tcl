@@ -379,14 +379,28 @@ estimate_parasitics -placement
 # towards the latest tile or the 95th percentile of the registers, whichever is later, in three
 # rounds, each measured on the last. A pad buffer is counted as 28 ps: counted as 20 ps, the padded
 # subtrees ended 20 to 45 ps past the target (top-cts-13).
+proc balance_target {insertion} {
+  set values [register_arrivals clk]
+  set target [lindex $values [expr {int(0.95 * [llength $values])}]]
+  for {set c 0} {$c < 8} {incr c} {
+    set target [expr {max($target, [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion)}]
+  }
+  return $target
+}
 set balance_insertion $insertion
 set balance_count 0
 arrival_line "cts: before balance"
-set values [register_arrivals clk]
-set target [lindex $values [expr {int(0.95 * [llength $values])}]]
-for {set c 0} {$c < 8} {incr c} {
-  set target [expr {max($target, [get_property [get_pins "g_column\\\[$c\\\].u_tile/clk"] arrival_max_rise] + $insertion)}]
+# gates whose registers come after the target move to earlier taps first (see balance.tcl), in two
+# rounds, each measured on the last
+foreach round {1 2} {
+  set target [balance_target $insertion]
+  puts [format "cts: late gates round %d, target %.1f ps, %d gates moved" $round $target \
+    [rehang_late_gates clk $target 200.0 28.0]]
+  puts "cts: [remove_unloaded_clock_buffers] unloaded clock buffers removed"
+  estimate_parasitics -placement
 }
+arrival_line "cts: late gates moved"
+set target [balance_target $insertion]
 puts [format "cts: balance target %.1f ps" $target]
 set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach round {1 2 3} {
@@ -493,8 +507,7 @@ estimate_parasitics -placement
 # tree to LVT (218 swaps, among them the delay buffers and chains ahead of some gated branches),
 # which moved those branches up to 250 ps ahead of their neighbours and made the worst hold paths
 set held [concat [clock_tree_cells clk] [clock_tree_cells hclk]]
-set_dont_touch [get_cells $held]
-puts "cts: [llength $held] buffers and gates of the trees held"
+puts "cts: [hold_cells $held 1] buffers and gates of the trees held"
 # and kept where the balance measured them: on top-route-7, 406 of the tree's 3,014 buffers had been
 # moved by the later legalisations, 22 of them pads by 19 to 27 um, whose routed wires made the
 # registers behind them late (top-signoff-3); a firm cell stays where it is in every later legalisation

@@ -10,10 +10,19 @@ TOP_MACROS := flow/top/macros.tcl
 
 # the tile's abstract and timing views come from the tile flow, which a run of the top must not
 # start, so they are stamped by content on every run instead of being prerequisites, in the floorplan
-# and in every stage that times the layout with them
-export TOP_TILE_VIEWS ?= $(TILE)/views
+# and in every stage that times the layout with them. The stages up to the detailed route take the
+# early views (the partition's tree and spread stage), so that the top runs while the partition
+# routes; the ECO stage, the finish, the top's own views and the drop map take the routed
+# partition's, whose abstract must equal the early one
+export TOP_TILE_VIEWS ?= $(TILE)/views_early
 export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/manor_tile.lef
+TOP_TILE_FINAL_VIEWS ?= $(TILE)/views
 top_tile_views = $(shell cat $(TOP_TILE_LEF) $(wildcard $(TOP_TILE_VIEWS)/manor_tile_*.lib) | sha256sum)
+top_tile_final_views = $(shell cat $(TOP_TILE_FINAL_VIEWS)/manor_tile.lef $(wildcard $(TOP_TILE_FINAL_VIEWS)/manor_tile_*.lib) | sha256sum)
+TOP_FINAL_ENV = TOP_TILE_VIEWS=$(TOP_TILE_FINAL_VIEWS) TOP_TILE_LEF=$(TOP_TILE_FINAL_VIEWS)/manor_tile.lef
+
+# every stage but the detailed routes runs at a fixed thread count, since some results follow it
+TOP_THREADS = 6
 
 top-views-changed:
 
@@ -35,7 +44,7 @@ top-views: $(TOP)/views/manor_tp_slow.lib $(TOP)/views/manor_tp_typical.lib $(TO
 
 define top_stage
 	@mkdir -p $(TOP)/logs
-	env $(3) $(OPENROAD) -no_init -exit -threads $(THREADS) $(1) 2>&1 | tee $(TOP)/logs/$(2)-$(RUN_TIME).log
+	env THREADS=$(TOP_THREADS) $(3) $(OPENROAD) -no_init -exit -threads $(TOP_THREADS) $(1) 2>&1 | tee $(TOP)/logs/$(2)-$(RUN_TIME).log
 	@ln -sfn $(2)-$(RUN_TIME).log $(TOP)/logs/$(2).log
 endef
 
@@ -131,20 +140,21 @@ $(TOP)/route.odb: $(TOP)/route.sha
 TOP_ECO_ARGS = ECO_BALANCE=0 ECO_REPAIR=0 ECO_PORT_BUFFERS=0 ECO_REROUTE_ALL=0 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
   ECO_HOLD_BUFFERS=10 ECO_DROUTE_END_ITER=7 ECO_ROUTE_RETRIES=8
 $(TOP)/eco.sha: $(TOP)/route.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/eco.tcl flow/top/fences.tcl flow/top/join.tcl \
-  flow/top/test_mode.tcl flow/top/balance.tcl flow/top/ports.tcl
-	$(call stamp,$(TOP_ECO_ARGS))
+  flow/top/test_mode.tcl flow/top/balance.tcl flow/top/ports.tcl top-views-changed
+	cmp $(TOP_TILE_LEF) $(TOP_TILE_FINAL_VIEWS)/manor_tile.lef
+	$(call stamp,$(TOP_ECO_ARGS) $(top_tile_final_views))
 
 $(TOP)/eco.odb: $(TOP)/eco.sha
-	$(call top_stage,flow/top/eco.tcl,eco,ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_FROM=route ECO_TO=eco \
+	$(call top_stage,flow/top/eco.tcl,eco,$(TOP_FINAL_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_FROM=route ECO_TO=eco \
 	  $(TOP_ECO_ARGS))
 
 # the finish reads the routed database of TOP_ROUTED: eco, the ECO stage's, by default
 TOP_ROUTED ?= eco
-$(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl
-	$(call stamp,$(TOP_ROUTED))
+$(TOP)/final.sha: $(TOP)/$(TOP_ROUTED).odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/top/finish.tcl top-views-changed
+	$(call stamp,$(TOP_ROUTED) $(top_tile_final_views))
 
 $(TOP)/final.odb: $(TOP)/final.sha
-	$(call top_stage,flow/top/finish.tcl,finish,FINISH_FROM=$(TOP_ROUTED) QT_QPA_PLATFORM=offscreen)
+	$(call top_stage,flow/top/finish.tcl,finish,$(TOP_FINAL_ENV) FINISH_FROM=$(TOP_ROUTED) QT_QPA_PLATFORM=offscreen)
 
 # gds
 # klayout finds the lefs of its .lyt relative to the def's folder, so the .lyt is written for that
@@ -154,7 +164,7 @@ TOP_TILE_GDS ?= $(TILE)/final.gds
 TOP_GDS_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-  $(TOP_TILE_LEF)
+  $(TOP_TILE_FINAL_VIEWS)/manor_tile.lef
 TOP_GDS_FILES = $(foreach flavour,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
   $(wildcard $(TOP_TILE_GDS))
 
@@ -172,10 +182,10 @@ $(TOP)/views.sha: $(TOP)/final.odb $(TOP_SDC) $(TILE_SETUP) $(TOP_MACROS) flow/t
 	$(call stamp)
 
 $(TOP)/views/manor_tp_%.lib: $(TOP)/views.sha
-	$(call top_stage,flow/top/views.tcl,views_$*,VIEW_CORNER=$* SIGNOFF_MODE=func)
+	$(call top_stage,flow/top/views.tcl,views_$*,$(TOP_FINAL_ENV) VIEW_CORNER=$* SIGNOFF_MODE=func)
 
 $(TOP)/views/manor_tp_shift.sdc: $(TOP)/views.sha
-	$(call top_stage,flow/top/views.tcl,views_shift,SIGNOFF_MODE=shift)
+	$(call top_stage,flow/top/views.tcl,views_shift,$(TOP_FINAL_ENV) SIGNOFF_MODE=shift)
 
 # static drop under the power virus
 # the activity is sign-off's, from the bench's virus run on the final netlist, so the drop map follows
@@ -184,7 +194,7 @@ TOP_ACTIVITY ?= build/signoff/manor_tp/activity/activity.tcl
 TILE_REPORT ?= build/signoff/manor_tile/report.json
 
 top-ir: $(TOP)/final.odb
-	$(call top_stage,flow/top/ir.tcl,ir,VIEW_CORNER=typical SIGNOFF_MODE=func TOP_ACTIVITY=$(TOP_ACTIVITY) \
+	$(call top_stage,flow/top/ir.tcl,ir,$(TOP_FINAL_ENV) VIEW_CORNER=typical SIGNOFF_MODE=func TOP_ACTIVITY=$(TOP_ACTIVITY) \
 	  TILE_REPORT=$(TILE_REPORT) QT_QPA_PLATFORM=offscreen)
 
 # picture of the global route for the run records, while the top has no routed layout
@@ -220,7 +230,7 @@ ci: $(TILE)/global_place.odb $(TOP)/synth.v
 	signoff run signoff/manor_tile.toml -j $(THREADS) --early $(TILE)/global_place.odb
 	$(MAKE) --no-print-directory tile-views TILE_LAYOUT=$(TILE)/global_place.odb
 	signoff run signoff/manor_tp.toml -j $(THREADS) --early $(TOP)/synth.v
-	$(MAKE) --no-print-directory tile-check check-floorplan-bad check-bench-faults
+	$(MAKE) --no-print-directory tile-check check-floorplan-bad check-bench-faults check-held-cells
 
 clean-top:
 	rm -rf $(TOP)
