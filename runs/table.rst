@@ -1173,3 +1173,30 @@ without fill.
      - 0 after 12 extra passes (13 min 50 s)
      - not run
      - 
+   * - tile-route-6
+     - tile
+     - the partition rebuilt from synthesis on a new machine (stages of b843175, 8 threads, route at 12, 07:10 to about 09:35), with its early views from the spread stage: the figures of tile-route-5 (``runs/top-place-22.rst``)
+     - +3.07 (SS, extracted)
+     - 0
+     - +12.81 (FF)
+     - 
+     - 
+     - 
+   * - top-place-22
+     - top
+     - floorplan to detailed placement of top-synth-5 (f3dc055's RTL) on the partition's early views (commit edeacf9), 6 threads, global placement 07:20 to 08:03, placement to 08:20 (``runs/top-place-22.rst``)
+     - -129.4
+     - -67,407
+     - -19.8
+     - 
+     - not run
+     - 127420 (53%)
+   * - top-cts-30
+     - top
+     - tree stage on top-place-22, 6 threads, 08:20 to 09:11: 4,127 tree cells held by layout name, five late gates moved to earlier taps, registers balanced to 1,052 to 1,193 ps; hold repair stopped at the 2% limit (2,640 buffers, RSZ-0060) (``runs/top-place-22.rst``)
+     - -195.0 (flow mode)
+     - -56,663
+     - -177.0 at SS (mx_hit into column 0's hit registers, whose gate found no earlier tap)
+     - 
+     - not run
+     - 128802 (53%)

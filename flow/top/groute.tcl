@@ -89,6 +89,16 @@ foreach round {1 2} {
 # the slew repair legalises its own buffers, and on the tree of top-cts-24 that failed on 57 of
 # them in column 0's trim SRAM fence (DPL-0036), which ended the stage; the buffers it has placed
 # stay, and the stage's legalisation with its wider search follows
+# the clock gates of both trees are freed while the repairs run, since a held gate's enable pin stops
+# repair_design from buffering the enable's net (RSZ-3006) and keeps repair_timing off the enable
+# paths, and held again after; the repairs leave clock nets and their drivers alone
+set gates {}
+foreach name [concat [clock_tree_cells clk] [clock_tree_cells hclk]] {
+  if {[string match ICG* [[[$block findInst $name] getMaster] getName]]} {
+    lappend gates $name
+  }
+}
+puts "groute: [hold_cells $gates 0] clock gates freed for the repairs"
 if {[catch {repair_design} message]} {
   puts "groute: slew repair stopped: $message"
 }
@@ -104,6 +114,7 @@ set ::env(SIGNOFF_MODE) func
 read_sdc constraints/top/manor_tp.sdc
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 5 -max_passes 50 -max_iterations 200 -skip_last_gasp -verbose
+hold_cells $gates 1
 reroute_after {}
 check_placement -verbose
 # hold is repaired in a stage of its own (hold.tcl): the resizer's hold repair updates the global
