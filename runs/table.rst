@@ -1200,3 +1200,30 @@ without fill.
      - 
      - not run
      - 128802 (53%)
+   * - top-groute-28
+     - top
+     - global-route stage of edeacf9 on top-cts-30, 6 threads, from 09:54; no overflow; its slew repair stopped at once (RSZ-3006: a held clock gate's enable pin, 116,241 nets left), stopped by hand at 10:22 (``runs/top-place-22.rst``)
+     - -369.8 (after the two balance rounds)
+     - 
+     - -240.5 (FF)
+     - 0 after 11 extra passes
+     - not run
+     - 
+   * - top-groute-29
+     - top
+     - global-route stage of 2ad31da on top-cts-30 (gates freed for the repairs), 6 threads, 10:22 to 11:37; slew repair of 634 violations (1,069 buffers), setup repair bounded at 200 iterations (``runs/top-place-22.rst``)
+     - -230.9 (flow mode, global route parasitics; merge entry gate enables)
+     - -97,212
+     - -229.6 (FF; mx_hit into column 6's trim SRAM address)
+     - 0 after 11 extra passes (2,124,984 um)
+     - not run
+     - 129135 (53%)
+   * - tile-signoff-3
+     - tile
+     - full sign-off run on tile-route-6, 8 cores, 11:12 to 11:38; SIGNOFF PASS (``runs/tile-signoff-3.txt``)
+     - +3.07
+     - 0
+     - +12.81
+     - 
+     - clean
+     - 7545.2

@@ -10,20 +10,22 @@ Partition
 ---------
 
 ``make THREADS=8 tile-spread`` from 06:50, then ``make THREADS=8 tile-final``
-(route at 12 threads) from 07:10 while the top ran: the route stage gave
-``tile-route-5``'s figures again, +3.07 ps setup at SS and +12.81 ps hold at
+(route at 12 threads) from 07:10 while the top ran: the route stage
+(``tile-route-6``) gave ``tile-route-5``'s figures again, +3.07 ps setup at SS and +12.81 ps hold at
 FF on extraction. Its early views (``make tile-early-views``, from the
 spread stage's database, one corner to a session) give the partition's
 clock pin a slow-corner insertion of 385.9 ps; the routed views give 354.9
 ps, so the top's tree, balanced to the early figure, clocks the partition's
 flops about 31 ps earlier at SS than it counts on. The two abstracts are
-equal byte for byte (the ECO stage's rule compares them).
+equal byte for byte (the ECO stage's rule compares them). Its sign-off run
+``tile-signoff-3`` (8 cores, 11:12 to 11:38) is SIGNOFF PASS
+(``runs/tile-signoff-3.txt``).
 
 top-place-22
 ------------
 
-Floorplan to detailed placement on top-synth-5 (commit f3dc055's RTL, the
-netlist of ``top-synth-4``) with the early views: floorplan from 07:10,
+Floorplan to detailed placement on ``top-synth-5`` (synthesis of commit
+f3dc055's RTL, 4 threads, 06:50 to 07:03) with the early views: floorplan from 07:10,
 global placement 07:20 to 08:03, placement to 08:20. With ideal clocks:
 setup -129.4 ps (TNS -67.4 ns), hold -19.8 ps, area 127,420 um2 (53%).
 ``top-place-21`` on the routed views and 8 threads read -77.8 ps; the
@@ -50,3 +52,28 @@ register at 1,172.3 ps, behind its gate (130 ps from its tap buffer, 81 ps
 of slew on the gate's output) and two levels of its own subtree (115 ps of
 slew at the register), and the data arrive 58 ps after the port; next come
 the matrix inputs into column 2's trim SRAM address.
+
+top-groute-28 and top-groute-29
+-------------------------------
+
+The global-route stage of edeacf9 (``top-groute-28``, from 09:54) routed
+without overflow after 11 extra passes and balanced the tree in two rounds
+(784 and 672 pad buffers; registers at 1,293 to 1,405 ps, tiles' pins at
+945 to 972 ps), then its slew repair stopped at its first net: the clock
+gates are now held dont-touch, and a buffer in front of a held gate's
+enable pin is refused (ODB-1211, then RSZ-3006 on
+``g_column[4].u_region``'s hit gate enable), which left all 116,241 nets
+unrepaired. It was stopped at 10:22.
+
+``top-groute-29`` (commit 2ad31da, 10:22 to 11:37) frees the 162 clock
+gates for the slew and setup repairs and holds them again after. The same
+route and balance, then the slew repair found 634 violations and inserted
+1,069 buffers (145 resized); the setup repair, bounded at 200 iterations
+on the worst 5% of 3,476 failing endpoints, took the worst slack from
+-369.8 to -188.1 ps, worked mostly on merge entry gate enables and
+``u_time``'s pair time, and after the last incremental route the stage read
+setup -230.9 ps (TNS -97.2 ns) and hold -229.6 ps at FF (TNS -146.8 ns),
+``mx_hit[248]`` into column 6's trim SRAM address, on the global route's
+parasitics. Registers on ``clk`` at 1,293 to 1,423 ps (0 and 100%), 1,349 ps
+at the median. Area 129,135 um2 (53%). No antenna violation
+(the kit states no rules). Picture: ``runs/manor_tp_groute.png``.

@@ -13,7 +13,7 @@ partition, `manor_tile`, which clusters the hits of one region.
 
 ![routed top level of the RTL before the mends, top-route-9 with the names of top-eco-8, supply straps hidden (branch nohold-route)](runs/manor_tp.png)
 
-![current top placed, placement density of top-place-21 (flow/top/picture.tcl on its placed database)](runs/manor_tp_place.png)
+![current top at global route, placement density of top-groute-29 (make top-picture)](runs/manor_tp_groute.png)
 
 ## Status
 
@@ -23,22 +23,25 @@ on it and is not signed off.**
 - Partition: `tile-route-4` (stages of commit b843175, finish of 5ffc9ff)
   routed clean and met setup (+3.07 ps at SS) and hold (+12.81 ps at FF) on
   extraction; its sign-off run `tile-signoff-1` is SIGNOFF PASS
-  (`runs/manor_tile_signoff.txt`). Its inputs have not changed since. On a
-  new machine the partition was rebuilt from synthesis at the same thread
-  counts: `tile-cts-5` and `tile-route-5` gave the same figures to the
-  picosecond, its four scan chains shift intact (`make check-scan-tile`),
-  and `tile-signoff-2` on that rebuild is SIGNOFF PASS as well
-  (`runs/tile-signoff-2.txt`).
-- Top: the current RTL (commit f3dc055 on) has been placed on the
-  partition's routed views (`top-place-21`: -77.8 ps with ideal clocks, TNS
-  -33.5 ns, against -206.6 ps and -71.1 ns before the matrix port fence) and
-  given a tree (`top-cts-29`: setup -194.0 ps, TNS -68.7 ns; hold -175.3 ps
-  with the hold buffers stopped at the 2% limit; `runs/top-place-21.rst`).
-  Its global route, hold stage, detailed route and sign-off have not run,
-  so no layout of the current top exists. The last top layouts that finished are `top-route-9`
-  with `top-signoff-5` (branch commit c24aff1), of the RTL before the mends
-  below: SIGNOFF FAIL, setup -256.4 ps at SS, hold -119.8 ps at FF
-  (`runs/top-signoff-5.rst`).
+  (`runs/manor_tile_signoff.txt`). Its inputs have not changed since. Each
+  new machine rebuilds it from synthesis at the same thread counts, and the
+  rebuilds `tile-route-5` and `tile-route-6` gave the same figures to the
+  picosecond; `tile-signoff-2` and `tile-signoff-3` on them are SIGNOFF PASS
+  as well (`runs/tile-signoff-2.txt`, `runs/tile-signoff-3.txt`).
+- Top: the current RTL (commit f3dc055 on) runs on the partition's early
+  views (its tree and spread stage) up to the detailed route, so that it no
+  longer waits for the partition's route; the ECO stage, the finish and the
+  top's own views take the routed partition's views, whose abstract equals
+  the early one. On those views it was placed (`top-place-22`: -129.4 ps with
+  ideal clocks), given a tree (`top-cts-30`: setup -195.0 ps, hold -177.0 ps
+  with the hold buffers stopped at the 2% limit) and globally routed without
+  overflow (`top-groute-29`: setup -230.9 ps, hold -229.6 ps at FF, both on
+  the global route's parasitics after its repairs; `runs/top-place-22.rst`).
+  Its hold stage, detailed route and sign-off had not finished when this was
+  written, so no routed layout of the current top exists. The last top
+  layouts that finished are `top-route-9` with `top-signoff-5` (branch commit
+  c24aff1), of the RTL before the mends below: SIGNOFF FAIL, setup -256.4 ps
+  at SS, hold -119.8 ps at FF (`runs/top-signoff-5.rst`).
 - Crossings: sign-off's crossings check passes 9 of 9 items on the current
   top's scan-stitched netlist (`top-crossings-2`); the final netlist, which
   adds placement and tree buffers, does not exist yet.
@@ -62,14 +65,17 @@ and figures, and `runs/*.rst` the longer records.
 ### Where the figures come from
 
 The partition's figures come from `tile-signoff-1` on the layout of
-`tile-route-4` (stages of commit b843175, finish and views of 5ffc9ff) and
+`tile-route-4` (stages of commit b843175, finish and views of 5ffc9ff),
 `tile-signoff-2` on its rebuild `tile-route-5` (the same stages, run at
-commit 1bf0d75). The bench, coverage and mutant figures come from `top-rtl-2` and
+commit 1bf0d75) and `tile-signoff-3` on its rebuild `tile-route-6` (run at
+commit edeacf9). The bench, coverage and mutant figures come from `top-rtl-2` and
 `top-faults-1` (commit a4afaee). The current top's come from `top-synth-4`, `top-rtl-1` and
 `top-crossings-2` (commit f3dc055), the trials `top-place-19` (the global
 placement of 3b0fa6f with one fence for the whole channel, as its record
 states) and `top-place-20` (3b0fa6f), `top-place-21` (1bf0d75) and `top-cts-29`
-(db78182's stages with the clock gate change of the commit that records it). The figures of the RTL before the mends come from the runs
+(db78182's stages with the clock gate change of the commit that records it),
+and `top-place-22` and `top-cts-30` (commit edeacf9) and `top-groute-29`
+(commit 2ad31da), on the partition's early views. The figures of the RTL before the mends come from the runs
 named in the table (`runs/table.rst`):
 `top-synth-2` to `top-eco-7` and `top-signoff-4` with the stages of commit
 fcca77f (placement with those of 5e3a18b, the same scripts for that stage),
@@ -149,9 +155,9 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.22%, VSS 0.23% | sign-off, `tile-signoff-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 135 windows, 15 rules that stock blocks break too not judged) | sign-off, `tile-signoff-1` |
-| top setup at SS | WNS >= 0 | current RTL: -77.8 ps placed with ideal clocks, -194.0 ps after the tree (TNS -68.7 ns); RTL before the mends: -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF), shift mode met | `top-place-21`, `top-cts-29`, `top-signoff-5` |
-| top hold at FF | >= 0 | current RTL: -18.8 ps placed, -175.3 ps after the tree (at SS, hold buffers stopped at the 2% limit); RTL before the mends: -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node | `top-place-21`, `top-cts-29`, `top-signoff-5` |
-| top global route | no overflow | current RTL: not run; RTL before the mends: none after 12 and 11 extra passes | `top-groute-26`, `top-hold-3` |
+| top setup at SS | WNS >= 0 | current RTL: -129.4 ps placed with ideal clocks, -195.0 ps after the tree, -230.9 ps at global route (TNS -97.2 ns); RTL before the mends: -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF), shift mode met | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-signoff-5` |
+| top hold at FF | >= 0 | current RTL: -19.8 ps placed, -177.0 ps after the tree (at SS, hold buffers stopped at the 2% limit), -229.6 ps at global route before the hold stage; RTL before the mends: -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-signoff-5` |
+| top global route | no overflow | current RTL: none after 11 extra passes (`top-groute-29`); RTL before the mends: none after 12 and 11 extra passes | `top-groute-29`, `top-groute-26`, `top-hold-3` |
 | top detailed route | no violation | current RTL: not run; RTL before the mends: 11 after seven passes, and in sign-off 11 router markers, LVS clean, 2 DRC markers on 495 of 2,472 windows, at one trim SRAM's pins | `top-route-9`, `top-signoff-5` |
 | top IR share | 2.1% | current RTL: not run; RTL before the mends: not measured in `top-signoff-5` (supply pins on no net), VDD 2.40% at a queue SRAM on the grid before the 2.0 um M8 straps (`top-signoff-4`) | `top-signoff-5`, `top-signoff-4` |
 | IR per partition copy | 2.4% | VDD 0.349%, VSS 0.343% (top's drop at the pins plus the partition's own) | `make check-ir-instances` on `top-signoff-4` (RTL before the mends) |
@@ -159,7 +165,7 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 | partition cells | about 26,000 (52,000 in the limits) | 46,593 at 12 slots (55,298 at 16 before the mends) | `tile-synth-7`, size check of `tile-signoff-2` |
 | top cells of its own | about 12,000 (36,000 at most) | 88,758 cells, buffers and ties aside (71,146 before the merge node change), RTL before the mends | size check, `top-signoff-5` |
 | SLVT share | at most 28% | 0% at both levels | `make check-slvt` |
-| utilization | 58% tile, 52% top | 62% tile routed, 53% top placed | `tile-route-5`, `top-place-21` |
+| utilization | 58% tile, 52% top | 62% tile routed, 53% top at global route | `tile-route-6`, `top-groute-29` |
 | channels | at most 10 um | 9.68 to 9.76 um | `top-place-1` |
 | coverage | 90% lines and branches | 99.4% lines, 98.3% branches (top); 99.3% and 98.2% (partition) | sign-off `coverage`, `top-rtl-2`, `tile-signoff-2` |
 | mutants | 85% of 30, 70% of 20 | 96.7% and 95% (top), 96.7% and 100% (partition) | sign-off `mutants`, `top-rtl-2`, `tile-signoff-2` |
@@ -170,35 +176,38 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 
 ## Open items
 
-- Top on the current RTL: placed and given a tree only (`top-place-21`,
-  `top-cts-29`), so
-  neither its layout nor its sign-off exists. Each new machine first
-  rebuilds the partition from synthesis (about three hours with its 2 h 37
-  min route) before the top can be placed on its routed views, and the
-  top's tree, global route, hold stage, detailed route and sign-off together
-  take longer than what is then left of a working session. The crossings
-  check has run on the scan-stitched netlist only (`top-crossings-2`).
-- Top timing classes on the current RTL (`top-cts-29`): the hit registers,
-  now beside their ports, are clocked 223 ps after the registers' mean
-  arrival, from which the port budgets count, since their clock gate's
-  branch is not balanced to the mean, so the matrix inputs miss hold by up
-  to 175.3 ps and the hold repair stops at its 2% buffer limit; the queue's
-  `root_ready` into the merge root's entry clock gates (-194.0 ps),
-  `mx_valid` into `tile_in_valid` (-161.9 ps) and `cfg_flush` into the queue
-  SRAM (-155.2 ps) miss setup. Its global route has no overflow after 12
-  extra passes (`top-groute-27`, stopped during the stage's repairs). The
-  tree and global-route stages warn about 1,000 times that an instance is
-  not found: the names of the trees' cells reach `get_cells` with their
-  brackets escaped twice, so the clock gates and the buffers of every gated
-  branch are not held dont-touch during the repairs. The matrix paths,
-  which bound every earlier placement, now have a fence of their own at the
-  north end of each channel beside the trim SRAM's address pins
-  (`runs/top-place-19.rst`). The reset and configuration paths from the west
+- Top on the current RTL: placed, given a tree and globally routed
+  (`top-place-22`, `top-cts-30`, `top-groute-29`); its hold stage, detailed
+  route and sign-off had not finished when this was written, so neither its
+  routed layout nor its sign-off exists, and the crossings check has run on
+  the scan-stitched netlist only (`top-crossings-2`).
+- The top runs on the partition's early views up to its detailed route.
+  They give the partition's clock pin 385.9 ps of insertion at SS against
+  354.9 ps in the routed views, so the top's tree clocks the partition's
+  flops about 31 ps earlier than it counts on; the ECO stage, which reads the
+  routed views, repairs nothing unless its switches are set.
+- Top timing classes on the current RTL (`top-groute-29`, global route
+  parasitics after the stage's repairs): setup -230.9 ps, among the worst
+  the merge root's and merge nodes' entry clock gate enables and `u_time`'s
+  pair time; hold -229.6 ps at FF, the matrix inputs into the trim SRAMs'
+  address pins and into the hit registers, which the hold stage is to
+  repair. After the tree (`top-cts-30`) column 0's hit registers were
+  clocked 199 ps after the register that the port budgets count from: the
+  step that moves late gates to earlier taps found no earlier register tree
+  buffer within 200 um of that gate, whose output also slews at 81 ps.
+  The tree stage's setup and hold repairs run with the clock gates held, so
+  they leave the gates' enable paths alone; the global-route stage frees the
+  gates for its repairs. The reset and configuration paths from the west
   end run across the strip: the core reset into the merge root's entry
   registers, and `cfg_flush` from `u_config` into the queue SRAM's write
   data. At placement the first also carries the 2 to 12.9 ns slew of the
   `test_mode` net into every reset synchroniser's bypass gate, since that net
   is buffered only in the tree stage.
+- `make check-held-cells` checks `hold_cells` on a three-cell layout with
+  bracketed names, and fails on the former `get_cells` way; the release of
+  the gates around the global-route stage's repairs has no check of its own
+  beyond that stage's log (`top-groute-28` stopped its slew repair with
+  RSZ-3006 without it).
 - Timing of the last finished top layout (`top-signoff-5`, `top-route-9`,
   RTL before the mends): setup -256.4 ps at SS in the functional mode (2,031
   endpoints, -141 ns), from the merge root's head register into an entry's
@@ -282,13 +291,14 @@ to a cache folder that `make build` creates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement, the floorplan checks and the faults the bench must catch |
+| `make ci` | the test command: bench, design and lock checks on both levels, mutants on the top, early sign-off on both levels, the partition through global placement, the floorplan checks, the faults the bench must catch and the held tree cells |
 | `make` | both levels to GDS with the hand-off views |
 | `make signoff` | rebuilds every level and runs `signoff run` on each, then the project's own checks |
 | `make top-eco` | the ECO stage on the routed top: net names, and with its switches the clock balance, repairs, scan port buffers and routing; `make top-gds` finishes from its database |
 | `make top-ir` | the flow's own static drop of the top under the bench's virus activity, after a sign-off run (`runs/manor_tp_ir.png`) |
 | `make top-picture` | the top's placement-density picture from its global route (`runs/manor_tp_groute.png`) |
-| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, synchronisers behind wrappers, the proofs of the RTL changes after the freeze, the faults the bench must catch) |
+| `make checks` | the project's own checks (four-state reset, SLVT share, scan shift, skew, flat timing, per-instance IR, clock slew, synchronisers behind wrappers, the proofs of the RTL changes after the freeze, the faults the bench must catch, the tree cells held by their layout names) |
+| `make tile-early-views` | the partition's early views from its spread stage, which the top's stages up to the detailed route read |
 | `make check-bench-faults` | builds the bench on RTL copies with one line changed (`tests/cases/bench_faults.tsv`) and fails unless the named sign-off run fails on each |
 | `make model` | the Murphi model of the merge protocol (outside CI) |
 
