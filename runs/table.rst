@@ -1227,3 +1227,21 @@ without fill.
      - 
      - clean
      - 7545.2
+   * - top-hold-4
+     - top
+     - hold stage of 2ad31da on top-groute-29, 6 threads, 11:38 to 12:06: one batch of 7,470 delay cells in 5,835 chains for 6,494 endpoints, new global route (``runs/top-place-22.rst``)
+     - -325.3 (functional mode, global route parasitics; column 3's MBIST busy into its trim SRAM)
+     - -148,210
+     - -252.8 (FF; mx_hit into column 6's trim SRAM address, its clock 234 ps after the ports' reference register)
+     - 0
+     - not run
+     - 129719 (54%)
+   * - top-route-10
+     - top
+     - detailed route of top-hold-4, 14 threads, from 12:06; stopped by hand at 12:31, halfway through its first pass (19,805 violations so far), so that the session could end between runs, no database written (``runs/top-place-22.rst``)
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 

@@ -77,3 +77,38 @@ setup -230.9 ps (TNS -97.2 ns) and hold -229.6 ps at FF (TNS -146.8 ns),
 parasitics. Registers on ``clk`` at 1,293 to 1,423 ps (0 and 100%), 1,349 ps
 at the median. Area 129,135 um2 (53%). No antenna violation
 (the kit states no rules). Picture: ``runs/manor_tp_groute.png``.
+
+top-hold-4
+----------
+
+The hold stage of commit 2ad31da on ``top-groute-29`` (6 threads, 11:38 to
+12:06). On its own fresh global route, before the batch: setup -237.7 ps,
+hold -167.8 ps (TNS -126.0 ns). One batch: 6,494 failing endpoints, 7,470
+delay cells in 5,835 chains, 392 endpoints given a shorter chain at their
+own pin. After the batch, on a new global route without overflow, in the
+functional mode: setup -325.3 ps (TNS -148.2 ns), from column 3's MBIST
+``busy`` register into its trim SRAM; hold -211.9 ps at SS (``mx_valid[4]``
+into column 4's ``tile_in_valid``) and -252.8 ps at FF (TNS -53.2 ns), the
+matrix inputs into column 6's trim SRAM address pins; area 129,719 um2
+(54%). Registers on ``clk`` at 1,296 to 1,438 ps at SS (0 and 100%).
+
+The SRAM address misses are a clock placement fault, not a shortage of
+delay cells: at FF the port's reference register is clocked at 690.1 ps and
+column 6's trim SRAM at 923.8 ps (its own buffer ``macro_clock_buffer_12``
+on a late tap), and the SRAM asks 50 ps of hold, while the matrix data reach
+its address 38 ps after the port. The batch passes those pins over because
+the same pins carry the matrix inputs' setup paths. The tree stage aims
+each SRAM's clock at the registers' mean, and the two balance rounds of the
+global-route stage then pad the registers by about 240 ps (median 1,109 to
+1,349 ps at SS) while the port budgets keep counting from a register near
+the mean; that mismatch, and not the hold stage, is where the next change
+belongs.
+
+top-route-10
+------------
+
+The detailed route of ``top-hold-4`` started at 12:06 (14 threads). Its
+first pass had reached 50% with 19,805 violations at 12:31, when it was
+stopped by hand, before it wrote a database, so that the session could end
+between runs; the README states what that leaves open. In ``top-route-8``
+the same stage took 22, 24, 12 and 6 minutes for its first four passes.

@@ -36,9 +36,11 @@ on it and is not signed off.**
   ideal clocks), given a tree (`top-cts-30`: setup -195.0 ps, hold -177.0 ps
   with the hold buffers stopped at the 2% limit) and globally routed without
   overflow (`top-groute-29`: setup -230.9 ps, hold -229.6 ps at FF, both on
-  the global route's parasitics after its repairs; `runs/top-place-22.rst`).
-  Its hold stage, detailed route and sign-off had not finished when this was
-  written, so no routed layout of the current top exists. The last top
+  the global route's parasitics after its repairs), and its hold stage ran
+  (`top-hold-4`: setup -325.3 ps, hold -252.8 ps at FF on a new global route;
+  `runs/top-place-22.rst`). Its detailed route (`top-route-10`) was stopped
+  halfway through its first pass so that the session could end between runs, and
+  sign-off has not run, so no routed layout of the current top exists. The last top
   layouts that finished are `top-route-9` with `top-signoff-5` (branch commit
   c24aff1), of the RTL before the mends below: SIGNOFF FAIL, setup -256.4 ps
   at SS, hold -119.8 ps at FF (`runs/top-signoff-5.rst`).
@@ -74,8 +76,8 @@ commit edeacf9). The bench, coverage and mutant figures come from `top-rtl-2` an
 placement of 3b0fa6f with one fence for the whole channel, as its record
 states) and `top-place-20` (3b0fa6f), `top-place-21` (1bf0d75) and `top-cts-29`
 (db78182's stages with the clock gate change of the commit that records it),
-and `top-place-22` and `top-cts-30` (commit edeacf9) and `top-groute-29`
-(commit 2ad31da), on the partition's early views. The figures of the RTL before the mends come from the runs
+and `top-place-22` and `top-cts-30` (commit edeacf9) and `top-groute-29` and
+`top-hold-4` (commit 2ad31da), on the partition's early views. The figures of the RTL before the mends come from the runs
 named in the table (`runs/table.rst`):
 `top-synth-2` to `top-eco-7` and `top-signoff-4` with the stages of commit
 fcca77f (placement with those of 5e3a18b, the same scripts for that stage),
@@ -155,8 +157,8 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 | partition slew | Liberty limits | met | sign-off |
 | partition IR share at power-virus load | 0.3% | VDD 0.22%, VSS 0.23% | sign-off, `tile-signoff-1` |
 | partition DRC, LVS, equivalence | clean | clean (DRC on 36 of 135 windows, 15 rules that stock blocks break too not judged) | sign-off, `tile-signoff-1` |
-| top setup at SS | WNS >= 0 | current RTL: -129.4 ps placed with ideal clocks, -195.0 ps after the tree, -230.9 ps at global route (TNS -97.2 ns); RTL before the mends: -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF), shift mode met | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-signoff-5` |
-| top hold at FF | >= 0 | current RTL: -19.8 ps placed, -177.0 ps after the tree (at SS, hold buffers stopped at the 2% limit), -229.6 ps at global route before the hold stage; RTL before the mends: -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-signoff-5` |
+| top setup at SS | WNS >= 0 | current RTL: -129.4 ps placed with ideal clocks, -195.0 ps after the tree, -230.9 ps at global route (TNS -97.2 ns), -325.3 ps after the hold stage; RTL before the mends: -256.4 ps routed, functional mode (-146.9 at TT, -91.7 at FF), shift mode met | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-hold-4`, `top-signoff-5` |
+| top hold at FF | >= 0 | current RTL: -19.8 ps placed, -177.0 ps after the tree (at SS, hold buffers stopped at the 2% limit), -229.6 ps at global route, -252.8 ps after the hold stage (matrix inputs into a trim SRAM's address); RTL before the mends: -119.8 ps routed (4,793 endpoints, -65.1 ns; -83.6 ps at SS), scan links in merge pair 0's node | `top-place-22`, `top-cts-30`, `top-groute-29`, `top-hold-4`, `top-signoff-5` |
 | top global route | no overflow | current RTL: none after 11 extra passes (`top-groute-29`); RTL before the mends: none after 12 and 11 extra passes | `top-groute-29`, `top-groute-26`, `top-hold-3` |
 | top detailed route | no violation | current RTL: not run; RTL before the mends: 11 after seven passes, and in sign-off 11 router markers, LVS clean, 2 DRC markers on 495 of 2,472 windows, at one trim SRAM's pins | `top-route-9`, `top-signoff-5` |
 | top IR share | 2.1% | current RTL: not run; RTL before the mends: not measured in `top-signoff-5` (supply pins on no net), VDD 2.40% at a queue SRAM on the grid before the 2.0 um M8 straps (`top-signoff-4`) | `top-signoff-5`, `top-signoff-4` |
@@ -176,22 +178,29 @@ names (`tests/cases/crossings_inline_sync.tsv`).
 
 ## Open items
 
-- Top on the current RTL: placed, given a tree and globally routed
-  (`top-place-22`, `top-cts-30`, `top-groute-29`); its hold stage, detailed
-  route and sign-off had not finished when this was written, so neither its
-  routed layout nor its sign-off exists, and the crossings check has run on
-  the scan-stitched netlist only (`top-crossings-2`).
+- Top on the current RTL: placed, given a tree, globally routed and
+  through the hold stage (`top-place-22`, `top-cts-30`, `top-groute-29`,
+  `top-hold-4`); its detailed route (about 75 minutes at 14 threads in
+  earlier runs), ECO, finish and sign-off have not run to their end, so
+  neither its routed layout nor its sign-off exists, and the crossings check
+  and `make check-sync-wrappers` have run on the scan-stitched netlist only
+  (`top-crossings-2`). From `top-hold-4` on, `make top-gds` continues the
+  chain.
 - The top runs on the partition's early views up to its detailed route.
   They give the partition's clock pin 385.9 ps of insertion at SS against
   354.9 ps in the routed views, so the top's tree clocks the partition's
   flops about 31 ps earlier than it counts on; the ECO stage, which reads the
   routed views, repairs nothing unless its switches are set.
-- Top timing classes on the current RTL (`top-groute-29`, global route
-  parasitics after the stage's repairs): setup -230.9 ps, among the worst
-  the merge root's and merge nodes' entry clock gate enables and `u_time`'s
-  pair time; hold -229.6 ps at FF, the matrix inputs into the trim SRAMs'
-  address pins and into the hit registers, which the hold stage is to
-  repair. After the tree (`top-cts-30`) column 0's hit registers were
+- Top timing classes on the current RTL: at global route (`top-groute-29`)
+  setup -230.9 ps, among the worst the merge root's and merge nodes' entry
+  clock gate enables and `u_time`'s pair time; after the hold stage
+  (`top-hold-4`) setup -325.3 ps from column 3's MBIST `busy` into its trim
+  SRAM, and hold -252.8 ps at FF from the matrix inputs into column 6's
+  trim SRAM address pins. The SRAM is clocked 234 ps after the register that
+  the port budgets count from, and asks 50 ps of hold: the tree stage aims
+  each SRAM's clock at the registers' mean, the global-route stage's balance
+  then pads the registers by about 240 ps, and the hold stage passes those
+  pins over since they carry the matrix inputs' setup paths too. After the tree (`top-cts-30`) column 0's hit registers were
   clocked 199 ps after the register that the port budgets count from: the
   step that moves late gates to earlier taps found no earlier register tree
   buffer within 200 um of that gate, whose output also slews at 81 ps.
