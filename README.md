@@ -59,7 +59,9 @@ on it and is not signed off.**
   Faults the bench must catch).
 - The test command (`.ci/run`, `make ci`) passed in a clean clone of commit
   2ecbf61 with an empty HOME (8 threads, 40 min), `check-bench-faults`
-  among its steps.
+  among its steps. It has not run in a clean clone since `check-held-cells`
+  joined it (commit edeacf9); that check and `make check-selftest` passed in
+  the work tree.
 
 Every figure below names its run; `runs/table.rst` gives each run's stage
 and figures, and `runs/*.rst` the longer records.
